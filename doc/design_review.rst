@@ -1,0 +1,128 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. Later changes to the architecture and the cases of a second reading of the plan are listed after them. The last column names the test or run that covers each finding, and its state is kept in the run record.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With four staging entries and a five-register credit loop a decoder sends 4 words in 5 cycles (3.2 values a cycle), and with a channel flop each way 4 in 7.
+     - high
+     - Six entries, no pipeline flop on lane or credit wires, the loop counted in the specification, a south strip of about 32 um.
+     - Partition bench ``workload`` (credits returned as the top returns them), cluster bench ``workload`` with ``filter_ready`` high, top placement timing of the longest lane wires.
+   * - R2
+     - The top's adapters left reset one edge before the decoders and took a DMA beat while every decoder was still in reset.
+     - high
+     - One reset pipeline depth to every core register, top included; ``dma_tready`` and ``filter_valid`` forced low by the asynchronously asserted synchronizer output; ``apb_pready`` low in APB reset.
+     - Cluster bench ``core_reset``, ``apb_reset`` and ``reset_min``.
+   * - R3
+     - Index group {0, 4, 8, 12} needs four bank cycles while three more groups are already in flight with nowhere to wait.
+     - high
+     - An index queue ahead of the serializer, and issue only while a registered count shows a free queue slot for every group in flight.
+     - Partition bench ``conflicts`` (one-bank pages, random and repeated indices) and the queue assertion in the gather.
+   * - R4
+     - Three lost cycles per run or block boundary give 1.6 values a cycle on alternating runs of 8.
+     - high
+     - The next run or block header is decoded ahead, so a boundary between runs of 12 or more values costs no cycle; shorter runs have a stated cost.
+     - Partition bench ``workload`` and ``short_runs`` (figure ``short_run_values_per_cycle``).
+   * - R5
+     - Credit-paced link writes between aligner reads waste read slots of the single-port page buffer at 16 bits a value.
+     - high
+     - A two-word holding FIFO whose writes yield to reads, and a bypass for a word that reaches an empty buffer.
+     - Partition bench ``rate16`` (figure ``rate16_values_per_cycle``) and cluster bench ``workload``.
+   * - R6
+     - One feed point per bump on a 40 um grid gives 1.7% to 2.0% of drop in the top, over its share.
+     - high
+     - Bumps of 16 um at 40 um per rail, each given as several feed points; wide M8 and M9 straps; 0.4% in the partition and 1.6% in the top.
+     - First power-grid run of each level with the drop per rail (not run yet).
+   * - R7
+     - The last group of a dictionary page and the first group of a following delta page reach the lane FIFO in the same cycle.
+     - medium
+     - Every group passes the gather's queue in issue order, so the lane FIFO has one writer (see C1).
+     - Partition bench ``pairs`` (every ordered pair of kinds).
+   * - R8
+     - Four 40-bit fields at offset 100 reach past the 256-bit window, and PLAIN INT64 at offset 0 wraps the 8-bit offset.
+     - medium
+     - n = min(4, floor(128 / w)) fields a cycle, registered with the widths.
+     - Partition bench ``kinds`` (widths 32, 33, 42, 43 and 64 at offsets 0 and 127, PLAIN INT64).
+   * - R9
+     - A counter gated by its increment keeps its old value through a synchronous reset.
+     - medium
+     - The clock-gate wrapper opens while its domain's reset is asserted.
+     - Cluster bench ``core_reset`` reads every counter after a mid-traffic reset; four-state simulation after reset.
+   * - R10
+     - The plan's own flops and muxes give about 25,000 top cells against the estimate of 16,000.
+     - medium
+     - The first synthesis gives the count and the planned size follows it.
+     - First synthesis of both levels in the run record.
+   * - R11
+     - A notch of a quarter of the current width moves the DMA pins 5.8 um west in the narrow revision.
+     - medium
+     - The notch is set in microns from the base outline and kept.
+     - Pin comparison between the two revisions.
+   * - R12
+     - With link j held, decoder j's buffers fill and ``dma_tready`` falls for every decoder.
+     - low
+     - The integration notes require independent acceptance of each filter link and state the DMA's interleave rule.
+     - Cluster bench ``held_link``.
+   * - R13
+     - A width-0 miniblock, or an unused miniblock with a nonzero width byte, is decoded as payload.
+     - low
+     - Width 0 consumes nothing and unused miniblocks are skipped.
+     - Partition bench ``delta_edges``.
+   * - R14
+     - Synthesis merges the duplicated offset registers.
+     - low
+     - The synthesis script keeps them.
+     - First placed timing report of the partition.
+
+Changes after the plan review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Run and delta groups delayed to the gather's fixed latency still overtake a dictionary group that a bank conflict holds back.
+     - high
+     - Every group, of any kind, passes the gather's queue and serializer in issue order; value groups pass without a bank access.
+     - Partition bench ``pairs`` and ``conflicts``.
+   * - C2
+     - A queue of four groups limits issue to four groups in the six or seven cycles that a credit takes from issue back to the issue point.
+     - medium
+     - The queue holds eight groups and the lane FIFO twelve, each behind its own credit pool at the issue point.
+     - Partition bench ``workload`` and the queue and FIFO assertions.
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Back-to-back beats to one decoder at 16 bits a value: the aligner takes every other port cycle, so in ten cycles eight words arrive and five are written, and the two-word holding FIFO loses one.
+     - high
+     - A full holding FIFO takes the SRAM port ahead of the aligner, so at most one word a cycle arrives and none is lost; the credits cover the SRAM, the holding FIFO and the read-ahead queue together.
+     - Partition bench ``rate16`` and ``backpressure`` (link at one word a cycle), the page buffer's overflow assertion, cluster bench ``mixed``.

@@ -1,0 +1,123 @@
+Design plan
+===========
+
+The columnar page decode cluster decodes Parquet-style column pages for a scan accelerator. It is built on ASAP7 at 1.0 GHz in two levels: the partition ``page_decoder``, hardened once and placed eight times, and the top ``decode_cluster``, which holds the page dispatcher, the eight filter links with their staging FIFOs, the APB register file and the eight partitions. The top exists in two revisions, ``base`` and ``narrow``. In the narrow revision a strip of 6% of the outline's width along the east edge is given to the neighbouring tile. Ports, page format and behaviour are specified in the interface specification. This plan gives the structure, clocking, floorplan and budgets, and the figures they are derived from.
+
+Data flow
+---------
+
+The scan DMA sends pages on a 512-bit AXI4-Stream link whose ``dma_tdest`` names the decoder. The page dispatcher registers each beat at the notch, where the DMA tile sits, and writes it into the link adapter of that decoder. The adapter cuts the beat into four 128-bit link words and sends them over the decoder's credit link. Each decoder writes the words into its page buffer, decodes the pages, and sends up to four 64-bit values a cycle as a 256-bit lane word to a staging FIFO of six entries near the south edge. The staging FIFO drives its filter link.
+
+Page decoder
+~~~~~~~~~~~~
+
+==================  ==========================================================================================
+Unit                Contents
+==================  ==========================================================================================
+page buffer         link receiver, two-word write holding FIFO, one 256x128 SRAM as a circular buffer, read-ahead queue, bypass, credit return
+bit aligner         256-bit window of two words with a prefetch word, 8-bit bit offset, one-cycle offset loop, one offset register for each extractor
+field extractor     four 64-bit funnel shifters at the offset and its three running sums, two stages
+run decoder         page header, segment scanner ahead of the issue point, ULEB128 run headers, repeated and bit-packed runs, value count, page end, errors, credit pools
+delta decoder       delta page and block headers in the scanner; four-value prefix sum and 64-bit running base in the datapath
+dictionary gather   four 256x64 banks interleaved by index bits [1:0], queue of eight groups, address and data crossbars, conflict serializer, merge of equal addresses
+lane output         lane FIFO of twelve groups, credit counter for the staging FIFO, port flops
+==================  ==========================================================================================
+
+The page buffer's one SRAM port serves link writes and aligner reads. A read has the port unless the holding FIFO is full, in which case the oldest held word is written. While the SRAM holds data a decoder therefore takes about 64 bits of encoded input a cycle, which matches the cluster's bound of 64 bytes a cycle over eight decoders. A word that reaches an empty buffer goes straight to the aligner.
+
+The offset loop is the first of the two one-cycle loops. The group length ``n * w`` is registered when a segment starts, so the next offset is an 8-bit addition followed by a select of the next segment's start offset at a boundary. The segment scanner decodes the next run or block header ahead of the issue point from the visible 384 bits (window and prefetch word), so a boundary costs no cycle when the header is in view before the current segment ends. Every group carries its kind, count and last flag through the delta datapath and the gather's queue in issue order, so the lane FIFO has one writer.
+
+The second one-cycle loop is the delta base, a 64-bit parallel-prefix addition of the group's registered sum. The three other outputs of a group add the base to registered prefix sums in the next stage.
+
+Back-pressure never stalls the pipeline. The issue point holds two credit pools: one for the gather's queue (eight groups, returned as groups leave the queue) and one for the lane FIFO (twelve groups, returned as words leave for the port). A group is issued only while both pools hold a credit, which covers every group already in flight.
+
+Cluster top
+~~~~~~~~~~~
+
+===================  ==========================================================================================
+Unit                 Contents
+===================  ==========================================================================================
+page dispatcher      DMA input register and skid entry at the notch, ``dma_tdest`` decode, eight link adapters with a beat buffer and 256 link credits each, link pipeline flops in the channels
+filter links         eight staging FIFOs of six entries near the south edge, credit flops, filter port flops
+status               core-domain page, value and error counters for each decoder, snapshot registers, handshake core sides
+APB register file    control, interrupt and status registers, snapshot copies, ``irq`` flop
+reset                two synchronizers at the east edge and the core reset pipeline
+===================  ==========================================================================================
+
+The lane credit loop has five registers: the ``lane_`` port flop, the staging entry, the top's credit flop, the partition's ``lane_credit`` flop and the decoder's credit counter. Six staging entries therefore sustain one word a cycle with one cycle of margin. Lane and credit wires carry no pipeline flop, and the longest, from the north row of partitions to the south strip on M7, must be repeated to fit one cycle.
+
+Clocks and resets
+-----------------
+
+==========  ========  ========================================================================
+Clock       Period    Registers
+==========  ========  ========================================================================
+core_clk    1.0 ns    the decoders, the dispatcher, the filter links and the core-side status
+apb_clk     10 ns     the APB register file only; asynchronous to core_clk
+==========  ========  ========================================================================
+
+Control crosses from apb_clk to core_clk by a four-phase request and acknowledge handshake that holds its word stable, and the counter snapshot returns the same way. The busy bits cross through two-stage synchronizers and error events through a toggle and a synchronizer. Every crossing is bounded by a maximum delay of one core_clk period.
+
+Each reset is asserted asynchronously and released by a two-stage synchronizer of its own clock at the east edge. The released core reset passes two pipeline stages in the top and a third inside each partition, and the top's own core registers take a third stage of their own, so every core register leaves reset on the same edge. ``dma_tready`` and ``filter_valid`` are held low by the synchronizer's output, which falls at once with the reset. In scan shift ``test_mode`` bypasses the synchronizers.
+
+Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper, which opens while its domain's reset is asserted, because every register takes a synchronous reset and a closed gate would keep its old value through reset. Its test enable is ``scan_en``.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle of about 110 x 172 um, sized at the first synthesis for 46% utilization with the SRAMs counted. The four dictionary banks are stacked on the east edge and mirrored so that their pins face the logic, and the page buffer is on the west edge near the north. Logic runs from the page buffer through the aligner and decoders to the gather beside the banks. Link, configuration, clock and test pins are at the north-west and lane pins on the south edge. Routing uses M1 to M6, with supply straps on M5 and M6 as the block's pins.
+
+Top
+~~~
+
+The top's outline is a rectangle of width W and height H with a notch at the north-west for the scan DMA tile. The partitions stand in a three-by-three grid with the north-west place left to the notch, so one arrangement serves both revisions. Partitions in the west column are mirrored so that their link pins face the channel.
+
+===========================  ============================================================================
+Region                       Contents
+===========================  ============================================================================
+L-shaped region at the notch page dispatcher and its eight link adapters
+south strip, 32 um           eight staging FIFOs
+channels, 12 um at most      link wires with their pipeline flops, lane and credit wires with repeaters
+east strip, 0.06 W           APB register file, reset synchronizers, clock entry (base revision only)
+===========================  ============================================================================
+
+The grid with its margins must fit in 0.94 W, so that the narrow revision keeps every partition and every south pin in place.
+
+====================  ===========================================  ===========
+Size                  Derivation                                   Value
+====================  ===========================================  ===========
+W (base)              (3 x 110 + 2 x 12 + 2 x 6) / 0.94            390 um
+W (narrow)            0.94 W                                       366.6 um
+H                     32 + 3 x 172 + 2 x 12 + 6                    578 um
+notch                 W / 4 by H / 4 of the base outline            97.5 x 144.5 um
+====================  ===========================================  ===========
+
+The notch is fixed in microns from the base outline and kept in the narrow revision, where it is 27% of the width, so the DMA pins on its inner edges do not move. Top routing uses M1 to M7. Over a partition only M7 is free, and it runs north to south, so lane wires cross the partitions on M7 while east-west wires use the channels. M8 and M9 carry power.
+
+Power
+-----
+
+The top's grid is on M8 and M9, and M7 straps bring it down to the partitions' M6 pins. The partition's own grid has M1 rails, M2 followpins, and M5 and M6 straps. The static drop is within 2% of the supply per rail in all, of which 0.4% is allowed inside the partition and 1.6% in the top. The drop analysis feeds the cluster from bumps of 16 um on a 40 um pitch for each rail, each bump given as several feed points on the M9 straps beneath it, and counts 4 mW for each 256x64 SRAM and 7 mW for each 256x128 SRAM at full load.
+
+Timing budgets
+--------------
+
+=====================  ==========================================================
+Boundary               Budget
+=====================  ==========================================================
+DMA ports              350 ps outside the cluster
+filter ports           450 ps outside the cluster
+APB ports and irq      4 ns outside the cluster, against apb_clk
+partition ports        650 ps of each cycle left to the top, inputs and outputs
+crossings              one core_clk period, set as a maximum delay
+=====================  ==========================================================
+
+Port budgets count from the mean clock arrival at the port registers, so each level's clock tree balances those registers. Setup uncertainty is 30 ps and hold uncertainty 8 ps. Cells and nets carry a 5% derate, and the SRAMs 10% because their Liberty is typical only, so every figure that rests on them is an estimate. SLVT cells are kept to at most 28% of each level's cells.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan, and chains are stitched by location after the first global placement. The partition has four chains and the top sixteen: eight that run through the four chains of one partition each, seven through the top's core flops and one through its APB flops. No chain mixes clocks or ends on a synchronizer's first stage, and the reset synchronizer stages are left off the chains. ASAP7's scan flops have only an inverted output, so chains may invert.
