@@ -1,0 +1,819 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import itertools
+import random
+import sys
+from pathlib import Path
+
+import pdc_model as model
+from pdc_model import PLAIN, DICTIONARY, HYBRID, HYBRID_DICT, DELTA
+
+REPO = Path(__file__).resolve().parent.parent
+ROW_LANES = model.read_row_lanes()
+DECODERS = 8
+MASK64 = (1 << 64) - 1
+
+
+def log(text):
+    print(f"gen_cases: {text}", flush=True)
+
+
+# Streams
+
+class Stream:
+    """Pages for one decoder, with the values each page should deliver."""
+
+    def __init__(self):
+        self.pages = []
+        self.dictionary = [None] * model.DICT_ENTRIES
+
+    def add(self, page, expected, code=model.ERR_NONE):
+        page.expected = list(expected)
+        page.code = code
+        self.pages.append(page)
+        return page
+
+    def plain(self, values, width, **options):
+        payload = model.encode_fields(values, width) + options.pop("extra", b"")
+        return self.add(model.Page(PLAIN, width, len(values), payload, **options), values)
+
+    def dictionary_page(self, entries, width, **options):
+        payload = model.encode_fields(entries, width)
+        for k, entry in enumerate(entries):
+            self.dictionary[k] = entry
+        return self.add(model.Page(DICTIONARY, width, len(entries), payload, **options), [])
+
+    def hybrid(self, runs, width, count, dictionary=False, extra=b"", **options):
+        payload = model.encode_hybrid(runs, width) + extra
+        values = run_values(runs)[:count]
+        kind = HYBRID
+        if dictionary:
+            kind = HYBRID_DICT
+            values = [self.dictionary[i] for i in values]
+            if None in values:
+                raise RuntimeError("index reaches an unwritten dictionary entry")
+        return self.add(model.Page(kind, width, count, payload, **options), values)
+
+    def delta(self, values, width_byte=0, extra=b"", **options):
+        encoder_options = {k: options.pop(k) for k in list(options)
+                           if k in ("block_size", "miniblocks", "unused_width",
+                                    "width_floor", "pad_residual")}
+        payload = model.encode_delta(values, **encoder_options) + extra
+        return self.add(model.Page(DELTA, width_byte, len(values), payload, **options),
+                        [v & MASK64 for v in values])
+
+    def malformed(self, page, code, expected=()):
+        return self.add(page, expected, code)
+
+    def words(self):
+        return [w for page in self.pages for w in page.link_words()]
+
+
+def run_values(runs):
+    values = []
+    for run in runs:
+        if run[0] == "packed":
+            values += list(run[1])
+        elif run[0] == "repeat":
+            values += [run[1]] * run[2]
+    return values
+
+
+def decode_and_check(stream, label):
+    decoder = model.Decoder(ROW_LANES)
+    results = decoder.decode_stream(stream.words())
+    if len(results) != len(stream.pages):
+        raise RuntimeError(f"{label}: {len(results)} pages decoded, {len(stream.pages)} written")
+    for number, (page, result) in enumerate(zip(stream.pages, results)):
+        if result.error != page.code or result.value_list() != page.expected:
+            raise RuntimeError(f"{label}: page {number} ({page.note or model.KIND_NAMES[page.kind % 5]})"
+                               f" decodes to error {result.error} and {len(result.value_list())} values,"
+                               f" written for error {page.code} and {len(page.expected)} values")
+    return results
+
+
+# Output
+
+def write_hex(path, words, digits):
+    end = 1 << (digits * 4 - 1)
+    lines = [f"{w:0{digits}x}" for w in words]
+    lines.append(f"{end:0{digits}x}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def leading_dictionary_words(results):
+    count = 0
+    for result in results:
+        if result.kind != DICTIONARY:
+            break
+        count += len(result.groups)
+    return count
+
+
+def write_partition(out, name, stream):
+    results = decode_and_check(stream, name)
+    links = stream.words()
+    lanes = model.lane_words(results)
+    pages, values, malformed, last_code = model.page_stats(results)
+
+    write_hex(out / f"{name}.link.hex", [(last << 128) | data for data, last in links], 33)
+    write_hex(out / f"{name}.lane.hex",
+              [(last << 260) | (keep << 256) | data for data, keep, last in lanes], 66)
+    meta = [pages, values, malformed, last_code, ROW_LANES, leading_dictionary_words(results)]
+    write_hex(out / f"{name}.meta.hex", meta, 8)
+    log(f"{name}: {pages} pages, {values} values, {malformed} malformed,"
+        f" {len(links)} link words, {len(lanes)} lane words")
+
+
+def write_cluster(out, name, streams, beats):
+    links = model.beats_to_links(beats, DECODERS)
+    filter_words = []
+    meta = []
+    for d in range(DECODERS):
+        if links[d] != streams[d].words():
+            raise RuntimeError(f"{name}: beats do not carry decoder {d}'s pages")
+        results = decode_and_check(streams[d], f"{name} decoder {d}")
+        for data, keep, last in model.lane_words(results):
+            filter_words.append((d << 264) | (last << 260) | (keep << 256) | data)
+        pages, values, malformed, _code = model.page_stats(results)
+        meta += [pages, values, malformed]
+    meta.append(ROW_LANES)
+
+    write_hex(out / f"{name}.dma.hex",
+              [(b.dest << 577) | (b.last << 576) | (b.keep << 512) | b.data for b in beats], 146)
+    write_hex(out / f"{name}.filter.hex", filter_words, 68)
+    write_hex(out / f"{name}.meta.hex", meta, 8)
+    log(f"{name}: {len(beats)} beats, {len(filter_words)} filter words,"
+        f" pages {meta[0:24:3]}, malformed {meta[2:24:3]}")
+
+
+# Value sources
+
+def random_values(rng, count, width):
+    return [rng.getrandbits(width) for _ in range(count)]
+
+
+def conflict_free_indices(rng, count):
+    # Draw each group of four from four different banks
+    indices = []
+    while len(indices) < count:
+        banks = list(range(model.DICT_BANKS))
+        rng.shuffle(banks)
+        for bank in banks[:count - len(indices)]:
+            indices.append(rng.randrange(model.DICT_ENTRIES // model.DICT_BANKS) * model.DICT_BANKS + bank)
+    return indices
+
+
+def long_runs(rng, count, draw, repeats, repeat_value):
+    """Bit-packed runs of 504 values with a few repeated runs between them.
+    draw(n) gives n values for a bit-packed run."""
+    runs = []
+    remaining = count
+    repeat_slots = set(rng.sample(range(max(1, count // 504)), min(repeats, max(1, count // 504))))
+    slot = 0
+    while remaining > 0:
+        if slot in repeat_slots and remaining > 200:
+            length = rng.randint(60, 200)
+            runs.append(("repeat", repeat_value(), length))
+            remaining -= length
+        length = min(504, remaining)
+        if length > 0:
+            runs.append(("packed", draw(length)))
+            remaining -= length
+        slot += 1
+    return runs
+
+
+def design_delta(rng, count, block_size, miniblocks, pick_width, pick_minimum, first):
+    """Values whose deltas give chosen miniblock widths.
+    pick_width(block, miniblock) gives a width 0 to 64, pick_minimum(width)
+    gives the block's minimum delta. One residual of each block is 0 and one
+    of each miniblock has its top bit set, so the encoder finds the same
+    minimum and widths."""
+    per_miniblock = block_size // miniblocks
+    deltas = []
+    total = count - 1
+    block = 0
+    while len(deltas) < total:
+        size = min(block_size, total - len(deltas))
+        widths = [pick_width(block, m) for m in range(miniblocks)]
+        top = max(widths)
+        minimum = pick_minimum(top)
+        residuals = []
+        for m in range(miniblocks):
+            used = min(per_miniblock, size - m * per_miniblock)
+            if used <= 0:
+                break
+            width = widths[m]
+            chunk = [rng.getrandbits(width) if width else 0 for _ in range(used)]
+            # Keep the block's first residual free for the zero
+            spare = range(1 if m == 0 else 0, used)
+            if width and spare:
+                chunk[rng.choice(spare)] = (1 << (width - 1)) | rng.getrandbits(width - 1)
+            residuals += chunk
+        residuals[0] = 0
+        deltas += [minimum + r for r in residuals]
+        block += 1
+    values = [first & MASK64]
+    for d in deltas:
+        values.append((values[-1] + d) & MASK64)
+    return values
+
+
+def minimum_for(rng, low=-1000, high=1000):
+    # Keep the minimum so that every delta stays a signed 64-bit number
+    def pick(width):
+        highest = min(high, (1 << 63) - (1 << width))
+        lowest = min(max(low, -(1 << 63)), highest)
+        return rng.randint(lowest, highest)
+    return pick
+
+
+# Workload mix
+
+def workload_pages(rng, stream, total, first_kind=0, smallest=2000, largest=4000):
+    kinds = [HYBRID_DICT, HYBRID, DELTA]
+    placed = 0
+    k = first_kind
+    while placed < total:
+        count = min(rng.randint(smallest, largest), max(smallest, total - placed))
+        kind = kinds[k % 3]
+        if kind == HYBRID_DICT:
+            runs = long_runs(rng, count, lambda n: conflict_free_indices(rng, n), 0, None)
+            stream.hybrid(runs, 10, count, dictionary=True)
+        elif kind == HYBRID:
+            width = rng.randint(8, 16)
+            runs = long_runs(rng, count, lambda n: random_values(rng, n, width), 2,
+                             lambda: rng.getrandbits(width))
+            stream.hybrid(runs, width, count)
+        else:
+            values = design_delta(rng, count, 128, 4, lambda b, m: rng.randint(8, 16),
+                                  minimum_for(rng), rng.getrandbits(64))
+            stream.delta(values, block_size=128, miniblocks=4)
+        placed += count
+        k += 1
+
+
+def case_workload(rng):
+    stream = Stream()
+    stream.dictionary_page(random_values(rng, 1024, 64), 64)
+    workload_pages(rng, stream, 24000)
+    return stream
+
+
+# Kinds
+
+KIND_WIDTHS = (1, 7, 8, 13, 16, 31, 32, 33, 42, 43, 57, 63, 64)
+
+
+def offset_127_count(rng, width):
+    """Value count that puts a field of a PLAIN page at bit 127 of a link word.
+    The payload starts on a word, so field k starts at bit k * width modulo
+    128, and field 0 at bit 0. For an odd width, field 127 / width modulo 128
+    starts at bit 127, and where a group of n fields has an odd length, group
+    127 / (n * width) modulo 128 starts there too. An even width never reaches
+    an odd bit."""
+    if width % 2 == 0:
+        return rng.randint(40, 300)
+    field = (127 * pow(width, -1, 128)) % 128
+    size = model.group_size(width, ROW_LANES)
+    group = (127 * pow(size * width, -1, 128)) % 128 if (size * width) % 2 else 0
+    return max(field, group * size) + 1 + rng.randint(0, 40)
+
+
+def set_parity(stream, parity):
+    # Add a three-word PLAIN page when the next payload would start on the
+    # other half of a two-word window
+    words = sum(page.word_count() for page in stream.pages)
+    if (words + 1) % 2 != parity:
+        stream.plain(list(range(32)), 8)
+
+
+def mixed_runs(rng, count, width, draw=None):
+    """Repeated and bit-packed runs of random lengths, the last one padded."""
+    draw = draw or (lambda n: random_values(rng, n, width))
+    runs = []
+    remaining = count
+    while remaining > 0:
+        if rng.random() < 0.45:
+            length = rng.randint(1, 40)
+            value = draw(1)[0]
+            # Let the last repeated run run past the count now and then
+            if length >= remaining and rng.random() < 0.5:
+                length = remaining + rng.randint(1, 20)
+            header_length = rng.choice([None, None, None, 2, 4])
+            runs.append(("repeat", value, length, header_length))
+            remaining -= length
+        else:
+            length = 8 * rng.randint(1, 12)
+            values = draw(min(length, remaining))
+            header_length = rng.choice([None, None, None, 3])
+            runs.append(("packed", values, header_length, draw(8)))
+            remaining -= length
+    return runs
+
+
+def case_kinds(rng):
+    stream = Stream()
+    stream.dictionary_page(random_values(rng, 1024, 64), 64)
+    fills = [b"", b"\xa5\x5a\xff\x00\x3c"]
+    for n, width in enumerate(KIND_WIDTHS):
+        fill = fills[n % 2]
+
+        # PLAIN with fields at bits 0 and 127, on both words of a window
+        for parity in (0, 1):
+            set_parity(stream, parity)
+            stream.plain(random_values(rng, offset_127_count(rng, width), width), width, fill=fill)
+        stream.plain([MASK64 >> (64 - width)] * rng.randint(1, 9), width, fill=fill[::-1])
+
+        # DICTIONARY, then indices into it
+        entries = random_values(rng, rng.randint(1, 1024), width)
+        stream.dictionary_page(entries, width, fill=fill)
+        index_width = 1 + n % 10
+        reach = min(1 << index_width, model.DICT_ENTRIES)
+        count = rng.randint(30, 400)
+        runs = mixed_runs(rng, count, index_width, lambda k: [rng.randrange(reach) for _ in range(k)])
+        stream.hybrid(runs, index_width, count, dictionary=True, fill=fill)
+
+        # HYBRID with mixed runs, ignored bytes after them and in the header
+        count = rng.randint(30, 500)
+        stream.hybrid(mixed_runs(rng, count, width), width, count,
+                      extra=bytes(rng.getrandbits(8) for _ in range(n % 4)), fill=fill,
+                      reserved=bytes(rng.getrandbits(8) for _ in range(6)))
+
+        # DELTA with miniblock widths near this width
+        count = rng.randint(2, 700)
+        values = design_delta(rng, count, 128, 4,
+                              lambda b, m: rng.choice([0, max(0, width - 1), width, min(64, width + 1)]),
+                              minimum_for(rng, -(1 << 40), 1 << 40), rng.getrandbits(64))
+        stream.delta(values, width_byte=width, fill=fill)
+
+    # Highest indices for every index width, and every bank
+    stream.dictionary_page(random_values(rng, 1024, 64), 64)
+    for index_width in range(1, 11):
+        top = (1 << index_width) - 1
+        indices = [top, top - 1 if top else 0, 0, top] * 6
+        stream.hybrid([("packed", indices)], index_width, len(indices), dictionary=True)
+
+    # PLAIN INT64
+    stream.plain(random_values(rng, 333, 64), 64)
+    stream.plain([MASK64, 0, 1 << 63, 1], 64)
+    return stream
+
+
+# Conflicts
+
+def case_conflicts(rng):
+    stream = Stream()
+    stream.dictionary_page(random_values(rng, 1024, 64), 64)
+    rows = model.DICT_ENTRIES // model.DICT_BANKS
+
+    def one_bank(bank):
+        def draw(n):
+            out = []
+            while len(out) < n:
+                for address in rng.sample(range(rows), 4)[:n - len(out)]:
+                    out.append(address * 4 + bank)
+            return out
+        return draw
+
+    def merged(n):
+        out = []
+        while len(out) < n:
+            a, b, c = (rng.randrange(1024) for _ in range(3))
+            pattern = rng.choice([[a, a, a, a], [a, b, a, b], [a, a, b, c], [a, b, c, a],
+                                  [a, a + 4 * rng.randint(1, 10) & 1023, a, b]])
+            out += pattern
+        return out[:n]
+
+    def mixture(n):
+        out = []
+        while len(out) < n:
+            source = rng.choice([one_bank(rng.randrange(4)), merged,
+                                 lambda k: conflict_free_indices(rng, k),
+                                 lambda k: [rng.randrange(1024) for _ in range(k)]])
+            out += source(4)
+        return out[:n]
+
+    # Every index in one bank
+    for bank in range(4):
+        count = rng.randint(300, 700)
+        stream.hybrid([("packed", one_bank(bank)(count))], 10, count, dictionary=True)
+
+    # Random indices
+    for _ in range(3):
+        count = rng.randint(300, 700)
+        runs = [("packed", [rng.randrange(1024) for _ in range(count)])]
+        stream.hybrid(runs, 10, count, dictionary=True)
+
+    # Repeated indices
+    for _ in range(2):
+        count = rng.randint(300, 700)
+        stream.hybrid([("packed", merged(count))], 10, count, dictionary=True)
+    count = 400
+    runs = [("repeat", rng.randrange(1024), 37), ("packed", merged(64)),
+            ("repeat", rng.randrange(1024), 299)]
+    stream.hybrid(runs, 10, count, dictionary=True)
+
+    # Mixtures, also with narrow indices
+    for width in (10, 10, 2, 3, 6):
+        count = rng.randint(300, 700)
+        reach = 1 << width
+        if width == 10:
+            draw = mixture
+        else:
+            def draw(n, reach=reach):
+                return [rng.randrange(reach) for _ in range(n)]
+        stream.hybrid(mixed_runs(rng, count, width, draw), width, count, dictionary=True)
+    return stream
+
+
+# Pairs
+
+def kind_sequence():
+    """A walk over the 25 ordered kind pairs, starting with DICTIONARY."""
+    unused = {k: [j for j in range(5)] for k in range(5)}
+    path = []
+    stack = [DICTIONARY]
+    while stack:
+        k = stack[-1]
+        if unused[k]:
+            stack.append(unused[k].pop(0))
+        else:
+            path.append(stack.pop())
+    return path[::-1]
+
+
+def small_page(rng, stream, kind):
+    count = rng.randint(5, 120)
+    if kind == PLAIN:
+        width = rng.choice(KIND_WIDTHS)
+        stream.plain(random_values(rng, count, width), width)
+    elif kind == DICTIONARY:
+        width = rng.choice(KIND_WIDTHS)
+        size = rng.randint(1, 1024)
+        stream.dictionary_page(random_values(rng, size, width), width)
+    elif kind == HYBRID:
+        width = rng.choice(KIND_WIDTHS)
+        stream.hybrid(mixed_runs(rng, count, width), width, count)
+    elif kind == HYBRID_DICT:
+        width = rng.randint(1, 10)
+        reach = 1 << width
+        runs = mixed_runs(rng, count, width, lambda n: [rng.randrange(reach) for _ in range(n)])
+        stream.hybrid(runs, width, count, dictionary=True)
+    else:
+        values = design_delta(rng, count, 128, rng.choice([1, 2, 4]),
+                              lambda b, m: rng.randint(0, 64),
+                              minimum_for(rng, -(1 << 62), 1 << 62), rng.getrandbits(64))
+        stream.delta(values)
+
+
+def case_pairs(rng):
+    stream = Stream()
+    sequence = kind_sequence()
+    pairs = {(a, b) for a, b in zip(sequence, sequence[1:])}
+    if len(pairs) != 25:
+        raise RuntimeError("kind walk misses a pair")
+    stream.dictionary_page(random_values(rng, 1024, 64), 64)
+    for kind in sequence:
+        small_page(rng, stream, kind)
+    return stream
+
+
+# Delta edges
+
+def case_delta_edges(rng):
+    stream = Stream()
+    low, high = -(1 << 63), (1 << 63) - 1
+
+    # Single values, also the largest first values
+    for first in (0, 1, MASK64, 1 << 63, (1 << 63) - 1, rng.getrandbits(64)):
+        stream.delta([first], width_byte=rng.getrandbits(8))
+
+    # Constant deltas give width-0 miniblocks
+    stream.delta([(5 + 3 * k) & MASK64 for k in range(300)])
+    stream.delta([(1 << 63) + k * (MASK64 - 6) for k in range(200)], miniblocks=1)
+    values = design_delta(rng, 600, 128, 4, lambda b, m: rng.choice([0, 0, 5, 17]),
+                          minimum_for(rng), rng.getrandbits(64))
+    stream.delta(values)
+
+    # Exact miniblock widths 1, 33, 63 and 64
+    for width in (1, 33, 63, 64):
+        values = design_delta(rng, 129 * 2 + 7, 128, 4, lambda b, m, w=width: w,
+                              minimum_for(rng, low, high), rng.getrandbits(64))
+        stream.delta(values, pad_residual=MASK64)
+    values = design_delta(rng, 1100, 256, 8, lambda b, m: rng.choice([1, 33, 63, 64]),
+                          minimum_for(rng, low, high), rng.getrandbits(64))
+    stream.delta(values)
+
+    # Negative minimum deltas
+    values = design_delta(rng, 500, 128, 2, lambda b, m: rng.randint(0, 20),
+                          minimum_for(rng, -(1 << 40), -1), 1 << 60)
+    stream.delta(values)
+    stream.delta([(1000 - 7 * k) & MASK64 for k in range(150)])
+
+    # Unused miniblocks with nonzero widths, some above 64
+    for unused in (7, 65, 200, 255, lambda m: 64 + 17 * m):
+        count = rng.choice([2, 33, 40, 97, 129 + 30, 257])
+        values = design_delta(rng, count, 128, 4, lambda b, m: rng.randint(0, 64),
+                              minimum_for(rng, low, high), rng.getrandbits(64))
+        stream.delta(values, unused_width=unused, pad_residual=MASK64)
+    values = design_delta(rng, 1 + 512 + 40, 512, 16, lambda b, m: rng.randint(0, 12),
+                          minimum_for(rng), rng.getrandbits(64))
+    stream.delta(values, block_size=512, miniblocks=16, unused_width=255)
+
+    # Counts at block and miniblock boundaries
+    for count, block_size, miniblocks in ((2, 128, 4), (33, 128, 4), (34, 128, 4),
+                                          (129, 128, 4), (130, 128, 1), (257, 256, 2),
+                                          (1 + 32 * 3, 128, 4)):
+        values = design_delta(rng, count, block_size, miniblocks, lambda b, m: rng.randint(0, 64),
+                              minimum_for(rng, low, high), rng.getrandbits(64))
+        stream.delta(values, block_size=block_size, miniblocks=miniblocks)
+
+    # Larger blocks and wider-than-needed widths
+    values = design_delta(rng, 3000, 1024, 16, lambda b, m: rng.randint(0, 64),
+                          minimum_for(rng, low, high), rng.getrandbits(64))
+    stream.delta(values, block_size=1024, miniblocks=16)
+    stream.delta(random_values(rng, 300, 64), block_size=384, miniblocks=4)
+    stream.delta([rng.getrandbits(4) for _ in range(200)], width_floor=33)
+    return stream
+
+
+# Malformed
+
+def raw_page(kind, width, count, payload, byte_count=None, note=""):
+    return model.Page(kind, width, count, payload, byte_count=byte_count, note=note)
+
+
+def case_malformed(rng):
+    stream = Stream()
+    stream.dictionary_page(random_values(rng, 1024, 32), 32)
+    recovery = itertools.count()
+
+    def good_page():
+        small_page(rng, stream, next(recovery) % 5)
+
+    def bad(page, code, expected=()):
+        stream.malformed(page, code, expected)
+        good_page()
+
+    # KIND
+    bad(raw_page(5, 8, 4, bytes(4), note="kind 5"), model.ERR_KIND)
+    bad(raw_page(255, 8, 4, bytes(20), note="kind 255"), model.ERR_KIND)
+    bad(raw_page(9, 8, 4, b"", note="kind 9 with no payload"), model.ERR_KIND)
+
+    # WIDTH
+    bad(raw_page(PLAIN, 0, 4, bytes(4), note="PLAIN width 0"), model.ERR_WIDTH)
+    bad(raw_page(PLAIN, 65, 4, bytes(40), note="PLAIN width 65"), model.ERR_WIDTH)
+    bad(raw_page(DICTIONARY, 0, 4, bytes(4), note="DICTIONARY width 0"), model.ERR_WIDTH)
+    bad(raw_page(HYBRID, 200, 8, b"\x03" + bytes(200), note="HYBRID width 200"), model.ERR_WIDTH)
+    bad(raw_page(HYBRID_DICT, 11, 8, b"\x03" + bytes(11), note="HYBRID_DICT width 11"), model.ERR_WIDTH)
+    bad(raw_page(HYBRID_DICT, 0, 8, b"\x03", note="HYBRID_DICT width 0"), model.ERR_WIDTH)
+
+    # WIDTH of a used miniblock, in the second block
+    values = design_delta(rng, 1 + 128 + 20, 128, 4, lambda b, m: 9, minimum_for(rng), 77)
+
+    def widen(block, data):
+        if block == 1:
+            minimum_length = len(data) - 4 - 32 * 9 // 8
+            data = data[:minimum_length] + bytes([65]) + data[minimum_length + 1:]
+        return data
+
+    payload = model.encode_delta(values, block_hook=widen)
+    bad(raw_page(DELTA, 0, len(values), payload, note="miniblock width 65"), model.ERR_WIDTH, values[:129])
+
+    # COUNT
+    bad(raw_page(PLAIN, 8, 0, bytes(8), note="PLAIN count 0"), model.ERR_COUNT)
+    bad(raw_page(DICTIONARY, 4, 1025, bytes(513), note="DICTIONARY count 1025"), model.ERR_COUNT)
+    first = random_values(rng, 13, 12)
+    runs = [("repeat", first[0], 5), ("packed", first[1:9]), ("raw", b"\x00\x07")]
+    bad(raw_page(HYBRID, 12, 40, model.encode_hybrid(runs, 12), note="repeated run of 0"),
+        model.ERR_COUNT, [first[0]] * 5 + first[1:9])
+    runs = [("packed", first[:8]), ("raw", b"\x01" + bytes(12))]
+    bad(raw_page(HYBRID, 12, 40, model.encode_hybrid(runs, 12), note="bit-packed run of 0"),
+        model.ERR_COUNT, first[:8])
+    payload = model.encode_delta(list(range(10)), header={"total": model.uleb_bytes(11)})
+    bad(raw_page(DELTA, 0, 10, payload, note="delta count 11 for 10"), model.ERR_COUNT)
+
+    # VARINT
+    runs = [("repeat", 5, 3), ("raw", b"\x81\x80\x80\x80\x00" + bytes(16))]
+    bad(raw_page(HYBRID, 4, 20, model.encode_hybrid(runs, 4), note="run header of 5 bytes"),
+        model.ERR_VARINT, [5, 5, 5])
+    for field, data in (("block_size", b"\x80\x81\x00"), ("miniblocks", b"\x84\x00"),
+                        ("total", b"\x8a\x80\x80\x80\x80\x00"), ("first", b"\x82" + b"\x80" * 9 + b"\x00")):
+        payload = model.encode_delta(list(range(10)), header={field: data})
+        bad(raw_page(DELTA, 0, 10, payload, note=f"delta {field} too long"), model.ERR_VARINT)
+    values = design_delta(rng, 1 + 128 + 5, 128, 4, lambda b, m: 3, minimum_for(rng), 9)
+
+    def long_minimum(block, data):
+        if block == 1:
+            return b"\x80" * 10 + b"\x00" + data[1:]
+        return data
+
+    payload = model.encode_delta(values, block_hook=long_minimum)
+    bad(raw_page(DELTA, 0, len(values), payload, note="minimum delta of 11 bytes"),
+        model.ERR_VARINT, values[:129])
+
+    # OVERRUN of a PLAIN and a DICTIONARY payload
+    bad(raw_page(PLAIN, 13, 100, bytes(162), note="PLAIN payload one byte short"), model.ERR_OVERRUN)
+    bad(raw_page(DICTIONARY, 64, 10, bytes(79), note="DICTIONARY payload short"), model.ERR_OVERRUN)
+    bad(raw_page(PLAIN, 1, 5, b"", note="PLAIN with no payload"), model.ERR_OVERRUN)
+
+    # OVERRUN of a run header, a bit-packed run and a repeated value
+    first = random_values(rng, 16, 20)
+    runs = [("packed", first[:8]), ("raw", b"\x83")]
+    bad(raw_page(HYBRID, 20, 30, model.encode_hybrid(runs, 20), note="run header cut"),
+        model.ERR_OVERRUN, first[:8])
+    runs = [("packed", first[:8]), ("repeat", 3, 4)]
+    payload = model.encode_hybrid(runs, 20)
+    bad(raw_page(HYBRID, 20, 30, payload[:-1], note="repeated value cut"),
+        model.ERR_OVERRUN, first[:8])
+    runs = [("repeat", 9, 6), ("packed", first)]
+    payload = model.encode_hybrid(runs, 20)
+    bad(raw_page(HYBRID, 20, 22, payload[:-1], note="bit-packed run cut"),
+        model.ERR_OVERRUN, [9] * 6)
+    bad(raw_page(HYBRID, 20, 22, b"", note="HYBRID with no payload"), model.ERR_OVERRUN)
+    runs = [("packed", [7] * 8), ("raw", b"\x7f")]
+    bad(raw_page(HYBRID_DICT, 10, 600, model.encode_hybrid(runs, 10) + bytes(40),
+                 note="index run cut"), model.ERR_OVERRUN, [stream.dictionary[7]] * 8)
+
+    # OVERRUN of a delta header, a block header and a miniblock
+    payload = model.encode_delta([1 << 62, 3, 4])
+    bad(raw_page(DELTA, 0, 3, payload[:5], note="delta first value cut"), model.ERR_OVERRUN)
+    values = design_delta(rng, 1 + 128 + 40, 128, 4, lambda b, m: 11, minimum_for(rng), 1 << 50)
+    blocks = []
+
+    def record(block, data):
+        blocks.append(data)
+        return data
+
+    payload = model.encode_delta(values, block_hook=record)
+    second = len(payload) - len(blocks[1])
+    minimum_length = next(k for k, b in enumerate(blocks[1]) if b < 0x80) + 1
+    bad(raw_page(DELTA, 0, len(values), payload[:second + minimum_length + 2],
+                 note="block header cut"), model.ERR_OVERRUN, values[:129])
+    cut = second + minimum_length + 4 + 44 + 10
+    bad(raw_page(DELTA, 0, len(values), payload[:cut], note="second miniblock cut"),
+        model.ERR_OVERRUN, values[:129 + 32])
+
+    # BLOCK
+    for field, data, note in (("block_size", b"\x00", "block size 0"),
+                              ("block_size", b"\x64", "block size 100"),
+                              ("block_size", b"\xc0\x01", "block size 192"),
+                              ("miniblocks", b"\x03", "3 miniblocks"),
+                              ("miniblocks", b"\x00", "0 miniblocks"),
+                              ("miniblocks", b"\x20", "32 miniblocks"),
+                              ("miniblocks", b"\x08", "16 values a miniblock")):
+        payload = model.encode_delta(list(range(300)), header={field: data})
+        bad(raw_page(DELTA, 0, 300, payload, note=note), model.ERR_BLOCK)
+    return stream
+
+
+# Run length cases
+
+def case_short_runs(rng):
+    """Repeated runs of 1, 2, 3, 4, 8 and 12 values, each followed by a
+    bit-packed run of 8 values, the shortest a bit-packed run can be."""
+    stream = Stream()
+    for width in (8, 12, 16, 32):
+        runs = []
+        for lap in range(10):
+            for length in (1, 2, 3, 4, 8, 12):
+                runs.append(("repeat", rng.getrandbits(width), length))
+                runs.append(("packed", random_values(rng, 8, width)))
+        count = len(run_values(runs))
+        stream.hybrid(runs, width, count)
+    return stream
+
+
+def case_rate16(rng):
+    stream = Stream()
+    for _ in range(2):
+        count = 504 * 8
+        runs = [("packed", random_values(rng, 504, 16)) for _ in range(8)]
+        stream.hybrid(runs, 16, count)
+    return stream
+
+
+# Cluster cases
+
+def every_kind_pages(rng, stream, total):
+    placed = 0
+    kinds = [PLAIN, HYBRID, HYBRID_DICT, DELTA, DICTIONARY]
+    k = rng.randrange(5)
+    first = k
+    while placed < total or k < first + 5:
+        before = len(stream.pages)
+        small_page(rng, stream, kinds[k % 5])
+        placed += len(stream.pages[before].expected)
+        k += 1
+
+
+def random_filler(rng):
+    return lambda: rng.getrandbits(128)
+
+
+def case_cluster_workload(rng):
+    streams = []
+    queues = []
+    for d in range(DECODERS):
+        stream = Stream()
+        stream.dictionary_page(random_values(rng, 1024, 32), 32)
+        workload_pages(rng, stream, 3000, first_kind=d, smallest=900, largest=1500)
+        streams.append(stream)
+        queues.append([b for page in stream.pages for b in model.page_beats(page.link_words(), d)])
+    return streams, model.interleave_round_robin(queues)
+
+
+def case_cluster_mixed(rng):
+    streams = []
+    queues = []
+    for d in range(DECODERS):
+        stream = Stream()
+        width = rng.choice([16, 64])
+        stream.dictionary_page(random_values(rng, 1024, width), width)
+        every_kind_pages(rng, stream, 600)
+        if d == 5:
+            stream.malformed(raw_page(HYBRID, 20, 30, model.encode_hybrid([("raw", b"\x83")], 20),
+                                      note="run header cut"), model.ERR_OVERRUN)
+            every_kind_pages(rng, stream, 200)
+        streams.append(stream)
+        beats = []
+        for page in stream.pages:
+            words = page.link_words()
+            tail = len(words) % 4 or 4
+            positions = None
+            if tail < 4 and rng.random() < 0.3:
+                positions = sorted(rng.sample(range(4), tail))
+            remainder = page.byte_count % 16
+            keep_bytes = remainder if remainder and rng.random() < 0.5 else 16
+            beats += model.page_beats(words, d, positions, keep_bytes, random_filler(rng))
+        queues.append(beats)
+    return streams, model.interleave_random(queues, rng)
+
+
+def case_cluster_short(rng):
+    streams = []
+    queues = []
+    for d in range(DECODERS):
+        stream = Stream()
+        stream.dictionary_page(random_values(rng, 1024, 64), 64)
+        every_kind_pages(rng, stream, 200)
+        streams.append(stream)
+        queues.append([b for page in stream.pages for b in model.page_beats(page.link_words(), d)])
+    return streams, model.interleave_round_robin(queues)
+
+
+# Main
+
+PARTITION_CASES = {
+    "workload": (case_workload, 101),
+    "kinds": (case_kinds, 102),
+    "malformed": (case_malformed, 103),
+    "conflicts": (case_conflicts, 104),
+    "pairs": (case_pairs, 105),
+    "delta_edges": (case_delta_edges, 106),
+    "short_runs": (case_short_runs, 107),
+    "rate16": (case_rate16, 108),
+}
+
+CLUSTER_CASES = {
+    "cluster_workload": (case_cluster_workload, 201),
+    "cluster_mixed": (case_cluster_mixed, 202),
+    "cluster_short": (case_cluster_short, 203),
+}
+
+
+def write_case(out, name):
+    if name in PARTITION_CASES:
+        build, seed = PARTITION_CASES[name]
+        write_partition(out, name, build(random.Random(seed)))
+    else:
+        build, seed = CLUSTER_CASES[name]
+        streams, beats = build(random.Random(seed))
+        write_cluster(out, name, streams, beats)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the decoder test cases.")
+    parser.add_argument("--out", type=Path, default=REPO / "tests" / "cases")
+    parser.add_argument("names", nargs="*", help="cases to write (all by default)")
+    arguments = parser.parse_args()
+
+    names = arguments.names or list(PARTITION_CASES) + list(CLUSTER_CASES)
+    unknown = [n for n in names if n not in PARTITION_CASES and n not in CLUSTER_CASES]
+    if unknown:
+        parser.error(f"unknown cases: {' '.join(unknown)}")
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    log(f"row lanes {ROW_LANES}, writing to {arguments.out}")
+
+    for name in names:
+        write_case(arguments.out, name)
+    log("done")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
