@@ -126,3 +126,43 @@ Second reading of the plan
      - high
      - A full holding FIFO takes the SRAM port ahead of the aligner, so at most one word a cycle arrives and none is lost; the credits cover the SRAM, the holding FIFO and the read-ahead queue together.
      - Partition bench ``rate16`` and ``backpressure`` (link at one word a cycle), the page buffer's overflow assertion, cluster bench ``mixed``.
+
+Review of the changes
+---------------------
+
+The changes C1, C2 and S1 were reviewed in the same way, against the requirements and the RTL as written, by counting cycles and credits through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - An index group now also passes the two delta stages, so from the extractor's output to ``lane_data`` it takes eight cycles, and the six-cycle figure holds only from the gather's input.
+     - medium
+     - The specification states the figure from the gather's input, where the dictionary gather starts, and an assertion in the gather checks it.
+     - Gather latency assertion in every bench run.
+   * - V2
+     - A link that sends a word every cycle keeps the holding FIFO full, so writes take the port for up to about 250 cycles and the aligner reads nothing meanwhile.
+     - medium
+     - The sender leaves an idle cycle after each word (64 bits a cycle, the decoder's share of the input bound), and the link adapters keep to it; the header cost above 64 bits a cycle at 16 bits a value is stated.
+     - Partition bench ``rate16`` and ``workload``, the bench's link checker, cluster bench ``workload``.
+   * - V3
+     - The lane credit loop is eleven cycles against twelve credits, so one more pipeline stage drops issue to 12 groups in 13 cycles.
+     - low
+     - The loop is written in the plan as its stages, and the credits are kept at the loop plus one.
+     - Partition bench ``workload`` figure.
+   * - V4
+     - ``stat_busy`` falls when a page's last group is issued while up to twelve of its lane words wait in the lane FIFO.
+     - low
+     - ``stat_busy`` stays high while any group is between the issue point and the lane port.
+     - Cluster bench ``apb`` reads STATUS with ``filter_ready`` low.
+   * - V5
+     - The eight-group queue and twelve-group FIFO add about 5,600 flops to the partition.
+     - low
+     - The partition's outline follows its first synthesis (R10).
+     - First synthesis in the run record.

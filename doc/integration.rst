@@ -42,7 +42,7 @@ Throughput
 
 The link carries at most one beat (64 B) a cycle, which is 64 GB/s at 1.0 GHz. This is also the total input rate of the cluster. Once its page buffer holds data, a decoder takes about 8 B of encoded input a cycle, so the link runs near its bound only while the DMA spreads its beats over all eight decoders.
 
-A decoder's link from the dispatcher carries one 16-byte word a cycle, and one beat takes four cycles to leave its adapter. The dispatcher takes beats in arrival order, and a beat for a decoder whose adapter is still busy holds up the beats behind it. To sustain a beat every cycle, rotate the beats over four decoders or more. A burst for a single decoder is absorbed by its page buffer of 4 KB at one word a cycle.
+A decoder's link from the dispatcher carries one 16-byte word every two cycles, which is the decoder's share of the 64-byte bound, so one beat takes eight cycles to leave its adapter. The dispatcher takes beats in arrival order, and a beat for a decoder whose adapter is still busy holds up the beats behind it. To sustain a beat every cycle, rotate the beats over all eight decoders. A burst for a single decoder is absorbed by its page buffer of 4 KB at that rate.
 
 Filter links
 ------------

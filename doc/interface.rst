@@ -107,7 +107,7 @@ Every group, whatever its page kind, passes the decoder's one in-order path, so 
 Dictionary bank conflicts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The four indices of a group are looked up in the four banks. Indices that fall in one bank at one address are served by one read. Indices that fall in one bank at different addresses are served in slot order, one read a cycle, and the group waits until all are served. Conflicts change only the timing, never the values or their order. A page whose indices all fall in one bank at different addresses runs at one value per cycle.
+The four indices of a group are looked up in the four banks. Indices that fall in one bank at one address are served by one read. Indices that fall in one bank at different addresses are served in slot order, one read a cycle, and the group waits until all are served. Conflicts change only the timing, never the values or their order. A page whose indices all fall in one bank at different addresses runs at one value per cycle. With no conflict, the values of an index group reach ``lane_data`` at most six cycles after the group enters the dictionary gather.
 
 Partition ports
 ---------------
@@ -141,7 +141,7 @@ stat_error_code      out  4      code of the last error, held until the next one
 Link
 ~~~~
 
-The sender starts with 256 credits after reset, spends one for each word it sends with ``link_valid`` and gets one back with each ``link_credit`` pulse. It sends at most one word a cycle, and never without a credit. The decoder returns a credit when a word leaves its buffer for the bit aligner, or, for a word that went straight into the aligner, when the aligner takes it. A word sent with a credit is never lost.
+The sender starts with 256 credits after reset, spends one for each word it sends with ``link_valid`` and gets one back with each ``link_credit`` pulse. It never sends without a credit, and never in the cycle after one in which it sent a word, so a decoder takes at most 64 bits a cycle, which is its share of the cluster's input bound. The page buffer's single SRAM port then serves one write and one read in every two cycles while the buffer holds data. The decoder returns a credit when a word leaves its buffer for the bit aligner, or, for a word that went straight into the aligner, when the aligner takes it. A word sent with a credit is never lost.
 
 Lane
 ~~~~
@@ -151,7 +151,7 @@ The decoder starts with 6 lane credits after reset (the depth of the top's stagi
 Control and status
 ~~~~~~~~~~~~~~~~~~
 
-While ``cfg_enable`` is low, a decoder finishes the page that it has started and starts no new one. ``stat_busy`` is high while the decoder holds a page in its buffer or has one in progress.
+While ``cfg_enable`` is low, a decoder finishes the page that it has started and starts no new one. ``stat_busy`` is high while the decoder holds a page in its buffer, has one in progress, or holds decoded values that it has not yet sent.
 
 Cluster ports
 -------------
