@@ -1,0 +1,132 @@
+// Core status and counters
+
+module core_status
+  import pdc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // Decoder status
+  input  logic [DECODERS-1:0]       stat_busy,
+  input  logic [DECODERS-1:0]       stat_page_done,
+  input  logic [DECODERS-1:0]       stat_error,
+  input  logic [DECODERS-1:0][3:0]  stat_error_code,
+  input  logic [DECODERS-1:0][$clog2(LANE_SLOTS+1)-1:0] value_count,
+  output logic [DECODERS-1:0]       busy,
+  output logic [DECODERS-1:0]       error_toggle,
+
+  // CTRL transfer
+  input  logic                      ctrl_request,
+  input  logic [DECODERS-1:0]       ctrl_word,
+  output logic                      ctrl_acknowledge,
+  output logic [DECODERS-1:0]       cfg_enable,
+
+  // Snapshot transfer
+  input  logic                      snapshot_request,
+  output logic                      snapshot_acknowledge,
+  output logic [DECODERS-1:0][31:0] snapshot_pages,
+  output logic [DECODERS-1:0][31:0] snapshot_values,
+  output logic [DECODERS-1:0][31:0] snapshot_errors,
+  output logic [DECODERS-1:0][3:0]  snapshot_error_code
+);
+
+  logic [DECODERS-1:0]       page_done;
+  logic [DECODERS-1:0]       error;
+  logic [DECODERS-1:0][3:0]  error_code;
+  logic [DECODERS-1:0][31:0] pages;
+  logic [DECODERS-1:0][31:0] values;
+  logic [DECODERS-1:0][31:0] errors;
+
+  logic                      ctrl_request_sync;
+  logic                      snapshot_request_sync;
+  logic                      capture;
+  logic                      snapshot_clk;
+
+  // Status inputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+      page_done <= '0;
+      error <= '0;
+      error_code <= '0;
+    end else begin
+      busy <= stat_busy;
+      page_done <= stat_page_done;
+      error <= stat_error;
+      error_code <= stat_error_code;
+    end
+  end
+
+  // Counters and error toggles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pages <= '0;
+      values <= '0;
+      errors <= '0;
+      error_toggle <= '0;
+    end else begin
+      for (int i = 0; i < DECODERS; i++) begin
+        pages[i] <= pages[i] + 32'(page_done[i]);
+        values[i] <= values[i] + 32'(value_count[i]);
+        errors[i] <= errors[i] + 32'(error[i]);
+      end
+      error_toggle <= error_toggle ^ error;
+    end
+  end
+
+  // CTRL handshake, word held stable while the request is high
+  sync_2ff u_ctrl_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ctrl_request),
+    .q     (ctrl_request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_acknowledge <= 1'b0;
+      cfg_enable <= '1;
+    end else begin
+      ctrl_acknowledge <= ctrl_request_sync;
+      if (ctrl_request_sync) begin
+        cfg_enable <= ctrl_word;
+      end
+    end
+  end
+
+  // Snapshot handshake
+  sync_2ff u_snapshot_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (snapshot_request),
+    .q     (snapshot_request_sync)
+  );
+
+  assign capture = snapshot_request_sync & ~snapshot_acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_acknowledge <= 1'b0;
+    end else begin
+      snapshot_acknowledge <= snapshot_request_sync;
+    end
+  end
+
+  // Snapshot registers, copied on one edge
+  clock_gate u_snapshot_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_pages <= pages;
+    snapshot_values <= values;
+    snapshot_errors <= errors;
+    snapshot_error_code <= error_code;
+  end
+
+endmodule

@@ -1,0 +1,155 @@
+// Filter link staging
+
+module filter_link
+  import pdc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  reset_async_n,
+  input  logic                  scan_en,
+
+  // Lane words from the decoder
+  input  logic                  lane_valid,
+  input  logic [LANE_BITS-1:0]  lane_data,
+  input  logic [LANE_SLOTS-1:0] lane_keep,
+  input  logic                  lane_last,
+  output logic                  lane_credit,
+
+  // Filter link
+  output logic                  filter_valid,
+  input  logic                  filter_ready,
+  output logic [LANE_BITS-1:0]  filter_data,
+  output logic [LANE_SLOTS-1:0] filter_keep,
+  output logic                  filter_last,
+
+  // Values taken in, for the counters
+  output logic [$clog2(LANE_SLOTS+1)-1:0] value_count
+);
+
+  // The output register is the head entry, so the queue holds one entry fewer
+  localparam int QUEUE_ENTRIES = STAGE_ENTRIES - 1;
+  localparam int COUNT_BITS = $clog2(QUEUE_ENTRIES + 1);
+  localparam int WORD_BITS = LANE_BITS + LANE_SLOTS + 1;
+  localparam int VALUE_COUNT_BITS = $clog2(LANE_SLOTS + 1);
+
+  logic [WORD_BITS-1:0]  lane_word;
+  logic [WORD_BITS-1:0]  queue [QUEUE_ENTRIES];
+  logic [QUEUE_ENTRIES-1:0] write_select;
+  logic [QUEUE_ENTRIES-1:0] read_select;
+  logic [WORD_BITS-1:0]  queue_head;
+  logic [COUNT_BITS-1:0] queue_count;
+  logic                  queue_empty;
+  logic                  queue_write;
+  logic                  queue_read;
+
+  logic                  out_valid;
+  logic [WORD_BITS-1:0]  out_word;
+  logic                  out_open;
+  logic                  out_load;
+  logic                  out_clk;
+  logic                  take;
+
+  logic [VALUE_COUNT_BITS-1:0] keep_count;
+
+  assign lane_word = {lane_last, lane_keep, lane_data};
+
+  // Transfer only while out of reset
+  assign filter_valid = out_valid & reset_async_n;
+  assign take = filter_valid & filter_ready;
+
+  // Fill the output register from the queue, or straight from the lane
+  assign out_open = ~out_valid | take;
+  assign queue_empty = (queue_count == '0);
+  assign out_load = out_open & (~queue_empty | lane_valid);
+  assign queue_read = out_open & ~queue_empty;
+  assign queue_write = lane_valid & ~(out_open & queue_empty);
+
+  // Count the values of each lane word
+  always_comb begin
+    keep_count = '0;
+    for (int s = 0; s < LANE_SLOTS; s++) begin
+      keep_count = keep_count + VALUE_COUNT_BITS'(lane_keep[s]);
+    end
+  end
+
+  // Queue state, credit and value count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      write_select <= QUEUE_ENTRIES'(1);
+      read_select <= QUEUE_ENTRIES'(1);
+      queue_count <= '0;
+      lane_credit <= 1'b0;
+      value_count <= '0;
+    end else begin
+      out_valid <= out_load | (out_valid & ~take);
+      if (queue_write) begin
+        write_select <= {write_select[QUEUE_ENTRIES-2:0], write_select[QUEUE_ENTRIES-1]};
+      end
+      if (queue_read) begin
+        read_select <= {read_select[QUEUE_ENTRIES-2:0], read_select[QUEUE_ENTRIES-1]};
+      end
+      queue_count <= queue_count + COUNT_BITS'(queue_write) - COUNT_BITS'(queue_read);
+      lane_credit <= take;
+      value_count <= lane_valid ? keep_count : '0;
+    end
+  end
+
+  // Queue entries
+  for (genvar e = 0; e < QUEUE_ENTRIES; e++) begin : gen_entry
+    logic                 entry_clk;
+    logic [WORD_BITS-1:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (queue_write & write_select[e]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= lane_word;
+    end
+
+    assign queue[e] = entry;
+  end
+
+  // Read the head entry
+  always_comb begin
+    queue_head = '0;
+    for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+      queue_head = queue_head | (queue[e] & {WORD_BITS{read_select[e]}});
+    end
+  end
+
+  // Output register
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (out_load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_word <= queue_empty ? lane_word : queue_head;
+  end
+
+  assign {filter_last, filter_keep, filter_data} = out_word;
+
+  // Invariants
+  logic checking;
+
+  check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
+  assert property (@(posedge clk) (checking && rst_n) |-> (queue_count <= COUNT_BITS'(QUEUE_ENTRIES)));
+  assert property (@(posedge clk) (checking && rst_n && queue_write && !queue_read) |-> (queue_count < COUNT_BITS'(QUEUE_ENTRIES)));
+  assert property (@(posedge clk) (checking && rst_n) |-> (int'(queue_count) + int'(out_valid) <= STAGE_ENTRIES));
+  assert property (@(posedge clk) (checking && !rst_n) |-> !filter_valid);
+
+endmodule
