@@ -19,6 +19,15 @@ sdc = ["constraints/decode_cluster.func.sdc"]
 name = "shift"
 sdc = ["constraints/decode_cluster.shift.sdc"]
 
+# Scan ports in functional mode, held by case analysis but still given a budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/models/fakeram_256x64.sv"]

@@ -15,6 +15,23 @@ sdc = ["constraints/page_decoder.func.sdc"]
 name = "shift"
 sdc = ["constraints/page_decoder.shift.sdc"]
 
+# Partition port budgets: 650 ps of each cycle is left to the top
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/models/fakeram_256x64.sv"]

@@ -1,0 +1,86 @@
+# Decode cluster, layout flow
+
+# Clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 30 [get_clocks {core_clk apb_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
+
+# Bound every crossing between the asynchronous clocks to one core_clk period, because the
+# synchronizers and the qualified words assume the data settles within a cycle
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# Drop hold across the crossings, because the clocks have no phase relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Leave scan_en and test_mode free, so that the shift paths get hold repair
+
+# Port electrical
+# Scan chain 15 holds the apb_clk flops, and the other chains core_clk flops
+set core_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set apb_test_inputs [get_ports {scan_in[15]}]
+set resets [get_ports {core_rst_n apb_rst_n}]
+set apb_test_outputs [get_ports {scan_out[15]}]
+set dma_inputs [get_ports {dma_tvalid dma_tdata[*] dma_tkeep[*] dma_tlast dma_tdest[*]}]
+set dma_outputs [get_ports dma_tready]
+set filter_inputs [get_ports {filter_ready[*]}]
+set filter_outputs [get_ports {filter_valid[*] filter_data[*] filter_keep[*] filter_last[*]}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $core_inputs $apb_test_inputs $resets $dma_inputs $filter_inputs $apb_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk apb_clk}]
+set_load 5 [concat $core_outputs $apb_test_outputs $dma_outputs $filter_outputs $apb_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+# DMA link from the adjacent tile
+set_input_delay {*}$core_outside -max 350 $dma_inputs
+set_input_delay {*}$core_outside -min 0 $dma_inputs
+set_output_delay {*}$core_outside -max 350 $dma_outputs
+set_output_delay {*}$core_outside -min 0 $dma_outputs
+
+# Filter links
+set_input_delay {*}$core_outside -max 450 $filter_inputs
+set_input_delay {*}$core_outside -min 0 $filter_inputs
+set_output_delay {*}$core_outside -max 450 $filter_outputs
+set_output_delay {*}$core_outside -min 0 $filter_outputs
+
+# APB and interrupt
+set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Test pins
+set_input_delay {*}$core_outside -max 500 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 500 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$apb_outside -max 4000 $apb_test_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_test_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_test_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_test_outputs
+
+# Resets
+# Bound the asynchronous resets into their synchronizers to one core_clk period, and drop
+# their hold, because they are asserted at any time and released through two stages.
+# The bound ends at the clear pins, because the test-mode bypass is a shift path here.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
+set_false_path -hold -from $resets -to [all_registers -async_pins]
+
+# Bound the test controls by the shift period, because they change only while the clocks run at 10 ns
+set_max_delay 10000 -from [get_ports {scan_en test_mode}]
