@@ -112,7 +112,7 @@ The four indices of a group are looked up in the four banks. Indices that fall i
 Partition ports
 ---------------
 
-All ports are on ``core_clk``. Every input is captured by a flop near its pin and every output comes from a flop.
+All ports are on ``core_clk``. Every input is captured by a flop near its pin and every output comes from a flop. Because ``core_rst_n`` passes its own input flop, the partition leaves reset on the edge after the first one that samples ``core_rst_n`` high, and a link word offered before that edge is ignored. The top releases the partitions and its own link adapters on the same edge, so this never costs a word there.
 
 ===================  ===  =====  ============================================================
 Port                 Dir  Bits   Description
@@ -243,7 +243,7 @@ No port accepts a transfer while the logic behind it is in reset. ``dma_tready``
 A reset of one domain leaves the other working.
 
 - Core reset alone: the decoders' buffers, the beat buffers and the staging FIFOs are cleared, and pages in progress are lost, so the DMA restarts each decoder's stream at a page header. APB accesses go on. SNAPSHOT completes at once with every copy at 0, STATUS bit 8 reads 1, and a CTRL write is held and sent when the core domain leaves reset.
-- APB reset alone: the APB registers take their reset values and ``irq`` falls. Decoding goes on, with the decoders keeping their enables until the APB side sends CTRL's reset value after the reset ends. No error that happened before the APB reset ended sets an IRQ_STATUS bit.
+- APB reset alone: the APB registers take their reset values, and ``irq`` falls on the first ``apb_clk`` edge after ``apb_rst_n`` falls. Decoding goes on, with the decoders keeping their enables until the APB side sends CTRL's reset value after the reset ends. No error that happened before the APB reset ended sets an IRQ_STATUS bit.
 
 Test mode
 ---------

@@ -721,7 +721,7 @@ def case_cluster_workload(rng):
     for d in range(DECODERS):
         stream = Stream()
         stream.dictionary_page(random_values(rng, 1024, 32), 32)
-        workload_pages(rng, stream, 3000, first_kind=d, smallest=900, largest=1500)
+        workload_pages(rng, stream, 40000, first_kind=d, smallest=2000, largest=4000)
         streams.append(stream)
         queues.append([b for page in stream.pages for b in model.page_beats(page.link_words(), d)])
     return streams, model.interleave_round_robin(queues)

@@ -1,0 +1,1177 @@
+// Decode cluster testbench
+
+`timescale 1ns/1ps
+
+module decode_cluster_tb;
+
+  import pdc_pkg::*;
+
+  // Case storage and run limits
+  localparam int DMA_DEPTH = 16384;
+  localparam int FILTER_DEPTH = 131072;
+  localparam int META_DEPTH = 32;
+  localparam int LINK_WORDS_MAX = 16384;
+  localparam int CYCLE_LIMIT = 600000;
+  localparam int STALL_LIMIT = 20000;
+  localparam int ERROR_LIMIT = 10;
+  localparam int APB_WAIT_LIMIT = 8;
+  localparam int POLL_LIMIT = 40;
+  localparam real APB_PERIOD_NS = 10.0;
+
+  // Core reset releases on edge 5 after the rise, so the first beat moves on edge 6
+  localparam int CORE_LEAVE_EDGE = 2 + RESET_PIPE_STAGES;
+  localparam int FIRST_TAKE_EDGE = CORE_LEAVE_EDGE + 1;
+
+  // Register map
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h004;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_SNAPSHOT = 12'h010;
+  localparam logic [11:0] ADDR_ERROR_CODE = 12'h014;
+  localparam logic [11:0] ADDR_COUNTERS = 12'h100;
+
+  // Ports
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [CLUSTER_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [CLUSTER_SCAN_CHAINS-1:0] scan_out;
+  logic dma_tvalid = 1'b0;
+  logic dma_tready;
+  logic [4*LINK_BITS-1:0] dma_tdata = '0;
+  logic [4*LINK_BITS/8-1:0] dma_tkeep = '0;
+  logic dma_tlast = 1'b0;
+  logic [2:0] dma_tdest = '0;
+  logic [DECODERS-1:0] filter_valid;
+  logic [DECODERS-1:0] filter_ready = '0;
+  logic [DECODERS*LANE_BITS-1:0] filter_data;
+  logic [DECODERS*LANE_SLOTS-1:0] filter_keep;
+  logic [DECODERS-1:0] filter_last;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic irq;
+
+  decode_cluster dut (
+    .core_clk     (core_clk),
+    .apb_clk      (apb_clk),
+    .core_rst_n   (core_rst_n),
+    .apb_rst_n    (apb_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .dma_tvalid   (dma_tvalid),
+    .dma_tready   (dma_tready),
+    .dma_tdata    (dma_tdata),
+    .dma_tkeep    (dma_tkeep),
+    .dma_tlast    (dma_tlast),
+    .dma_tdest    (dma_tdest),
+    .filter_valid (filter_valid),
+    .filter_ready (filter_ready),
+    .filter_data  (filter_data),
+    .filter_keep  (filter_keep),
+    .filter_last  (filter_last),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .irq          (irq)
+  );
+
+  // Clocks
+  real period_ns = 1.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Offset the register clock so that its edges never meet the core edges
+  initial begin
+    #(0.35);
+    forever begin
+      #(APB_PERIOD_NS / 2.0);
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  // Case contents
+  logic [583:0] dma_words [DMA_DEPTH];
+  logic [271:0] filter_words [FILTER_DEPTH];
+  logic [31:0] meta_words [META_DEPTH];
+  int dma_count = 0;
+  int filter_count = 0;
+  int meta_count = 0;
+  int expect_word [DECODERS][LINK_WORDS_MAX];
+  int expect_count [DECODERS];
+  string case_dir = "tests/cases";
+  string case_name = "";
+  string test_name = "";
+  int seed = 1;
+
+  // DMA sender
+  int dma_order [DMA_DEPTH];
+  int dma_position = 0;
+  int beats_taken [DECODERS];
+  bit dma_live = 1'b0;
+  bit dma_gaps = 1'b0;
+
+  // Filter checker
+  int link_index [DECODERS];
+  longint link_values [DECODERS];
+  longint total_values = 0;
+  int first_word_cycle = -1;
+  int last_word_cycle = -1;
+  int links_started = 0;
+  int window_first_cycle = -1;
+  longint window_base_values = 0;
+  longint cycle_base_values = 0;
+  bit ready_random = 1'b0;
+  logic [DECODERS-1:0] ready_held_low = '0;
+  int held = 3;
+
+  // Core reset tracking
+  int core_edges = 0;
+  bit core_quiet_grace = 1'b1;
+  bit first_take_pending = 1'b0;
+  int first_takes = 0;
+
+  // Run state
+  int cycle = 0;
+  int progress_cycle = 0;
+  bit stall_allowed = 1'b0;
+  int complete_streams = 0;
+  bit stream_counted = 1'b0;
+  int failures = 0;
+  bit finished = 1'b0;
+
+  // Report one failed check
+  task automatic fail_check(input string message);
+    failures++;
+    if (failures <= ERROR_LIMIT) begin
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    end
+    if (failures >= ERROR_LIMIT) begin
+      end_run();
+    end
+  endtask
+
+  // Print the verdict and stop
+  task automatic end_run();
+    int words;
+    finished = 1'b1;
+    words = 0;
+    for (int i = 0; i < DECODERS; i++) begin
+      words += link_index[i];
+    end
+    $display("%s: case %s, %0d of %0d beats, %0d filter words, %0d values, cycle %0d",
+             test_name, case_name, dma_position, dma_count, words, total_values, cycle);
+    if (failures > 0) begin
+      $display("BENCH FAIL %s: %0d failed checks", test_name, failures);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Check that every line of a case file is plain hex of its width
+  task automatic check_format(input string path, input int digits, input int words);
+    int file;
+    int lines;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail_check($sformatf("cannot open %s", path));
+      return;
+    end
+    lines = 0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() > 0 && line[line.len() - 1] == "\n") begin
+        line = line.substr(0, line.len() - 2);
+      end
+      if (line.len() != digits) begin
+        fail_check($sformatf("%s line %0d has %0d digits, expected %0d", path, lines + 1, line.len(), digits));
+      end
+      for (int i = 0; i < line.len(); i++) begin
+        if (!((line[i] >= "0" && line[i] <= "9") || (line[i] >= "a" && line[i] <= "f") || (line[i] >= "A" && line[i] <= "F"))) begin
+          fail_check($sformatf("%s line %0d is not plain hex", path, lines + 1));
+          break;
+        end
+      end
+      lines++;
+    end
+    $fclose(file);
+    if (lines != words + 1) begin
+      fail_check($sformatf("%s has %0d lines, expected %0d words and the end line", path, lines, words));
+    end
+  endtask
+
+  // Read one case and sort the filter words by link
+  task automatic load_case(input string name);
+    string base;
+    int link;
+    base = {case_dir, "/", name};
+    case_name = name;
+    for (int i = 0; i < DMA_DEPTH; i++) begin
+      dma_words[i] = '0;
+    end
+    for (int i = 0; i < FILTER_DEPTH; i++) begin
+      filter_words[i] = '0;
+    end
+    for (int i = 0; i < META_DEPTH; i++) begin
+      meta_words[i] = '0;
+    end
+    $readmemh({base, ".dma.hex"}, dma_words);
+    $readmemh({base, ".filter.hex"}, filter_words);
+    $readmemh({base, ".meta.hex"}, meta_words);
+
+    // Find the end lines
+    dma_count = -1;
+    for (int i = 0; i < DMA_DEPTH && dma_count < 0; i++) begin
+      if (dma_words[i][583]) begin
+        dma_count = i;
+        if (dma_words[i][582:0] != '0) fail_check($sformatf("%s.dma.hex line %0d: end marker with data", name, i));
+      end else if (dma_words[i][582:580] != '0) begin
+        fail_check($sformatf("%s.dma.hex line %0d: unused bits set", name, i));
+      end
+    end
+    filter_count = -1;
+    for (int i = 0; i < FILTER_DEPTH && filter_count < 0; i++) begin
+      if (filter_words[i][271]) begin
+        filter_count = i;
+        if (filter_words[i][270:0] != '0) fail_check($sformatf("%s.filter.hex line %0d: end marker with data", name, i));
+      end else if (filter_words[i][270:267] != '0 || filter_words[i][263:261] != '0) begin
+        fail_check($sformatf("%s.filter.hex line %0d: unused bits set", name, i));
+      end
+    end
+    meta_count = -1;
+    for (int i = 0; i < META_DEPTH && meta_count < 0; i++) begin
+      if (meta_words[i] == 32'h8000_0000) begin
+        meta_count = i;
+      end
+    end
+    if (dma_count <= 0 || filter_count < 0 || meta_count < 25) begin
+      $display("ERROR %s: case %s is missing, empty or has no end line (dma %0d, filter %0d, meta %0d)",
+               test_name, base, dma_count, filter_count, meta_count);
+      failures++;
+      end_run();
+    end
+    // Check the line format
+    check_format({base, ".dma.hex"}, 146, dma_count);
+    check_format({base, ".filter.hex"}, 68, filter_count);
+    check_format({base, ".meta.hex"}, 8, meta_count);
+
+    if (meta_words[24] != ROW_LANES) begin
+      fail_check($sformatf("case %s was written for %0d row lanes, the design has %0d", name, meta_words[24], ROW_LANES));
+    end
+
+    // Sort the expected words by link
+    for (int i = 0; i < DECODERS; i++) begin
+      expect_count[i] = 0;
+    end
+    for (int i = 0; i < filter_count; i++) begin
+      link = int'(filter_words[i][266:264]);
+      if (expect_count[link] < LINK_WORDS_MAX) begin
+        expect_word[link][expect_count[link]] = i;
+        expect_count[link]++;
+      end else begin
+        fail_check($sformatf("case %s has over %0d words for link %0d", name, LINK_WORDS_MAX, link));
+      end
+    end
+    $display("%s: case %s, %0d beats, %0d filter words", test_name, name, dma_count, filter_count);
+  endtask
+
+  // Clear the bench's side of a stream, beats of the first mask first
+  task automatic begin_stream(input logic [DECODERS-1:0] first_mask);
+    int position;
+    position = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < dma_count; i++) begin
+        if (first_mask[dma_words[i][579:577]] == (pass == 0)) begin
+          dma_order[position] = i;
+          position++;
+        end
+      end
+    end
+    dma_position = 0;
+    stream_counted = 1'b0;
+    total_values = 0;
+    first_word_cycle = -1;
+    last_word_cycle = -1;
+    links_started = 0;
+    window_first_cycle = -1;
+    window_base_values = 0;
+    for (int i = 0; i < DECODERS; i++) begin
+      link_index[i] = 0;
+      link_values[i] = 0;
+      beats_taken[i] = 0;
+    end
+    progress_cycle = cycle;
+  endtask
+
+  // Compare one filter word with the case
+  task automatic check_filter_word(input int link);
+    logic [260:0] expected;
+    logic [260:0] got;
+    int keep_count;
+    got = {filter_last[link], filter_keep[4*link +: 4], filter_data[256*link +: 256]};
+    if (link_index[link] >= expect_count[link]) begin
+      fail_check($sformatf("extra word %0d on filter link %0d: last %0b keep %04b data %064h",
+                           link_index[link], link, got[260], got[259:256], got[255:0]));
+      link_index[link]++;
+      return;
+    end
+    expected = filter_words[expect_word[link][link_index[link]]][260:0];
+    if (got != expected) begin
+      fail_check($sformatf("word %0d of filter link %0d (%s): expected last %0b keep %04b data %064h, got last %0b keep %04b data %064h",
+                           link_index[link], link, case_name, expected[260], expected[259:256], expected[255:0],
+                           got[260], got[259:256], got[255:0]));
+    end
+    keep_count = $countones(got[259:256]);
+    link_values[link] += keep_count;
+    total_values += keep_count;
+    if (first_word_cycle < 0) begin
+      first_word_cycle = cycle;
+    end
+    if (link_index[link] == 0) begin
+      links_started++;
+      if (links_started == links_expected()) begin
+        window_first_cycle = cycle;
+        window_base_values = cycle_base_values;
+      end
+    end
+    last_word_cycle = cycle;
+    link_index[link]++;
+  endtask
+
+  // Links that carry words in the case
+  function automatic int links_expected();
+    int links;
+    links = 0;
+    for (int i = 0; i < DECODERS; i++) begin
+      if (expect_count[i] > 0) links++;
+    end
+    return links;
+  endfunction
+
+  // Whether every beat is taken and every word seen
+  function automatic bit stream_done();
+    bit done;
+    done = dma_position >= dma_count;
+    for (int i = 0; i < DECODERS; i++) begin
+      if (link_index[i] < expect_count[i]) done = 1'b0;
+    end
+    return done;
+  endfunction
+
+  // Words seen on the links of a mask
+  function automatic int words_on(input logic [DECODERS-1:0] mask);
+    int words;
+    words = 0;
+    for (int i = 0; i < DECODERS; i++) begin
+      if (mask[i]) words += link_index[i];
+    end
+    return words;
+  endfunction
+
+  // Core clock loop
+  always @(posedge core_clk) begin
+    int beat;
+    bit taken;
+    if (!finished) begin
+      cycle++;
+
+      // Count edges since the core reset rose
+      if (!core_rst_n) begin
+        core_edges = 0;
+      end else if (core_edges < 1000) begin
+        core_edges++;
+      end
+
+      // Quiet ports until the core domain has left reset
+      // A reset that is low from time zero acts only on the first edge, so the first two edges are not judged.
+      if ((!core_rst_n || core_edges <= CORE_LEAVE_EDGE) && !(core_quiet_grace && cycle <= 2)) begin
+        if (dma_tready) fail_check($sformatf("dma_tready high in core reset (edge %0d after the rise)", core_edges));
+        if (filter_valid != '0) fail_check($sformatf("filter_valid %02h in core reset (edge %0d after the rise)", filter_valid, core_edges));
+      end
+
+      // First beat after a core reset
+      taken = dma_tvalid && dma_tready;
+      if (core_rst_n && core_edges == FIRST_TAKE_EDGE && first_take_pending) begin
+        first_take_pending = 1'b0;
+        if (!dma_tvalid) begin
+          fail_check("no beat offered for the first edge after the core reset");
+        end else if (!taken) begin
+          fail_check($sformatf("first beat after the core reset not taken on edge %0d after the rise", FIRST_TAKE_EDGE));
+        end else begin
+          first_takes++;
+          $display("%s: cycle %0d, first beat after the core reset taken on edge %0d after the rise", test_name, cycle, core_edges);
+        end
+      end
+
+      // Beats taken
+      if (taken) begin
+        if (dma_live) begin
+          beats_taken[dma_tdest]++;
+          dma_position++;
+          progress_cycle = cycle;
+          if (dma_position % 250 == 0) begin
+            $display("%s: cycle %0d, %0d of %0d beats, %0d values", test_name, cycle, dma_position, dma_count, total_values);
+          end
+        end else begin
+          fail_check("beat taken while the bench offers none");
+        end
+      end
+
+      // Filter words
+      cycle_base_values = total_values;
+      for (int i = 0; i < DECODERS; i++) begin
+        if (filter_valid[i] && filter_ready[i]) begin
+          check_filter_word(i);
+          progress_cycle = cycle;
+        end
+      end
+
+      // Offer the next beat once the last one is taken
+      if (!(dma_live && dma_tvalid && !taken)) begin
+        if (dma_live && dma_position < dma_count && !(dma_gaps && $urandom_range(0, 99) < 30)) begin
+          beat = dma_order[dma_position];
+          dma_tvalid <= 1'b1;
+          dma_tdata <= dma_words[beat][511:0];
+          dma_tkeep <= dma_words[beat][575:512];
+          dma_tlast <= dma_words[beat][576];
+          dma_tdest <= dma_words[beat][579:577];
+        end else begin
+          dma_tvalid <= 1'b0;
+          dma_tdata <= '0;
+          dma_tkeep <= '0;
+          dma_tlast <= 1'b0;
+          dma_tdest <= '0;
+        end
+      end
+
+      // Filter ready
+      for (int i = 0; i < DECODERS; i++) begin
+        if (ready_held_low[i]) begin
+          filter_ready[i] <= 1'b0;
+        end else if (ready_random) begin
+          filter_ready[i] <= $urandom_range(0, 99) < 65;
+        end else begin
+          filter_ready[i] <= 1'b1;
+        end
+      end
+
+      // Watchdogs
+      if (cycle > CYCLE_LIMIT) begin
+        fail_check($sformatf("watchdog: no verdict after %0d cycles", CYCLE_LIMIT));
+        end_run();
+      end
+      if (dma_live && !stall_allowed && !stream_done() && cycle - progress_cycle > STALL_LIMIT) begin
+        fail_check($sformatf("watchdog: no progress for %0d cycles (%0d of %0d beats, dma_tready %0b, filter_valid %02h)",
+                             STALL_LIMIT, dma_position, dma_count, dma_tready, filter_valid));
+        end_run();
+      end
+    end
+  end
+
+  // Ports go quiet as soon as the core reset falls
+  always @(negedge core_rst_n) begin
+    #(0.1);
+    if (dma_tready) fail_check("dma_tready high just after core_rst_n fell");
+    if (filter_valid != '0) fail_check("filter_valid high just after core_rst_n fell");
+  end
+
+  // APB transfer
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, output int waits);
+    @(posedge apb_clk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write_data;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    waits = 0;
+    read_data = '0;
+    error = 1'b0;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_pready) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits > APB_WAIT_LIMIT) begin
+        fail_check($sformatf("APB access to %03h not completed after %0d wait states", address, waits));
+        break;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+  endtask
+
+  // Register write that expects no wait state and no error
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    int waits;
+    apb_access(1'b1, address, data, read_data, error, waits);
+    if (waits != 0) fail_check($sformatf("write to %03h took %0d wait states", address, waits));
+    if (error) fail_check($sformatf("write to %03h answered pslverr", address));
+  endtask
+
+  // Register read that expects no wait state and no error
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    apb_access(1'b0, address, '0, data, error, waits);
+    if (waits != 0) fail_check($sformatf("read of %03h took %0d wait states", address, waits));
+    if (error) fail_check($sformatf("read of %03h answered pslverr", address));
+  endtask
+
+  // Read and compare the masked bits
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      fail_check($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+    end
+  endtask
+
+  // Wait until STATUS shows no transfer pending
+  task automatic wait_transfers_idle(input string what);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    apb_read(ADDR_STATUS, data);
+    while (data[10:9] != 2'b00 && polls < POLL_LIMIT) begin
+      apb_read(ADDR_STATUS, data);
+      polls++;
+    end
+    if (data[10:9] != 2'b00) fail_check($sformatf("%s: STATUS %03h still shows a transfer pending", what, data[10:0]));
+  endtask
+
+  // Take a snapshot and wait until it is readable
+  task automatic snapshot(input string what, output int polls);
+    logic [31:0] data;
+    apb_write(ADDR_SNAPSHOT, 32'h1);
+    polls = 0;
+    apb_read(ADDR_SNAPSHOT, data);
+    while (data[0] && polls < POLL_LIMIT) begin
+      apb_read(ADDR_SNAPSHOT, data);
+      polls++;
+    end
+    if (data[0]) fail_check($sformatf("%s: snapshot not taken after %0d polls", what, polls));
+  endtask
+
+  // Compare the snapshot with the meta counts of the streams since the core reset
+  task automatic check_counters(input string what);
+    logic [31:0] data;
+    logic [31:0] codes;
+    int polls;
+    int factor;
+    factor = complete_streams;
+    snapshot(what, polls);
+    apb_read(ADDR_ERROR_CODE, codes);
+    for (int i = 0; i < DECODERS; i++) begin
+      apb_read(ADDR_COUNTERS + 12'(16 * i), data);
+      if (data != factor * meta_words[3 * i]) fail_check($sformatf("%s: PAGES of decoder %0d reads %0d, expected %0d", what, i, data, factor * meta_words[3 * i]));
+      apb_read(ADDR_COUNTERS + 12'(16 * i + 4), data);
+      if (data != factor * meta_words[3 * i + 1]) fail_check($sformatf("%s: VALUES of decoder %0d reads %0d, expected %0d", what, i, data, factor * meta_words[3 * i + 1]));
+      apb_read(ADDR_COUNTERS + 12'(16 * i + 8), data);
+      if (data != factor * meta_words[3 * i + 2]) fail_check($sformatf("%s: ERRORS of decoder %0d reads %0d, expected %0d", what, i, data, factor * meta_words[3 * i + 2]));
+      if (meta_words[3 * i + 2] == 0 && codes[4 * i +: 4] != 4'd0) begin
+        fail_check($sformatf("%s: ERROR_CODE of decoder %0d is %0d with no malformed page", what, i, codes[4 * i +: 4]));
+      end
+      if (meta_words[3 * i + 2] != 0 && (codes[4 * i +: 4] < 4'd1 || codes[4 * i +: 4] > 4'd6)) begin
+        fail_check($sformatf("%s: ERROR_CODE of decoder %0d is %0d after a malformed page", what, i, codes[4 * i +: 4]));
+      end
+    end
+    $display("%s: cycle %0d, snapshot after %0d polls matches %0d times the meta counts, ERROR_CODE %08h", what, cycle, polls, factor, codes);
+  endtask
+
+  // Snapshot that must read zero everywhere
+  task automatic check_counters_zero(input string what, input int poll_limit);
+    logic [31:0] data;
+    int polls;
+    snapshot(what, polls);
+    if (polls > poll_limit) fail_check($sformatf("%s: snapshot took %0d polls", what, polls));
+    apb_expect(ADDR_ERROR_CODE, 32'hFFFF_FFFF, 32'h0, what);
+    for (int i = 0; i < DECODERS; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        apb_expect(ADDR_COUNTERS + 12'(16 * i + 4 * k), 32'hFFFF_FFFF, 32'h0, what);
+      end
+    end
+  endtask
+
+  // Malformed decoders of the case
+  function automatic logic [7:0] error_mask();
+    logic [7:0] mask;
+    for (int i = 0; i < DECODERS; i++) begin
+      mask[i] = meta_words[3 * i + 2] != 0;
+    end
+    return mask;
+  endfunction
+
+  // Wait for the end of a stream and its trailing words
+  task automatic wait_for_stream(input string what);
+    while (!stream_done()) begin
+      @(posedge core_clk);
+    end
+    repeat (200) @(posedge core_clk);
+    if (filter_valid != '0) fail_check($sformatf("%s: filter_valid %02h after the last word", what, filter_valid));
+    if (!stream_counted) begin
+      complete_streams++;
+      stream_counted = 1'b1;
+    end
+    $display("%s: cycle %0d, stream %s complete, %0d beats, %0d values", what, cycle, case_name, dma_position, total_values);
+  endtask
+
+  // Idle STATUS and IRQ_STATUS after a complete stream
+  task automatic check_idle(input string what, input logic [7:0] irq_bits);
+    wait_transfers_idle(what);
+    apb_expect(ADDR_STATUS, 32'h0000_07FF, 32'h0, what);
+    apb_expect(ADDR_IRQ_STATUS, 32'h0000_00FF, {24'h0, irq_bits}, what);
+  endtask
+
+  // Wait until a quarter of the words have arrived while beats remain
+  task automatic wait_mid_traffic();
+    while (words_on('1) < expect_words_on('1) / 4) begin
+      @(posedge core_clk);
+    end
+    if (dma_position >= dma_count) fail_check("every beat taken before the middle of the traffic");
+  endtask
+
+  // Core reset pulse, asserted and released between core edges
+  task automatic core_reset(input int low_cycles, input bit resume);
+    @(posedge core_clk);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b0;
+    dma_live = 1'b0;
+    complete_streams = 0;
+    stream_counted = 1'b1;
+    repeat (low_cycles - 1) @(posedge core_clk);
+    #(0.8 * period_ns);
+    if (resume) begin
+      begin_stream('1);
+      dma_live = 1'b1;
+      first_take_pending = 1'b1;
+    end
+    @(posedge core_clk);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Minimum core reset, in whole core cycles
+  function automatic int core_min_cycles();
+    int cycles;
+    cycles = 8;
+    while (real'(cycles) * period_ns < 4.0 * APB_PERIOD_NS) begin
+      cycles++;
+    end
+    return cycles;
+  endfunction
+
+  // Minimum APB reset, in nanoseconds
+  function automatic real apb_min_ns();
+    real length;
+    length = 4.0 * APB_PERIOD_NS;
+    if (8.0 * period_ns > length) begin
+      length = 8.0 * period_ns;
+    end
+    return length + 0.2;
+  endfunction
+
+  // APB reset pulse, asserted and released between APB edges
+  task automatic apb_reset();
+    realtime fall;
+    @(posedge apb_clk);
+    #(3.0);
+    apb_rst_n = 1'b0;
+    fall = $realtime;
+    @(posedge apb_clk);
+    #(0.1);
+    if (irq) fail_check("irq high after the first APB edge in reset");
+    #(fall + apb_min_ns() - $realtime);
+    apb_rst_n = 1'b1;
+
+    // Let the synchronizer release the APB domain
+    repeat (3) @(posedge apb_clk);
+  endtask
+
+  // Stream with some decoders disabled, then enabled
+  task automatic check_enables(input logic [7:0] enabled, input string what);
+    int words;
+    logic [31:0] data;
+    $display("%s: cycle %0d, decoders %02h enabled, sending their beats first", what, cycle, enabled);
+    dma_live = 1'b0;
+    @(posedge core_clk);
+    begin_stream(enabled);
+    dma_live = 1'b1;
+    stall_allowed = 1'b1;
+
+    // Wait for the enabled links and for the DMA to stall on the others
+    while (!(words_on(enabled) >= expect_words_on(enabled) && (dma_position >= dma_count || cycle - progress_cycle > 400))) begin
+      @(posedge core_clk);
+      if (cycle - progress_cycle > STALL_LIMIT) begin
+        fail_check($sformatf("%s: enabled links stopped at %0d of %0d words", what, words_on(enabled), expect_words_on(enabled)));
+        end_run();
+      end
+    end
+    repeat (200) @(posedge core_clk);
+    words = words_on(~enabled);
+    if (words != 0) fail_check($sformatf("%s: %0d words on the links of disabled decoders", what, words));
+    apb_read(ADDR_STATUS, data);
+    if (data[7:0] != ~enabled) fail_check($sformatf("%s: STATUS busy %02h with decoders %02h enabled", what, data[7:0], enabled));
+
+    // Enable the rest
+    apb_write(ADDR_CTRL, 32'hFF);
+    stall_allowed = 1'b0;
+    progress_cycle = cycle;
+    wait_for_stream(what);
+  endtask
+
+  // Expected words on the links of a mask
+  function automatic int expect_words_on(input logic [DECODERS-1:0] mask);
+    int words;
+    words = 0;
+    for (int i = 0; i < DECODERS; i++) begin
+      if (mask[i]) words += expect_count[i];
+    end
+    return words;
+  endfunction
+
+  // Workload at full rate
+  task automatic run_workload();
+    real rate;
+    wait_for_stream("workload");
+
+    // Measure from the cycle in which the last link delivers its first value
+    rate = real'(total_values - window_base_values) / real'(last_word_cycle - window_first_cycle + 1);
+    $display("workload: %0d values from cycle %0d, when every link has started, to cycle %0d",
+             total_values - window_base_values, window_first_cycle, last_word_cycle);
+    $display("FIGURE values_per_cycle %.3f", rate);
+    rate = real'(total_values) / real'(last_word_cycle - first_word_cycle + 1);
+    $display("workload: %0d values from the first at cycle %0d", total_values, first_word_cycle);
+    $display("FIGURE all_values_per_cycle %.3f", rate);
+    $display("FIGURE cycles %0d", last_word_cycle - first_word_cycle + 1);
+    check_idle("workload", error_mask());
+    check_counters("workload");
+  endtask
+
+  // One link held not ready until the DMA stops
+  task automatic run_held_link();
+    int others_at_stall;
+    int low_cycles;
+    $display("held_link: filter link %0d held not ready", held);
+
+    // Wait until dma_tready stays low
+    low_cycles = 0;
+    while (low_cycles < 500 && dma_position < dma_count) begin
+      @(posedge core_clk);
+      low_cycles = dma_tready ? 0 : low_cycles + 1;
+    end
+    if (dma_position >= dma_count) fail_check("every beat taken while a filter link was held");
+    others_at_stall = words_on(~(8'h1 << held));
+    $display("held_link: cycle %0d, dma_tready low, %0d beats taken (%0d for decoder %0d), %0d words on the other links",
+             cycle, dma_position, beats_taken[held], held, others_at_stall);
+    if (others_at_stall == 0) fail_check("the other links stopped before dma_tready fell");
+    if (beats_taken[held] < BUFFER_WORDS / 4) fail_check($sformatf("dma_tready fell after %0d beats for the held decoder", beats_taken[held]));
+    if (link_index[held] != 0) fail_check("words moved on the held link");
+    if (!filter_valid[held]) fail_check("no word waiting on the held link");
+
+    // Release and expect a word on the first edge
+    @(posedge core_clk);
+    ready_held_low[held] = 1'b0;
+    repeat (3) @(posedge core_clk);
+    if (link_index[held] == 0) fail_check("no word on the held link on the first edge after release");
+    stall_allowed = 1'b0;
+    progress_cycle = cycle;
+    wait_for_stream("held_link");
+    check_idle("held_link", error_mask());
+    check_counters("held_link");
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic run_core_reset();
+    // Long core reset with APB accesses inside
+    wait_mid_traffic();
+    $display("core_reset: cycle %0d, long core reset after %0d beats and %0d values", cycle, dma_position, total_values);
+    fork
+      core_reset(1500, 1'b0);
+      begin
+        repeat (6) @(posedge apb_clk);
+        apb_expect(ADDR_STATUS, 32'h0000_0100, 32'h0000_0100, "STATUS in core reset");
+        check_counters_zero("snapshot in core reset", 1);
+        apb_write(ADDR_CTRL, 32'h0F);
+        apb_expect(ADDR_CTRL, 32'h0000_00FF, 32'h0F, "CTRL in core reset");
+        apb_expect(ADDR_STATUS, 32'h0000_0100, 32'h0000_0100, "STATUS in core reset");
+      end
+    join
+    wait (core_edges > FIRST_TAKE_EDGE + 2);
+    repeat (10) @(posedge apb_clk);
+    apb_expect(ADDR_STATUS, 32'h0000_0100, 32'h0, "STATUS after core reset");
+
+    // CTRL written in reset reaches the decoders once the core domain is out
+    check_enables(8'h0F, "core_reset");
+    check_idle("core_reset", error_mask());
+    check_counters("core_reset");
+
+    // Minimum core reset in mid-traffic, first beat on the stated edge
+    begin_stream('1);
+    dma_live = 1'b1;
+    wait_mid_traffic();
+    $display("core_reset: cycle %0d, minimum core reset of %0d cycles", cycle, core_min_cycles());
+    first_takes = 0;
+    core_reset(core_min_cycles(), 1'b1);
+    wait (core_edges > FIRST_TAKE_EDGE);
+    @(posedge core_clk);
+    if (first_takes != 1) fail_check("first beat after the minimum core reset not seen");
+    wait_for_stream("core_reset");
+    check_idle("core_reset", error_mask());
+    check_counters("core_reset");
+  endtask
+
+  // APB reset alone in mid-traffic
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int words_before;
+    int beats_before;
+    realtime reset_start;
+    apb_write(ADDR_IRQ_ENABLE, 32'hA5);
+    apb_write(ADDR_CTRL, 32'hFF);
+    wait_mid_traffic();
+    words_before = words_on('1);
+    beats_before = dma_position;
+    $display("apb_reset: cycle %0d, APB reset of %.1f ns under a read", cycle, apb_min_ns());
+
+    // Reset under an access in progress
+    @(posedge apb_clk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= ADDR_CTRL;
+    #(3.0);
+    apb_rst_n = 1'b0;
+    reset_start = $realtime;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    while ($realtime < reset_start + apb_min_ns() - APB_PERIOD_NS) begin
+      @(posedge apb_clk);
+      if (apb_pready) fail_check("apb_pready high in APB reset");
+      if (irq) fail_check("irq high in APB reset");
+    end
+
+    // Drop the access, release, and start another in the first cycle after
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    #(reset_start + apb_min_ns() - $realtime);
+    apb_rst_n = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDR_IRQ_ENABLE;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_pready) break;
+      waits++;
+      if (waits > APB_WAIT_LIMIT) begin
+        fail_check("access after the APB reset not completed");
+        break;
+      end
+    end
+    data = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    $display("apb_reset: cycle %0d, access after the reset completed with %0d wait states, data %08h", cycle, waits, data);
+    if (error || data[7:0] != 8'h00) fail_check($sformatf("IRQ_ENABLE reads %08h (pslverr %0b) after the APB reset", data, error));
+    if (words_on('1) <= words_before || dma_position <= beats_before) fail_check("decoding stopped during the APB reset");
+    apb_expect(ADDR_CTRL, 32'h0000_00FF, 32'hFF, "CTRL after APB reset");
+    apb_expect(ADDR_IRQ_STATUS, 32'h0000_00FF, 32'h0, "IRQ_STATUS after APB reset");
+    if (irq) fail_check("irq high after the APB reset");
+    wait_for_stream("apb_reset");
+    check_idle("apb_reset", error_mask());
+    check_counters("apb_reset");
+  endtask
+
+  // Register map, counters and interrupt
+  task automatic run_apb();
+    logic [31:0] data;
+    logic [31:0] codes;
+    logic [7:0] bad;
+    bit error;
+    int waits;
+    logic [11:0] unmapped [9];
+
+    // Reset values
+    wait_transfers_idle("reset values");
+    apb_expect(ADDR_CTRL, 32'h0000_00FF, 32'hFF, "CTRL reset value");
+    apb_expect(ADDR_IRQ_ENABLE, 32'h0000_00FF, 32'h0, "IRQ_ENABLE reset value");
+    apb_expect(ADDR_IRQ_STATUS, 32'h0000_00FF, 32'h0, "IRQ_STATUS reset value");
+    apb_expect(ADDR_STATUS, 32'h0000_07FF, 32'h0, "STATUS reset value");
+    apb_expect(ADDR_SNAPSHOT, 32'h0000_0001, 32'h0, "SNAPSHOT reset value");
+    apb_expect(ADDR_ERROR_CODE, 32'hFFFF_FFFF, 32'h0, "ERROR_CODE reset value");
+    for (int i = 0; i < DECODERS; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        apb_expect(ADDR_COUNTERS + 12'(16 * i + 4 * k), 32'hFFFF_FFFF, 32'h0, "counter reset value");
+      end
+    end
+    if (irq) fail_check("irq high after reset");
+
+    // Read and write registers
+    apb_write(ADDR_CTRL, 32'h5A);
+    apb_expect(ADDR_CTRL, 32'h0000_00FF, 32'h5A, "CTRL write");
+    apb_write(ADDR_CTRL, 32'hFF);
+    apb_expect(ADDR_CTRL, 32'h0000_00FF, 32'hFF, "CTRL write");
+    apb_write(ADDR_IRQ_ENABLE, 32'h3C);
+    apb_expect(ADDR_IRQ_ENABLE, 32'h0000_00FF, 32'h3C, "IRQ_ENABLE write");
+    apb_write(ADDR_IRQ_ENABLE, 32'hC3);
+    apb_expect(ADDR_IRQ_ENABLE, 32'h0000_00FF, 32'hC3, "IRQ_ENABLE write");
+    apb_write(ADDR_IRQ_ENABLE, 32'h00);
+
+    // Read-only registers ignore writes
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_write(ADDR_ERROR_CODE, 32'hFFFF_FFFF);
+    apb_write(ADDR_COUNTERS + 12'h014, 32'hFFFF_FFFF);
+    apb_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    wait_transfers_idle("read-only writes");
+    apb_expect(ADDR_STATUS, 32'h0000_07FF, 32'h0, "STATUS after a write");
+    apb_expect(ADDR_ERROR_CODE, 32'hFFFF_FFFF, 32'h0, "ERROR_CODE after a write");
+    apb_expect(ADDR_COUNTERS + 12'h014, 32'hFFFF_FFFF, 32'h0, "VALUES after a write");
+    apb_expect(ADDR_IRQ_STATUS, 32'h0000_00FF, 32'h0, "IRQ_STATUS after a write");
+
+    // Unmapped addresses answer pslverr, read 0 and change nothing
+    unmapped = '{12'h018, 12'h01C, 12'h0FC, 12'h10C, 12'h17C, 12'h180, 12'h200, 12'hFFC, 12'h002};
+    foreach (unmapped[n]) begin
+      apb_access(1'b1, unmapped[n], 32'hFFFF_FFFF, data, error, waits);
+      if (!error || waits != 0) fail_check($sformatf("write to unmapped %03h: pslverr %0b, %0d wait states", unmapped[n], error, waits));
+      apb_access(1'b0, unmapped[n], 32'h0, data, error, waits);
+      if (!error || waits != 0 || data != 32'h0) fail_check($sformatf("read of unmapped %03h: pslverr %0b, data %08h", unmapped[n], error, data));
+    end
+    apb_expect(ADDR_CTRL, 32'h0000_00FF, 32'hFF, "CTRL after unmapped writes");
+    apb_expect(ADDR_IRQ_ENABLE, 32'h0000_00FF, 32'h0, "IRQ_ENABLE after unmapped writes");
+
+    // Stream with a malformed page and the interrupt masked
+    $display("apb: cycle %0d, registers checked, sending %s with IRQ_ENABLE 0", cycle, case_name);
+    begin_stream('1);
+    dma_live = 1'b1;
+    while (!stream_done()) begin
+      @(posedge apb_clk);
+      if (irq) fail_check("irq high with IRQ_ENABLE 0");
+    end
+    wait_for_stream("apb");
+    bad = error_mask();
+    check_idle("apb", bad);
+    check_counters("apb");
+    if (bad == 8'h00) fail_check("the case holds no malformed page");
+
+    // Interrupt follows IRQ_STATUS and IRQ_ENABLE
+    apb_write(ADDR_IRQ_ENABLE, {24'h0, ~bad});
+    repeat (3) @(posedge apb_clk);
+    if (irq) fail_check("irq high with the malformed decoders masked");
+    apb_write(ADDR_IRQ_ENABLE, 32'hFF);
+    repeat (3) @(posedge apb_clk);
+    if (!irq) fail_check("irq low with IRQ_ENABLE set");
+
+    // Write one to clear
+    apb_write(ADDR_IRQ_STATUS, {24'h0, ~bad});
+    apb_expect(ADDR_IRQ_STATUS, 32'h0000_00FF, {24'h0, bad}, "IRQ_STATUS after clearing other bits");
+    if (!irq) fail_check("irq fell when other bits were cleared");
+    apb_write(ADDR_IRQ_STATUS, {24'h0, bad});
+    apb_expect(ADDR_IRQ_STATUS, 32'h0000_00FF, 32'h0, "IRQ_STATUS after clearing");
+    repeat (3) @(posedge apb_clk);
+    if (irq) fail_check("irq high after IRQ_STATUS was cleared");
+
+    // Same stream again with the interrupt enabled, counts doubled
+    $display("apb: cycle %0d, sending %s again with IRQ_ENABLE ff", cycle, case_name);
+    begin_stream('1);
+    dma_live = 1'b1;
+    wait_for_stream("apb");
+    repeat (3) @(posedge apb_clk);
+    if (!irq) fail_check("irq low after a malformed page with IRQ_ENABLE set");
+    check_idle("apb", bad);
+    check_counters("apb");
+
+    // APB reset drops irq and forgets earlier errors
+    apb_reset();
+    repeat (4) @(posedge apb_clk);
+    if (irq) fail_check("irq high after the APB reset");
+    wait_transfers_idle("after APB reset");
+    apb_expect(ADDR_IRQ_STATUS, 32'h0000_00FF, 32'h0, "IRQ_STATUS after APB reset");
+    apb_expect(ADDR_IRQ_ENABLE, 32'h0000_00FF, 32'h0, "IRQ_ENABLE after APB reset");
+    apb_expect(ADDR_SNAPSHOT, 32'h0000_0001, 32'h0, "SNAPSHOT after APB reset");
+    apb_write(ADDR_IRQ_ENABLE, 32'hFF);
+    repeat (20) @(posedge apb_clk);
+    if (irq) fail_check("an error from before the APB reset raised irq");
+    check_counters("apb");
+  endtask
+
+  // Minimum resets from a random start and during clock crossings
+  task automatic run_reset_min();
+    logic [31:0] ctrl_value;
+    int polls;
+    int step;
+    string reset_names [3];
+    string transfer_names [2];
+    reset_names = '{"core reset", "APB reset", "both resets"};
+    transfer_names = '{"CTRL", "snapshot"};
+
+    // Both resets together from the start
+    wait_for_stream("reset_min");
+    check_idle("reset_min", error_mask());
+    check_counters("reset_min");
+
+    // Each reset alone, then both together, in mid-traffic
+    for (int which = 0; which < 3; which++) begin
+      begin_stream('1);
+      dma_live = 1'b1;
+      wait_mid_traffic();
+      $display("reset_min: cycle %0d, %s at minimum length", cycle, reset_names[which]);
+      fork
+        if (which != 1) core_reset(core_min_cycles(), 1'b1);
+        if (which != 0) apb_reset();
+      join
+      wait_for_stream("reset_min");
+      check_idle("reset_min", error_mask());
+      apb_expect(ADDR_CTRL, 32'h0000_00FF, 32'hFF, "CTRL after minimum reset");
+      check_counters("reset_min");
+    end
+
+    // Reset in each cycle of a CTRL transfer and of a snapshot
+    step = 3;
+    for (int reset_kind = 0; reset_kind < 2; reset_kind++) begin
+      for (int transfer = 0; transfer < 2; transfer++) begin
+        ctrl_value = 32'hFF;
+        for (int offset = 0; offset <= 130; offset += step) begin
+          if (transfer == 0) begin
+            ctrl_value = (offset / step) % 2 ? 32'h3C : 32'hC3;
+            apb_write(ADDR_CTRL, ctrl_value);
+          end else begin
+            apb_write(ADDR_SNAPSHOT, 32'h1);
+          end
+          repeat (offset) @(posedge core_clk);
+          if (reset_kind == 0) begin
+            core_reset(core_min_cycles(), 1'b0);
+          end else begin
+            apb_reset();
+            ctrl_value = 32'hFF;
+          end
+          wait_transfers_idle($sformatf("%s %0d ns into a %s transfer", reset_names[reset_kind], offset, transfer_names[transfer]));
+          apb_expect(ADDR_CTRL, 32'h0000_00FF, ctrl_value, "CTRL after a reset in a transfer");
+          apb_expect(ADDR_SNAPSHOT, 32'h0000_0001, 32'h0, "SNAPSHOT after a reset in a transfer");
+          snapshot("snapshot after a reset in a transfer", polls);
+        end
+        $display("reset_min: cycle %0d, %s at every %0d ns of a %s transfer", cycle, reset_names[reset_kind], step, transfer_names[transfer]);
+
+        // Decoders follow the register after the last reset
+        if (transfer == 0) begin
+          check_enables(ctrl_value[7:0], "reset_min");
+          check_idle("reset_min", error_mask());
+          check_counters("reset_min");
+        end
+      end
+    end
+  endtask
+
+  // Runs
+  initial begin
+    for (int i = 0; i < DECODERS; i++) begin
+      expect_count[i] = 0;
+      link_index[i] = 0;
+      link_values[i] = 0;
+      beats_taken[i] = 0;
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
+    case_name = "cluster_workload";
+    if (test_name == "mixed" || test_name == "apb") begin
+      case_name = "cluster_mixed";
+    end else if (test_name == "reset_min") begin
+      case_name = "cluster_short";
+    end
+    void'($value$plusargs("case=%s", case_name));
+    if (test_name == "mixed") begin
+      dma_gaps = 1'b1;
+      ready_random = 1'b1;
+    end
+    if (test_name == "held_link") begin
+      if (!$value$plusargs("held=%d", held)) begin
+        held = 3;
+      end
+      ready_held_low[held] = 1'b1;
+      stall_allowed = 1'b1;
+    end
+    $display("%s: row lanes %0d, core_clk period %.3f ns, apb_clk period %.1f ns", test_name, DECODERS * ROW_LANES, period_ns, APB_PERIOD_NS);
+    $display("FIGURE row_lanes %0d", DECODERS * ROW_LANES);
+    load_case(case_name);
+
+    // Both resets from the start, the first beat offered at once
+    begin_stream('1);
+    dma_live = test_name != "apb";
+    first_take_pending = dma_live;
+    #(apb_min_ns());
+    @(posedge core_clk);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    core_quiet_grace = 1'b0;
+    repeat (4) @(posedge apb_clk);
+
+    if (test_name == "workload") begin
+      run_workload();
+    end else if (test_name == "mixed") begin
+      wait_for_stream("mixed");
+      check_idle("mixed", error_mask());
+      check_counters("mixed");
+    end else if (test_name == "held_link") begin
+      run_held_link();
+    end else if (test_name == "core_reset") begin
+      run_core_reset();
+    end else if (test_name == "apb_reset") begin
+      run_apb_reset();
+    end else if (test_name == "reset_min") begin
+      run_reset_min();
+    end else if (test_name == "apb") begin
+      run_apb();
+    end else begin
+      fail_check($sformatf("unknown test %s", test_name));
+    end
+    end_run();
+  end
+
+endmodule
