@@ -1,6 +1,6 @@
 {
   "top": "page_decoder",
-  "files": ["rtl/common/pdc_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/sram_256x128.sv", "rtl/common/sram_256x64.sv", "rtl/decoder/*.sv"],
+  "files": ["rtl/common/pdc_pkg.sv", "rtl/common/check_enable.sv", "rtl/common/clock_gate.sv", "rtl/common/sram_256x128.sv", "rtl/common/sram_256x64.sv", "rtl/decoder/*.sv"],
   "inc": [],
   "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},

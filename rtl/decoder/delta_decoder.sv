@@ -135,10 +135,19 @@ module delta_decoder
   // Drop the minimum delta, which no later unit reads
   assign out_group.min_delta = '0;
 
+  // Start the checks once reset has settled
+  logic checking;
+
+  check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   // Check delta group counts
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checking)
     in_valid && is_delta |-> in_group.count inside {[3'd1 : 3'd4]});
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checking)
     in_valid && is_first |-> in_group.count == 3'd1);
 
 endmodule

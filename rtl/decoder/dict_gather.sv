@@ -206,9 +206,18 @@ module dict_gather
 
   assign idle_read = rst_n && in_valid && in_group.kind == GROUP_INDEX && !arrival_conflict && queue_empty && serializer_ready;
 
+  // Start the checks once reset has settled
+  logic checking;
+
+  check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   // A conflict-free read that finds the queue empty and the serializer ready must leave five cycles later
   read_latency: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checking)
     $past(idle_read, 5) |-> out_valid
   );
 

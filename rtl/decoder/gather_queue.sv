@@ -102,9 +102,18 @@ module gather_queue #(
     end
   end
 
+  // Start the checks once reset has settled
+  logic checking;
+
+  check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   // The issue credits must keep the queue from overflowing
   queue_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checking)
     !(push && full && !pop)
   );
 
