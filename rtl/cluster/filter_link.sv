@@ -133,7 +133,16 @@ module filter_link
   );
 
   always_ff @(posedge out_clk) begin
-    out_word <= queue_empty ? lane_word : queue_head;
+    out_word[LANE_BITS-1:0] <= queue_empty ? lane_word[LANE_BITS-1:0] : queue_head[LANE_BITS-1:0];
+  end
+
+  // Reset keep and last, so that no control output is unknown after reset
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      out_word[WORD_BITS-1:LANE_BITS] <= '0;
+    end else begin
+      out_word[WORD_BITS-1:LANE_BITS] <= queue_empty ? lane_word[WORD_BITS-1:LANE_BITS] : queue_head[WORD_BITS-1:LANE_BITS];
+    end
   end
 
   assign {filter_last, filter_keep, filter_data} = out_word;

@@ -17,9 +17,14 @@ module check_enable (
     reset_edges = '0;
   end
 
+  // Count only a reset that is known to be low, so an unknown reset in a four-state run never enables the checks
   always_ff @(posedge clk) begin
     if (reset_edges != SETTLED) begin
-      reset_edges <= rst_n ? '0 : reset_edges + 3'd1;
+      if (rst_n) begin
+        reset_edges <= '0;
+      end else if (!rst_n) begin
+        reset_edges <= reset_edges + 3'd1;
+      end
     end
   end
 

@@ -153,8 +153,17 @@ module lane_output
 
   always_ff @(posedge port_gated_clk) begin
     lane_data <= selected.data;
-    lane_keep <= selected.keep;
-    lane_last <= selected.last;
+  end
+
+  // Reset keep and last, so that no control output is unknown after reset
+  always_ff @(posedge port_gated_clk) begin
+    if (!rst_n) begin
+      lane_keep <= '0;
+      lane_last <= 1'b0;
+    end else begin
+      lane_keep <= selected.keep;
+      lane_last <= selected.last;
+    end
   end
 
   // Start the checks once reset has settled
