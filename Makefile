@@ -1,0 +1,49 @@
+# Page decode cluster
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include model/cases.mk
+include flow/page_decoder.mk
+include flow/decode_cluster.mk
+include scripts/checks.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CHECK_OUT := build/signoff
+
+.PHONY: help test ci ci-bench ci-early check-lock signoff signoff-page_decoder signoff-decode_cluster
+
+help:
+	@echo "make test             the checks that CI runs on every landing"
+	@echo "make cases            regenerate tests/cases from the reference model"
+	@echo "make page_decoder-place, decode_cluster-place   the layout flows through placement"
+	@echo "make signoff          every level through the sign-off command"
+
+# CI gate, in the order of cost
+test: ci
+
+ci: model-test ci-bench ci-flow test-floorplan-check ci-equiv ci-early
+
+# Bench, design and lock checks of both levels
+ci-bench:
+	$(SIGNOFF) run signoff/page_decoder.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/ci_bench_page_decoder
+	$(SIGNOFF) run signoff/decode_cluster.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/ci_bench_decode_cluster
+
+# Constraints and taps of each level before routing
+ci-early: $(PD_BUILD)/5_2_place.def $(DC_SYNTH_NETLIST)
+	$(SIGNOFF) run signoff/page_decoder.toml --early $(PD_BUILD)/5_2_place.def -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/early_page_decoder
+	$(SIGNOFF) run signoff/decode_cluster.toml --early $(DC_SYNTH_NETLIST) -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/early_decode_cluster
+
+check-lock:
+	$(SIGNOFF) lock
+
+# Whole sign-off of every level, partition first
+signoff: signoff-page_decoder signoff-decode_cluster
+
+signoff-page_decoder:
+	$(SIGNOFF) run signoff/page_decoder.toml -j $(SIGNOFF_JOBS)
+
+signoff-decode_cluster:
+	$(SIGNOFF) run signoff/decode_cluster.toml -j $(SIGNOFF_JOBS)
