@@ -1,0 +1,85 @@
+# Decode cluster top flow
+
+DC_REVISION ?= base
+DC_BUILD := build/decode_cluster/$(DC_REVISION)
+DC_STAMPS := $(DC_BUILD)/stamps
+DC_LOGS := $(DC_BUILD)/logs
+DC_FLOW := flow/decode_cluster
+DC_COMMON := flow/common/platform.tcl flow/common/checks.tcl $(DC_FLOW)/settings.tcl
+DC_SDC := constraints/decode_cluster.flow.sdc
+
+# The partition as a hardened block, timed by its slow view
+DC_VIEWS := build/page_decoder/views
+DC_PARTITION_LEF := $(DC_VIEWS)/page_decoder.lef
+DC_PARTITION_LIB := $(DC_VIEWS)/page_decoder_SS.lib
+DC_PLACE_HOOKS ?= tools/cluster_place.tcl
+DC_RUN = BUILD=$(DC_BUILD) SETTINGS=$(DC_FLOW)/settings.tcl REVISION=$(DC_REVISION) \
+  PARTITION_LEF=$(DC_PARTITION_LEF) PARTITION_LIB=$(DC_PARTITION_LIB) TOP_SDC=$(DC_SDC) \
+  PLACE_HOOKS=$(DC_PLACE_HOOKS)
+
+# RTL of the top; the partition's own file declares the black box
+DC_RTL := rtl/common/pdc_pkg.sv $(filter-out rtl/common/pdc_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/cluster/*.sv)) rtl/decoder/page_decoder.sv
+
+.PHONY: dc-force decode_cluster-synth decode_cluster-floorplan decode_cluster-scan decode_cluster-power \
+  decode_cluster-global decode_cluster-place decode_cluster-picture check-cluster-floorplan
+
+$(DC_STAMPS) $(DC_LOGS) $(DC_BUILD)/reports $(DC_BUILD)/synth:
+	mkdir -p $@
+
+# Record the hashes of a stage's inputs and its command, so that it reruns on a change of content alone
+define dc_inputs
+$(DC_STAMPS)/$(1).inputs: $(2) dc-force | $(DC_STAMPS)
+	@{ sha256sum $(2); echo '$(3) $(DC_REVISION)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Views of the partition
+$(DC_PARTITION_LEF) $(DC_PARTITION_LIB): $(DC_VIEWS)/done
+
+# Synthesis
+$(eval $(call dc_inputs,synth,$(DC_RTL) $(DC_SDC) $(DC_PARTITION_LIB) tools/synth_decode_cluster.tcl tools/synth_libraries.tcl,$(SYNTHESIS_TOP)))
+$(DC_BUILD)/synth/decode_cluster.v: $(DC_STAMPS)/synth.inputs | $(DC_BUILD)/synth $(DC_LOGS)
+	@echo "synthesis: decode_cluster"
+	rm -rf $(DC_BUILD)/synth/stages
+	$(SYNTHESIS_TOP) $(DC_SDC) $(DC_BUILD)/synth $(DC_PARTITION_LIB) $(DC_RTL) > $(DC_LOGS)/1_synth.log 2>&1 || { tail -n 20 $(DC_LOGS)/1_synth.log; exit 1; }
+	@grep -E 'FLOW-040' $(DC_LOGS)/1_synth.log || true
+
+# Layout stages, each from the checkpoint before it
+define dc_stage
+$(eval $(call dc_inputs,$(1),$(DC_FLOW)/$(2).tcl $(DC_COMMON) $(DC_SDC) $(DC_PARTITION_LEF) $(DC_PARTITION_LIB) $(3),$(LAYOUT)))
+$(DC_BUILD)/$(1).odb: $(DC_STAMPS)/$(1).inputs | $(DC_LOGS) $(DC_BUILD)/reports
+	@echo "layout: decode_cluster $(1)"
+	$(DC_RUN) $(LAYOUT) $(DC_FLOW)/$(2).tcl > $(DC_LOGS)/$(1).log 2>&1 || { tail -n 20 $(DC_LOGS)/$(1).log; exit 1; }
+	$(LOG_GATE) $(DC_LOGS)/$(1).log
+endef
+
+$(eval $(call dc_stage,2_floorplan,floorplan,$(DC_BUILD)/synth/decode_cluster.v $(DC_FLOW)/pins_base.tcl))
+$(eval $(call dc_stage,3_scan,scan_swap,$(DC_BUILD)/2_floorplan.odb))
+$(eval $(call dc_stage,4_power,power,$(DC_BUILD)/3_scan.odb))
+$(eval $(call dc_stage,5_1_global,place_global,$(DC_BUILD)/4_power.odb))
+$(eval $(call dc_stage,5_2_place,place_detail,$(DC_BUILD)/5_1_global.odb $(DC_PLACE_HOOKS)))
+
+# Netlist and placed layout for the early sign-off run
+DC_SYNTH_NETLIST := $(DC_BUILD)/synth/decode_cluster.v
+DC_PLACED_DEF := $(DC_BUILD)/5_2_place.def
+$(DC_PLACED_DEF): $(DC_BUILD)/5_2_place.odb
+
+decode_cluster-synth: $(DC_BUILD)/synth/decode_cluster.v
+decode_cluster-floorplan: $(DC_BUILD)/2_floorplan.odb
+decode_cluster-scan: $(DC_BUILD)/3_scan.odb
+decode_cluster-power: $(DC_BUILD)/4_power.odb
+decode_cluster-global: $(DC_BUILD)/5_1_global.odb
+decode_cluster-place: $(DC_BUILD)/5_2_place.odb
+
+# Picture of the placed top, drawn by OpenROAD from the DEF
+$(DC_BUILD)/5_2_place.png: $(DC_BUILD)/5_2_place.odb $(DC_FLOW)/picture.tcl
+	BUILD=$(DC_BUILD) STAGE=5_2_place PARTITION_LEF=$(DC_PARTITION_LEF) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(DC_FLOW)/picture.tcl > $(DC_LOGS)/picture.log 2>&1 || { tail -n 20 $(DC_LOGS)/picture.log; exit 1; }
+
+decode_cluster-picture: $(DC_BUILD)/5_2_place.png
+
+# Check the placed top against its floorplan, pin plan and scan targets
+check-cluster-floorplan: $(DC_BUILD)/5_2_place.odb
+	$(DC_RUN) STAGE=5_2_place $(LAYOUT) scripts/check_cluster_floorplan.tcl > $(DC_LOGS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|cluster floorplan check)' $(DC_LOGS)/check_floorplan.log; exit $$status

@@ -1,0 +1,129 @@
+# Cluster top global placement and scan stitching
+
+source flow/common/platform.tcl
+set_thread_count $threads
+read_platform
+read_lef $::env(PARTITION_LEF)
+read_liberty $::env(PARTITION_LIB)
+read_stage 4_power
+read_constraints $::env(TOP_SDC)
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Place by wire length alone
+# Timing-driven placement repaired paths before the link and lane wires had
+# settled and added about 90,000 buffers, so timing is left to the repairs
+# after placement.
+global_placement -density 0.6
+
+# Find the clock port behind a register, through clock gates and buffers
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set gate [$driver findITerm CLK]
+    if {$gate eq "NULL"} { set gate [$driver findITerm A] }
+    if {$gate eq "NULL"} { return "" }
+    set net [$gate getNet]
+  }
+  return ""
+}
+
+# Sort the scan flops of each clock along a serpentine of horizontal bands from the north
+set band [expr {round(10.0 * $dbu)}]
+set top [[$block getDieArea] yMax]
+set flops [dict create core_clk {} apb_clk {}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  set clock [clock_source $inst]
+  if {![dict exists $flops $clock]} {
+    error "scan flop [$inst getName] is clocked from '$clock'"
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {($top - $y) / $band}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  dict lappend flops $clock [list $row $key $inst]
+}
+dict for {clock members} $flops {
+  set members [lsort -integer -index 1 $members]
+  dict set flops $clock [lmap entry [lsort -integer -index 0 $members] { lindex $entry 2 }]
+  puts "scan: $clock has [llength [dict get $flops $clock]] scan flops"
+}
+
+proc port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Stitch one chain from its scan_in to its scan_out
+# A chain never ends on a synchronizer's first stage, so such a flop at the
+# end trades places with the nearest flop before it that is not one.
+proc stitch {chain members} {
+  global block synchronizer_first_stage
+  set last [expr {[llength $members] - 1}]
+  for {set i $last} {$i > 0} {incr i -1} {
+    if {![regexp $synchronizer_first_stage [[lindex $members $i] getName]]} break
+  }
+  if {$i != $last} {
+    set end [lindex $members $i]
+    set members [lreplace $members $i $i]
+    lappend members $end
+  }
+  set previous [port_net "scan_in\[$chain\]"]
+  foreach inst $members {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # Move the scan output off its tie onto the last flop's output net
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set loads [lsearch -all -inline -not [lmap iterm [$tied getITerms] { $iterm isOutputSignal }] 1]
+    if {[llength $loads] == 0} {
+      foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
+      odb::dbNet_destroy $tied
+    }
+  }
+  puts "scan: chain $chain has [llength $members] flops, ends on [[lindex $members end] getName]"
+}
+
+# Cut the core flops into equal chains and give the APB flops one of their own
+set members [dict get $flops core_clk]
+set count [llength $members]
+set chains [llength $core_chains]
+for {set i 0} {$i < $chains} {incr i} {
+  set first [expr {$i * $count / $chains}]
+  set last [expr {($i + 1) * $count / $chains - 1}]
+  stitch [lindex $core_chains $i] [lrange $members $first $last]
+}
+stitch $apb_chain [dict get $flops apb_clk]
+
+# Buffer scan_en and the other wide nets into trees
+estimate_parasitics -placement
+set_max_fanout 32 [current_design]
+repair_design
+set scan_en_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+puts "scan: scan_en port drives $scan_en_loads loads after buffering"
+
+# Check the constraints once every scan input is connected
+require_clean_setup
+
+write_stage 5_1_global
+write_verilog $build/5_1_global.v

@@ -1,0 +1,57 @@
+# Cluster top power grid
+
+source flow/common/platform.tcl
+set_thread_count $threads
+read_platform
+read_lef $::env(PARTITION_LEF)
+read_liberty $::env(PARTITION_LIB)
+read_stage 3_scan
+
+set block [ord::get_db_block]
+
+# Connect the supplies of the cells and of the partitions
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails in the rows, M7 straps over the whole die and the M8 and M9 mesh
+# Every via up to M7 takes a cut pitch of 0.078 um, or the V6 cuts break their
+# spacing rule, and M8 to M9 takes 0.114 um for the same reason.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $strap_width_upper -pitch $strap_pitch_upper -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $strap_width_upper -pitch $strap_pitch_upper -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Drop the M7 straps onto the partitions' M6 straps
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master -grid_over_boundary
+add_pdn_stripe -grid partition -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 -offset 1.0
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
+
+pdngen
+
+# Stop on any supply pin left open
+set open {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} { lappend open [$inst getName]/[[$iterm getMTerm] getName] }
+  }
+}
+if {[llength $open]} {
+  error "[llength $open] supply pins unconnected, first [lrange $open 0 4]"
+}
+puts "power: every supply pin connected"
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+puts "power: grid connected"
+
+write_stage 4_power
