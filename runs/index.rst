@@ -1,0 +1,85 @@
+Run record
+==========
+
+Each row is one run of a level's flow, with the figure that it reached. Slack is at the slow corner (SS, 0.63 V, 100 C) with estimated parasitics until routing, against the 1.0 ns core_clk with 30 ps of setup uncertainty and 5% derates. Hold is at the same corner before the clock tree. A short record of each run that decided something follows the table under its identifier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - Cells
+     - Area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+   * - P1
+     - page_decoder
+     - before d70b044
+     - placement
+     - 23,412
+     - 105.2 x 172.3 die
+     - met
+     - 0
+     - -5
+     - not run
+     - not run
+   * - P2
+     - page_decoder
+     - before 530ac3a
+     - placement
+     - 40,772
+     - 144.7 x 172.3 die
+     - -80, then +64.5
+     - not recorded
+     - -6.7
+     - not run
+     - not run
+   * - P3
+     - page_decoder
+     - before 530ac3a
+     - placement
+     - 45,715
+     - 151.4 x 172.3 die
+     - +46.9
+     - 0
+     - -6.7
+     - not run
+     - not run
+   * - P4
+     - page_decoder
+     - c3738aa
+     - placement
+     - 45,588
+     - 149.9 x 172.5 die, 7,364 cells
+     - +47.6
+     - 0
+     - -6.6
+     - not run
+     - not run
+   * - T1
+     - decode_cluster base
+     - b4bf614
+     - placement
+     - 43,996 synthesized, 59,209 placed
+     - 390 x 578 die (partition of 105.2 um)
+     - -369
+     - -23,100
+     - +17
+     - 1,139,464 (trial global route)
+     - not run
+   * - T1n
+     - decode_cluster narrow
+     - b4bf614
+     - placement
+     - 59,325 placed
+     - 366.6 x 578 die
+     - -533
+     - not recorded
+     - +15
+     - not run
+     - not run
