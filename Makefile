@@ -13,7 +13,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 CHECK_OUT := build/signoff
 
-.PHONY: help test ci ci-bench ci-early check-lock signoff signoff-page_decoder signoff-decode_cluster
+.PHONY: help test ci ci-bench ci-bench-page_decoder ci-bench-decode_cluster ci-own-checks ci-early check-lock signoff signoff-page_decoder signoff-decode_cluster
 
 help:
 	@echo "make test             the checks that CI runs on every landing"
@@ -24,12 +24,22 @@ help:
 # CI gate, in the order of cost
 test: ci
 
-ci: model-test ci-bench ci-flow test-floorplan-check ci-equiv ci-early
+ci: model-test ci-bench ci-flow test-floorplan-check ci-equiv ci-early ci-own-checks
 
-# Bench, design and lock checks of both levels
+# Bench, mutants, design and lock checks of both levels, side by side
 ci-bench:
+	$(MAKE) -j 2 ci-bench-page_decoder ci-bench-decode_cluster
+
+ci-bench-page_decoder:
 	$(SIGNOFF) run signoff/page_decoder.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/ci_bench_page_decoder
-	$(SIGNOFF) run signoff/decode_cluster.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/ci_bench_decode_cluster
+
+ci-bench-decode_cluster:
+	$(SIGNOFF) run signoff/decode_cluster.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/ci_bench_decode_cluster
+
+# Own checks that need no routed layout
+ci-own-checks: $(PD_BUILD)/5_2_place.def
+	$(MAKE) check-four-state-page_decoder check-four-state-decode_cluster check-scan-shift-page_decoder check-slvt-page_decoder
+	$(MAKE) test-own-checks
 
 # Constraints and taps of each level before routing
 ci-early: $(PD_BUILD)/5_2_place.def $(DC_SYNTH_NETLIST)
