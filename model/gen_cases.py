@@ -315,11 +315,12 @@ def mixed_runs(rng, count, width, draw=None):
     return runs
 
 
-def case_kinds(rng):
-    stream = Stream()
-    stream.dictionary_page(random_values(rng, 1024, 64), 64)
+def case_kinds(rng, stream=None, widths=KIND_WIDTHS, largest_dictionary=1024, entry_width=64):
+    stream = stream or Stream()
+    stream.dictionary_page(random_values(rng, 1024, entry_width), entry_width)
     fills = [b"", b"\xa5\x5a\xff\x00\x3c"]
-    for n, width in enumerate(KIND_WIDTHS):
+    for width in widths:
+        n = KIND_WIDTHS.index(width)
         fill = fills[n % 2]
 
         # PLAIN with fields at bits 0 and 127, on both words of a window
@@ -329,7 +330,7 @@ def case_kinds(rng):
         stream.plain([MASK64 >> (64 - width)] * rng.randint(1, 9), width, fill=fill[::-1])
 
         # DICTIONARY, then indices into it
-        entries = random_values(rng, rng.randint(1, 1024), width)
+        entries = random_values(rng, rng.randint(1, largest_dictionary), width)
         stream.dictionary_page(entries, width, fill=fill)
         index_width = 1 + n % 10
         reach = min(1 << index_width, model.DICT_ENTRIES)
@@ -351,7 +352,7 @@ def case_kinds(rng):
         stream.delta(values, width_byte=width, fill=fill)
 
     # Highest indices for every index width, and every bank
-    stream.dictionary_page(random_values(rng, 1024, 64), 64)
+    stream.dictionary_page(random_values(rng, 1024, entry_width), entry_width)
     for index_width in range(1, 11):
         top = (1 << index_width) - 1
         indices = [top, top - 1 if top else 0, 0, top] * 6
@@ -360,13 +361,27 @@ def case_kinds(rng):
     # PLAIN INT64
     stream.plain(random_values(rng, 333, 64), 64)
     stream.plain([MASK64, 0, 1 << 63, 1], 64)
+    single_group_tail(rng, stream)
     return stream
+
+
+def single_group_tail(rng, stream, width=64):
+    """A long repeated run, then a PLAIN page of one group that fills its link
+    word exactly. The run takes hundreds of cycles to issue from three bytes,
+    so the PLAIN segment is read meanwhile and waits as the next segment.
+    Because nothing follows it, an issue check that asks for more bits than
+    the group holds stalls for good."""
+    run_width = rng.choice([8, 13, 16])
+    count = rng.randint(1000, 1400)
+    stream.hybrid([("repeat", rng.getrandbits(run_width), count)], run_width, count)
+    count = 128 // width
+    stream.plain([rng.getrandbits(width) | (1 << (width - 1)) for _ in range(count)], width)
 
 
 # Conflicts
 
-def case_conflicts(rng):
-    stream = Stream()
+def case_conflicts(rng, stream=None):
+    stream = stream or Stream()
     stream.dictionary_page(random_values(rng, 1024, 64), 64)
     rows = model.DICT_ENTRIES // model.DICT_BANKS
 
@@ -446,14 +461,14 @@ def kind_sequence():
     return path[::-1]
 
 
-def small_page(rng, stream, kind):
+def small_page(rng, stream, kind, largest_dictionary=1024):
     count = rng.randint(5, 120)
     if kind == PLAIN:
         width = rng.choice(KIND_WIDTHS)
         stream.plain(random_values(rng, count, width), width)
     elif kind == DICTIONARY:
         width = rng.choice(KIND_WIDTHS)
-        size = rng.randint(1, 1024)
+        size = rng.randint(1, largest_dictionary)
         stream.dictionary_page(random_values(rng, size, width), width)
     elif kind == HYBRID:
         width = rng.choice(KIND_WIDTHS)
@@ -470,22 +485,23 @@ def small_page(rng, stream, kind):
         stream.delta(values)
 
 
-def case_pairs(rng):
-    stream = Stream()
+def case_pairs(rng, stream=None, largest_dictionary=1024):
+    stream = stream or Stream()
     sequence = kind_sequence()
     pairs = {(a, b) for a, b in zip(sequence, sequence[1:])}
     if len(pairs) != 25:
         raise RuntimeError("kind walk misses a pair")
     stream.dictionary_page(random_values(rng, 1024, 64), 64)
     for kind in sequence:
-        small_page(rng, stream, kind)
+        small_page(rng, stream, kind, largest_dictionary)
     return stream
 
 
 # Delta edges
 
-def case_delta_edges(rng):
-    stream = Stream()
+def case_delta_edges(rng, stream=None, scale=1):
+    """scale divides the value counts of the largest pages."""
+    stream = stream or Stream()
     low, high = -(1 << 63), (1 << 63) - 1
 
     # Single values, also the largest first values
@@ -504,7 +520,7 @@ def case_delta_edges(rng):
         values = design_delta(rng, 129 * 2 + 7, 128, 4, lambda b, m, w=width: w,
                               minimum_for(rng, low, high), rng.getrandbits(64))
         stream.delta(values, pad_residual=MASK64)
-    values = design_delta(rng, 1100, 256, 8, lambda b, m: rng.choice([1, 33, 63, 64]),
+    values = design_delta(rng, 1100 // scale, 256, 8, lambda b, m: rng.choice([1, 33, 63, 64]),
                           minimum_for(rng, low, high), rng.getrandbits(64))
     stream.delta(values)
 
@@ -533,12 +549,70 @@ def case_delta_edges(rng):
         stream.delta(values, block_size=block_size, miniblocks=miniblocks)
 
     # Larger blocks and wider-than-needed widths
-    values = design_delta(rng, 3000, 1024, 16, lambda b, m: rng.randint(0, 64),
+    values = design_delta(rng, 3000 // scale, 1024, 16, lambda b, m: rng.randint(0, 64),
                           minimum_for(rng, low, high), rng.getrandbits(64))
     stream.delta(values, block_size=1024, miniblocks=16)
-    stream.delta(random_values(rng, 300, 64), block_size=384, miniblocks=4)
+    stream.delta(random_values(rng, 300 // scale, 64), block_size=384, miniblocks=4)
     stream.delta([rng.getrandbits(4) for _ in range(200)], width_floor=33)
+
+    delta_header_lengths(rng, stream, 300 // scale)
+    wrapping_sums(rng, stream, 200 // scale)
     return stream
+
+
+def zigzag_of_length(rng, length):
+    """A value whose zigzag ULEB128 takes exactly length bytes."""
+    low = 0 if length == 1 else 1 << (7 * (length - 1))
+    encoded = rng.randrange(low, min(1 << (7 * length), 1 << 64))
+    return ((encoded >> 1) ^ -(encoded & 1)) & MASK64
+
+
+def delta_header_lengths(rng, stream, largest=300):
+    """Total counts padded to every length from one to five bytes, ahead of
+    first values of every length from one to ten bytes. Headers of eight
+    bytes or more leave the first value past the first sixteen bytes."""
+    shapes = ((128, 1), (128, 4), (256, 8), (512, 16))
+    for total_length in range(1, 6):
+        for first_length in range(1, 11):
+            count = rng.choice([1, 2, 3, 33, 100, 127] if total_length == 1 else [1, 2, 40, 129, largest])
+            block_size, miniblocks = rng.choice(shapes)
+            first = zigzag_of_length(rng, first_length)
+            values = design_delta(rng, count, block_size, miniblocks, lambda b, m: rng.randint(0, 64),
+                                  minimum_for(rng, -(1 << 63), (1 << 63) - 1), first)
+            header = {"total": model.uleb_bytes(count, total_length)}
+            if rng.random() < 0.3 and first_length < 10:
+                header["first"] = model.zigzag_bytes(first, rng.randint(first_length, 10))
+            payload = model.encode_delta(values, block_size=block_size, miniblocks=miniblocks, header=header)
+            stream.add(model.Page(DELTA, 0, count, payload,
+                                  note=f"total of {total_length} bytes, first value of {first_length}"), values)
+
+
+def wrapping_sums(rng, stream, count=200):
+    """Sums that cross the 2^64 wrap and carry through long runs of ones."""
+
+    # Alternate just below and just above the wrap
+    values = [MASK64 - rng.getrandbits(rng.choice([1, 4, 12])) if k % 2 == 0 else rng.getrandbits(rng.choice([1, 4, 12]))
+              for k in range(count)]
+    stream.delta(values)
+
+    # Deltas near 2^63 and near 2^64 - 1
+    for step in ((1 << 63) - 1, 1 << 63, MASK64, MASK64 - 1, (1 << 63) + (1 << 62)):
+        values = [rng.getrandbits(64)]
+        for _ in range(count - 1):
+            values.append((values[-1] + step - rng.getrandbits(rng.choice([0, 3, 20, 62]))) & MASK64)
+        block_size, miniblocks = rng.choice(((128, 1), (128, 2), (128, 4), (256, 8)))
+        stream.delta(values, block_size=block_size, miniblocks=miniblocks)
+
+    # Runs of ones that a small step carries through
+    values = []
+    for k in range(count):
+        ones = (1 << rng.randint(1, 64)) - 1
+        values.append(ones if k % 2 == 0 else (ones + 1 + rng.getrandbits(2)) & MASK64)
+    stream.delta(values, block_size=256, miniblocks=8)
+    values = [MASK64 - 40]
+    for _ in range(count - 1):
+        values.append((values[-1] + 1) & MASK64)
+    stream.delta(values, miniblocks=1)
 
 
 # Malformed
@@ -547,13 +621,13 @@ def raw_page(kind, width, count, payload, byte_count=None, note=""):
     return model.Page(kind, width, count, payload, byte_count=byte_count, note=note)
 
 
-def case_malformed(rng):
-    stream = Stream()
+def case_malformed(rng, stream=None, stalling_tail=True, largest_dictionary=1024):
+    stream = stream or Stream()
     stream.dictionary_page(random_values(rng, 1024, 32), 32)
     recovery = itertools.count()
 
     def good_page():
-        small_page(rng, stream, next(recovery) % 5)
+        small_page(rng, stream, next(recovery) % 5, largest_dictionary)
 
     def bad(page, code, expected=()):
         stream.malformed(page, code, expected)
@@ -642,16 +716,7 @@ def case_malformed(rng):
     # OVERRUN of a delta header, a block header and a miniblock
     payload = model.encode_delta([1 << 62, 3, 4])
     bad(raw_page(DELTA, 0, 3, payload[:5], note="delta first value cut"), model.ERR_OVERRUN)
-    values = design_delta(rng, 1 + 128 + 40, 128, 4, lambda b, m: 11, minimum_for(rng), 1 << 50)
-    blocks = []
-
-    def record(block, data):
-        blocks.append(data)
-        return data
-
-    payload = model.encode_delta(values, block_hook=record)
-    second = len(payload) - len(blocks[1])
-    minimum_length = next(k for k, b in enumerate(blocks[1]) if b < 0x80) + 1
+    values, payload, second, minimum_length = two_block_delta(rng)
     bad(raw_page(DELTA, 0, len(values), payload[:second + minimum_length + 2],
                  note="block header cut"), model.ERR_OVERRUN, values[:129])
     cut = second + minimum_length + 4 + 44 + 10
@@ -668,16 +733,75 @@ def case_malformed(rng):
                               ("miniblocks", b"\x08", "16 values a miniblock")):
         payload = model.encode_delta(list(range(300)), header={field: data})
         bad(raw_page(DELTA, 0, 300, payload, note=note), model.ERR_BLOCK)
+
+    # OVERRUN of a first value after each of its lengths
+    # The bytes past B either end the varint or carry it on, so a decoder that reads past B is seen.
+    for length in range(1, 10):
+        for fill in (b"\x00", b"\x80"):
+            head = b"\x80\x01\x04" + model.uleb_bytes(40, rng.randint(1, 3))
+            body = bytes(0x80 | rng.getrandbits(7) for _ in range(length))
+            page = model.Page(DELTA, 0, 40, head + body, fill=fill,
+                              note=f"first value cut after {length} bytes")
+            bad(page, model.ERR_OVERRUN)
+
+    # First value behind a long header, running to the end of a word
+    for total_length in (3, 4, 5):
+        head = b"\x80\x01\x04" + model.uleb_bytes(40, total_length)
+        body = bytes(0x80 | rng.getrandbits(7) for _ in range(13 - total_length))
+        code = model.ERR_VARINT if len(body) == 10 else model.ERR_OVERRUN
+        bad(model.Page(DELTA, 0, 40, head + body, note="split first value cut"), code)
+
+    # OVERRUN of a minimum delta after each of its lengths
+    for length in range(1, 10):
+        values, payload, second, minimum_length = two_block_delta(rng, padded_minimum=True)
+        page = model.Page(DELTA, 0, len(values), payload[:second + length], fill=b"\x80" if length % 2 else b"\x00",
+                          note=f"minimum delta cut after {length} bytes")
+        bad(page, model.ERR_OVERRUN, values[:129])
+
+    if stalling_tail:
+        stalling_delta_tail(rng, stream)
     return stream
+
+
+def two_block_delta(rng, padded_minimum=False):
+    """Values, payload, start of the second block and the length of its
+    minimum delta, for a DELTA page of two blocks with 11-bit miniblocks."""
+    values = design_delta(rng, 1 + 128 + 40, 128, 4, lambda b, m: 11, minimum_for(rng), 1 << 50)
+    blocks = []
+
+    def record(block, data):
+        # Pad the second minimum delta to ten bytes where asked
+        if block == 1 and padded_minimum:
+            natural = next(k for k, b in enumerate(data) if b < 0x80) + 1
+            minimum = min(model.to_signed(values[k + 1] - values[k]) for k in range(128, len(values) - 1))
+            data = model.zigzag_bytes(minimum, 10) + data[natural:]
+        blocks.append(data)
+        return data
+
+    payload = model.encode_delta(values, block_hook=record)
+    second = len(payload) - len(blocks[1])
+    minimum_length = next(k for k, b in enumerate(blocks[1]) if b < 0x80) + 1
+    return values, payload, second, minimum_length
+
+
+def stalling_delta_tail(rng, stream):
+    """A DELTA page whose first value has nine continuation bytes and ends the
+    payload at B = 16, as the last page of the stream. The header of seven
+    bytes leaves the first value to a step of its own, and with no word
+    behind the page that step must report OVERRUN rather than wait."""
+    head = b"\x80\x01\x04" + model.uleb_bytes(40, 4)
+    body = bytes(0x80 | rng.getrandbits(7) for _ in range(9))
+    stream.malformed(model.Page(DELTA, 0, 40, head + body, note="first value cut at the stream end"),
+                     model.ERR_OVERRUN)
 
 
 # Run length cases
 
-def case_short_runs(rng):
+def case_short_runs(rng, stream=None, widths=(8, 12, 16, 32)):
     """Repeated runs of 1, 2, 3, 4, 8 and 12 values, each followed by a
     bit-packed run of 8 values, the shortest a bit-packed run can be."""
-    stream = Stream()
-    for width in (8, 12, 16, 32):
+    stream = stream or Stream()
+    for width in widths:
         runs = []
         for lap in range(10):
             for length in (1, 2, 3, 4, 8, 12):
@@ -722,9 +846,32 @@ def case_cluster_workload(rng):
         stream = Stream()
         stream.dictionary_page(random_values(rng, 1024, 32), 32)
         workload_pages(rng, stream, 40000, first_kind=d, smallest=2000, largest=4000)
+
+        # End on a page of one group, from a draw of its own to keep the mix
+        single_group_tail(random.Random(2100 + d), stream, width=(64, 32)[d % 2])
         streams.append(stream)
         queues.append([b for page in stream.pages for b in model.page_beats(page.link_words(), d)])
     return streams, model.interleave_round_robin(queues)
+
+
+def partition_sections(rng, stream, decoder):
+    """The partition cases' pages in an order of the decoder's own. Each
+    decoder takes three kinds widths, one of each width class, smaller
+    delta edge pages and recovery dictionaries, either the conflicts or the
+    pairs, and short runs at four random widths, which keeps the mixed run
+    short."""
+    classes = ([1, 7, 8, 13, 16, 31, 32], [33, 42], [43, 57, 63, 64])
+    widths = [widths[decoder % len(widths)] for widths in classes]
+    sections = [
+        lambda: case_kinds(rng, stream, widths, largest_dictionary=64, entry_width=16),
+        lambda: case_delta_edges(rng, stream, scale=6),
+        lambda: case_malformed(rng, stream, stalling_tail=False, largest_dictionary=64),
+        (lambda: case_conflicts(rng, stream)) if decoder % 2 else (lambda: case_pairs(rng, stream, 64)),
+        lambda: case_short_runs(rng, stream, rng.sample(range(1, 65), 4)),
+    ]
+    rng.shuffle(sections)
+    for build in sections:
+        build()
 
 
 def case_cluster_mixed(rng):
@@ -734,11 +881,13 @@ def case_cluster_mixed(rng):
         stream = Stream()
         width = rng.choice([16, 64])
         stream.dictionary_page(random_values(rng, 1024, width), width)
-        every_kind_pages(rng, stream, 600)
-        if d == 5:
-            stream.malformed(raw_page(HYBRID, 20, 30, model.encode_hybrid([("raw", b"\x83")], 20),
-                                      note="run header cut"), model.ERR_OVERRUN)
-            every_kind_pages(rng, stream, 200)
+        partition_sections(random.Random(rng.getrandbits(32)), stream, d)
+
+        # Make a cut block header the last malformed page, so that ERROR_CODE reads its code
+        values, payload, second, minimum_length = two_block_delta(rng)
+        stream.malformed(raw_page(DELTA, 0, len(values), payload[:second + minimum_length + 2],
+                                  note="block header cut"), model.ERR_OVERRUN, values[:129])
+        every_kind_pages(rng, stream, 100)
         streams.append(stream)
         beats = []
         for page in stream.pages:
@@ -761,6 +910,9 @@ def case_cluster_short(rng):
         stream = Stream()
         stream.dictionary_page(random_values(rng, 1024, 64), 64)
         every_kind_pages(rng, stream, 200)
+
+        # End every stream on a first value that runs to B, from a draw of its own
+        stalling_delta_tail(random.Random(2300 + d), stream)
         streams.append(stream)
         queues.append([b for page in stream.pages for b in model.page_beats(page.link_words(), d)])
     return streams, model.interleave_round_robin(queues)

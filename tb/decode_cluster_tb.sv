@@ -7,10 +7,11 @@ module decode_cluster_tb;
   import pdc_pkg::*;
 
   // Case storage and run limits
-  localparam int DMA_DEPTH = 16384;
+  localparam int DMA_DEPTH = 32768;
   localparam int FILTER_DEPTH = 131072;
   localparam int META_DEPTH = 32;
-  localparam int LINK_WORDS_MAX = 16384;
+  localparam int LINK_WORDS_MAX = 32768;
+  localparam int PAGES_MAX = 1024;
   localparam int CYCLE_LIMIT = 600000;
   localparam int STALL_LIMIT = 20000;
   localparam int ERROR_LIMIT = 10;
@@ -123,6 +124,8 @@ module decode_cluster_tb;
   int meta_count = 0;
   int expect_word [DECODERS][LINK_WORDS_MAX];
   int expect_count [DECODERS];
+  int page_words_due [DECODERS][PAGES_MAX];
+  int page_total [DECODERS];
   string case_dir = "tests/cases";
   string case_name = "";
   string test_name = "";
@@ -132,6 +135,7 @@ module decode_cluster_tb;
   int dma_order [DMA_DEPTH];
   int dma_position = 0;
   int beats_taken [DECODERS];
+  int pages_taken [DECODERS];
   bit dma_live = 1'b0;
   bit dma_gaps = 1'b0;
 
@@ -297,7 +301,57 @@ module decode_cluster_tb;
         fail_check($sformatf("case %s has over %0d words for link %0d", name, LINK_WORDS_MAX, link));
       end
     end
+    count_page_words(name);
     $display("%s: case %s, %0d beats, %0d filter words", test_name, name, dma_count, filter_count);
+  endtask
+
+  // Count the filter words each decoder owes once it has taken its first pages
+  task automatic count_page_words(input string name);
+    bit page_start [DECODERS];
+    bit has_output [DECODERS];
+    int owed [DECODERS];
+    int dest;
+    int slot;
+    logic [127:0] header;
+    longint bytes;
+    for (int i = 0; i < DECODERS; i++) begin
+      page_start[i] = 1'b1;
+      has_output[i] = 1'b0;
+      owed[i] = 0;
+      page_total[i] = 0;
+    end
+    for (int i = 0; i < dma_count; i++) begin
+      dest = int'(dma_words[i][579:577]);
+
+      // Read the header from the first kept word of a page
+      if (page_start[dest]) begin
+        slot = 0;
+        while (slot < 3 && dma_words[i][512 + 16 * slot +: 16] == '0) begin
+          slot++;
+        end
+        header = dma_words[i][128 * slot +: 128];
+        bytes = longint'(header[79:48]);
+        has_output[dest] = !(header[7:0] == 8'd1 && header[15:8] != 8'd0 && header[15:8] <= 8'd64 && header[47:16] != 32'd0
+                             && header[47:16] <= 32'd1024 && longint'(header[47:16]) * longint'(header[15:8]) <= 8 * bytes);
+      end
+      page_start[dest] = dma_words[i][576];
+
+      // Advance to the page's last word, unless it is a sound DICTIONARY page
+      if (dma_words[i][576]) begin
+        if (has_output[dest]) begin
+          while (owed[dest] < expect_count[dest] && !filter_words[expect_word[dest][owed[dest]]][260]) begin
+            owed[dest]++;
+          end
+          owed[dest]++;
+        end
+        if (page_total[dest] < PAGES_MAX) begin
+          page_words_due[dest][page_total[dest]] = owed[dest];
+        end else begin
+          fail_check($sformatf("case %s has over %0d pages for decoder %0d", name, PAGES_MAX, dest));
+        end
+        page_total[dest]++;
+      end
+    end
   endtask
 
   // Clear the bench's side of a stream, beats of the first mask first
@@ -324,6 +378,7 @@ module decode_cluster_tb;
       link_index[i] = 0;
       link_values[i] = 0;
       beats_taken[i] = 0;
+      pages_taken[i] = 0;
     end
     progress_cycle = cycle;
   endtask
@@ -432,6 +487,9 @@ module decode_cluster_tb;
       if (taken) begin
         if (dma_live) begin
           beats_taken[dma_tdest]++;
+          if (dma_tlast) begin
+            pages_taken[dma_tdest]++;
+          end
           dma_position++;
           progress_cycle = cycle;
           if (dma_position % 250 == 0) begin
@@ -647,6 +705,31 @@ module decode_cluster_tb;
       stream_counted = 1'b1;
     end
     $display("%s: cycle %0d, stream %s complete, %0d beats, %0d values", what, cycle, case_name, dma_position, total_values);
+  endtask
+
+  // Check the busy bits while every filter link is held
+  // A decoder counts as holding values when it owes more words than the staging FIFO and the filter port can take.
+  task automatic check_busy_held(input string what);
+    logic [31:0] data;
+    logic [7:0] owing;
+    int due;
+    while (dma_position < dma_count && cycle - progress_cycle < 500) begin
+      @(posedge core_clk);
+    end
+    repeat (100) @(posedge core_clk);
+    owing = '0;
+    for (int i = 0; i < DECODERS; i++) begin
+      due = 0;
+      if (pages_taken[i] > 0) begin
+        due = page_words_due[i][(pages_taken[i] < PAGES_MAX ? pages_taken[i] : PAGES_MAX) - 1];
+      end
+      owing[i] = due > link_index[i] + STAGE_ENTRIES + 2;
+    end
+    apb_read(ADDR_STATUS, data);
+    $display("%s: cycle %0d, filter links held, %0d of %0d beats taken, decoders owing words %02h, STATUS busy %02h",
+             what, cycle, dma_position, dma_count, owing, data[7:0]);
+    if (owing == '0) fail_check($sformatf("%s: no decoder owes words while the filter links are held", what));
+    if ((data[7:0] & owing) != owing) fail_check($sformatf("%s: STATUS busy %02h with decoders %02h holding values", what, data[7:0], owing));
   endtask
 
   // Idle STATUS and IRQ_STATUS after a complete stream
@@ -1044,7 +1127,11 @@ module decode_cluster_tb;
     reset_names = '{"core reset", "APB reset", "both resets"};
     transfer_names = '{"CTRL", "snapshot"};
 
-    // Both resets together from the start
+    // Both resets together from the start, with every filter link held until the decoders hold values
+    check_busy_held("reset_min");
+    ready_held_low = '0;
+    stall_allowed = 1'b0;
+    progress_cycle = cycle;
     wait_for_stream("reset_min");
     check_idle("reset_min", error_mask());
     check_counters("reset_min");
@@ -1128,6 +1215,10 @@ module decode_cluster_tb;
     if (test_name == "mixed") begin
       dma_gaps = 1'b1;
       ready_random = 1'b1;
+    end
+    if (test_name == "reset_min") begin
+      ready_held_low = '1;
+      stall_allowed = 1'b1;
     end
     if (test_name == "held_link") begin
       if (!$value$plusargs("held=%d", held)) begin

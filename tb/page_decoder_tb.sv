@@ -16,6 +16,7 @@ module page_decoder_tb;
   localparam int MIN_RESET_CYCLES = 8;
   localparam int ENABLE_GRACE = 4;
   localparam int DRAIN_CYCLES = 100;
+  localparam int PACE_LIMIT = 2000;
 
   // The input flop on core_rst_n delays the decoder's reset by one edge both ways
   localparam int RESET_INPUT_STAGES = 1;
@@ -86,6 +87,8 @@ module page_decoder_tb;
   int meta_count = 0;
   int case_pages = 0;
   int header_codes [8];
+  bit page_output [LINK_DEPTH];
+  bit page_payload [LINK_DEPTH];
   string case_dir = "tests/cases";
   string case_name = "";
   string test_name = "";
@@ -95,6 +98,7 @@ module page_decoder_tb;
   bit link_gaps = 1'b0;
   bit credit_delays = 1'b0;
   bit enable_toggles = 1'b0;
+  bit page_pacing = 1'b0;
   bit stream_live = 1'b0;
 
   // Reset control
@@ -109,6 +113,8 @@ module page_decoder_tb;
   int pages_sent = 0;
   int page_end_cycles [$];
   int pages_arrived = 0;
+  int pace_cycle = 0;
+  bit pace_released = 1'b0;
 
   // Lane checker
   int lane_index = 0;
@@ -116,6 +122,9 @@ module page_decoder_tb;
   int credit_due [$];
   int last_credit_due = 0;
   longint values_seen = 0;
+  int page_ends_seen = 0;
+  int page_ends_owed = 0;
+  bit values_owed_before = 1'b0;
   longint window_values = 0;
   int window_first_cycle = -1;
   int window_last_cycle = -1;
@@ -288,6 +297,10 @@ module page_decoder_tb;
         code = 3;
       end
       header_codes[code]++;
+
+      // Mark the pages that send lane words, every one but a sound DICTIONARY page
+      page_output[case_pages] = !(code == 0 && kind == 8'd1 && longint'(count) * longint'(width) <= 8 * bytes);
+      page_payload[case_pages] = bytes != 0;
       case_pages++;
       index += 1 + int'((bytes + 15) / 16);
       if (index <= link_count && !link_words[index - 1][128]) begin
@@ -309,11 +322,16 @@ module page_decoder_tb;
     pages_sent = 0;
     page_end_cycles.delete();
     pages_arrived = 0;
+    pace_cycle = 0;
+    pace_released = 1'b0;
     lane_index = 0;
     decoder_credits = STAGE_ENTRIES;
     credit_due.delete();
     last_credit_due = 0;
     values_seen = 0;
+    page_ends_seen = 0;
+    page_ends_owed = 0;
+    values_owed_before = 1'b0;
     window_values = 0;
     window_first_cycle = -1;
     window_last_cycle = -1;
@@ -353,6 +371,9 @@ module page_decoder_tb;
     end
     keep_count = $countones(lane_keep);
     values_seen += keep_count;
+    if (lane_last) begin
+      page_ends_seen++;
+    end
     if (lane_index == int'(meta_words[5])) begin
       window_first_cycle = cycle;
     end
@@ -401,6 +422,17 @@ module page_decoder_tb;
       return;
     end
 
+    // Check the idle state from the reset until the first word
+    if (link_index == 0 && stat_busy) begin
+      fail_check("stat_busy high before any link word was sent");
+    end
+
+    // Require busy while decoded values are still owed
+    if (values_owed_before && page_ends_seen < page_ends_owed && !stat_busy) begin
+      fail_check($sformatf("stat_busy low with %0d of %0d finished pages still to reach the lane port",
+                           page_ends_owed - page_ends_seen, page_ends_owed));
+    end
+
     // Link credits
     if (link_credit) begin
       link_credits++;
@@ -444,6 +476,9 @@ module page_decoder_tb;
 
     // Page completions
     if (stat_page_done) begin
+      if (pages_done < LINK_DEPTH && page_output[pages_done]) begin
+        page_ends_owed++;
+      end
       pages_done++;
       progress_cycle = cycle;
       if (enable_low_left > 0 && cycle > enable_fall_cycle + ENABLE_GRACE) begin
@@ -454,6 +489,7 @@ module page_decoder_tb;
       end
     end
     check_busy();
+    values_owed_before = page_ends_seen < page_ends_owed;
   endtask
 
   // A page is held whenever two sent pages are not yet done
@@ -462,7 +498,7 @@ module page_decoder_tb;
       void'(page_end_cycles.pop_front());
       pages_arrived++;
     end
-    if (pages_arrived >= pages_done + 2 && !stat_busy) begin
+    if (pages_arrived > pages_done && !stat_busy) begin
       fail_check($sformatf("stat_busy low with %0d pages in the decoder and %0d done", pages_arrived, pages_done));
     end
   endtask
@@ -488,7 +524,19 @@ module page_decoder_tb;
     core_rst_n <= 1'b1;
 
     // Link words while credits last, never in two cycles in a row
-    if (stream_live && cycle > release_cycle && link_credits > 0 && link_index < link_count && !link_sent_last && !(link_gaps && $urandom_range(0, 99) < 30)) begin
+    // Hold the next page until the last one is done, where the run asks for it
+    // A page that is still not done is reported, and the stream goes on so that the rest of the case is checked.
+    // The next page follows a page without payload at once, because the decoder reports the fault of a HYBRID page without payload only once a word behind it arrives.
+    if (page_pacing && pages_sent > 0 && !page_payload[pages_sent - 1]) begin
+      pace_released = 1'b1;
+    end
+    if (page_pacing && pages_sent > pages_done && !pace_released && cycle - pace_cycle > PACE_LIMIT) begin
+      fail_check($sformatf("page %0d not done %0d cycles after its last word, with no word behind it", pages_sent - 1, PACE_LIMIT));
+      pace_released = 1'b1;
+    end
+
+    if (stream_live && cycle > release_cycle && link_credits > 0 && link_index < link_count && !link_sent_last && !(link_gaps && $urandom_range(0, 99) < 30)
+        && !(page_pacing && pages_sent > pages_done && !pace_released)) begin
       word = link_words[link_index];
       link_valid <= 1'b1;
       link_data <= word[127:0];
@@ -498,6 +546,8 @@ module page_decoder_tb;
       if (word[128]) begin
         pages_sent++;
         page_end_cycles.push_back(cycle);
+        pace_cycle = cycle;
+        pace_released = 1'b0;
       end
       progress_cycle = cycle;
       link_sent_last = 1'b1;
@@ -629,6 +679,8 @@ module page_decoder_tb;
       case_name = "workload";
     end else if (test_name == "random_start") begin
       case_name = "pairs";
+    end else if (test_name == "malformed") begin
+      page_pacing = 1'b1;
     end
     void'($value$plusargs("case=%s", case_name));
     $display("%s: row lanes %0d, core_clk period %.3f ns", test_name, ROW_LANES, period_ns);
