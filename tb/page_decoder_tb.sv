@@ -88,7 +88,6 @@ module page_decoder_tb;
   int case_pages = 0;
   int header_codes [8];
   bit page_output [LINK_DEPTH];
-  bit page_payload [LINK_DEPTH];
   string case_dir = "tests/cases";
   string case_name = "";
   string test_name = "";
@@ -300,7 +299,6 @@ module page_decoder_tb;
 
       // Mark the pages that send lane words, every one but a sound DICTIONARY page
       page_output[case_pages] = !(code == 0 && kind == 8'd1 && longint'(count) * longint'(width) <= 8 * bytes);
-      page_payload[case_pages] = bytes != 0;
       case_pages++;
       index += 1 + int'((bytes + 15) / 16);
       if (index <= link_count && !link_words[index - 1][128]) begin
@@ -526,10 +524,6 @@ module page_decoder_tb;
     // Link words while credits last, never in two cycles in a row
     // Hold the next page until the last one is done, where the run asks for it
     // A page that is still not done is reported, and the stream goes on so that the rest of the case is checked.
-    // The next page follows a page without payload at once, because the decoder reports the fault of a HYBRID page without payload only once a word behind it arrives.
-    if (page_pacing && pages_sent > 0 && !page_payload[pages_sent - 1]) begin
-      pace_released = 1'b1;
-    end
     if (page_pacing && pages_sent > pages_done && !pace_released && cycle - pace_cycle > PACE_LIMIT) begin
       fail_check($sformatf("page %0d not done %0d cycles after its last word, with no word behind it", pages_sent - 1, PACE_LIMIT));
       pace_released = 1'b1;

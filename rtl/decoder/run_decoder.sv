@@ -120,12 +120,18 @@ module run_decoder
   assign wanted_here = (wanted > page_bytes_near) ? page_bytes_near : wanted;
   assign enough = (view_bytes >= {2'b00, wanted_here}) || (word_count == 2'd3);
 
+  // Find the scan position at the end of the payload
+  // A header cut there is an overrun whatever the bytes hold, so it must not wait for the word behind the page, which may never come
+  logic page_spent;
+
+  assign page_spent = pending_small && !page_left_far && (page_left[6:0] == {1'b0, pending[5:0]});
+
   always_comb begin
     cut_fire = (phase == PHASE_CUT) && queue_room;
     if (step == STEP_PAGE) begin
       cut_fire = cut_fire && cfg_enable && in_view;
     end else if (step != STEP_MINIBLOCK) begin
-      cut_fire = cut_fire && in_view && enough;
+      cut_fire = cut_fire && ((in_view && enough) || page_spent);
     end
   end
 
@@ -870,7 +876,7 @@ module run_decoder
   always_ff @(posedge clk) begin
     if (cut_fire) begin
       cut_words <= {2'b00, near_offset[5:4]} - {1'b0, shift_words};
-      cut_in_view <= step != STEP_MINIBLOCK;
+      cut_in_view <= in_view && step != STEP_MINIBLOCK;
     end else begin
       cut_words <= cut_words - {1'b0, shift_words};
     end
@@ -909,5 +915,13 @@ module run_decoder
   end
 
   assign scan_words_ahead = (scan_offset[35:4] >= 32'd7) ? 3'd7 : scan_offset[6:4];
+
+  // Check that the scan stays within the payload
+  // Sample on the falling edge, after the reset register has taken its first value, because simulation may start every register at random
+  always_ff @(negedge clk) begin
+    if (rst_n && step != STEP_PAGE) begin
+      assert (!page_left_now[35]);
+    end
+  end
 
 endmodule
