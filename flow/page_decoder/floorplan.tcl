@@ -45,7 +45,7 @@ if {[llength $banks] != $bank_count || [llength $buffers] != 1} {
 set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
-set stack_height [expr {$bank_count * $bank_height + 2 * $macro_halo}]
+set stack_height [expr {$bank_count * $bank_height + ($bank_count - 1) * $bank_gap + 2 * $macro_halo}]
 set rows [expr {int(ceil(($stack_height - 2 * $margin_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -59,7 +59,7 @@ foreach line [list \
   [format "macros          %10.1f um2" $macro_area] \
   [format "target          %10.2f utilization, SRAMs counted" $utilization] \
   [format "needed core     %10.1f um2" $needed_area] \
-  [format "die height      %10.3f um, from %d banks of %.3f and two halos of %.1f" $die_height $bank_count $bank_height $macro_halo] \
+  [format "die height      %10.3f um, from %d banks of %.3f, gaps of %.3f and two halos of %.1f" $die_height $bank_count $bank_height $bank_gap $macro_halo] \
   [format "core height     %10.3f um = %d rows of %.3f, %.3f in from the die" $core_height $rows $row_height $margin_y] \
   [format "core width      %10.3f um = %d sites of %.3f" $core_width $sites $site_width] \
   [format "die width       %10.3f um, %.3f wider than the core on each side" $die_width $margin_x] \
@@ -119,19 +119,43 @@ proc snap {value grid} {
   expr {floor($value / $grid + 1e-6) * $grid}
 }
 
+# Snap a macro's origin down so that its pins on the horizontal pin layer lie on that layer's tracks
+# The router finds no access to a pin between tracks, and a snap to the row grid leaves the banks off them
+# Only the orientations R0 and MY are taken, which keep the pins' heights
+proc on_pin_tracks {inst y} {
+  global block dbu
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} continue
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set tracks [[$block findTrackGrid $layer] getGridY]
+        set first [lindex $tracks 0]
+        set step [expr {[lindex $tracks 1] - $first}]
+        set target [expr {round($y * $dbu) + $pin_y - $first}]
+        return [expr {double($first + ($target / $step) * $step - $pin_y) / $dbu}]
+      }
+    }
+  }
+  return $y
+}
+
 # Stack the banks on the east edge of the core, in name order from the south
+# The bank height and the gap are whole numbers of track pitches, so one snap keeps every bank on the tracks
 set orient [facing [[lindex $banks 0] getMaster] $bank_edge]
 set x [expr {$margin_x + $core_width - [macro_width [lindex $banks 0]]}]
-set y [expr {($die_height - $bank_count * $bank_height) / 2}]
+set y [on_pin_tracks [lindex $banks 0] [expr {($die_height - $bank_count * $bank_height - ($bank_count - 1) * $bank_gap) / 2}]]
 foreach bank $banks {
-  place_fixed $bank [snap $x $site_width] [snap $y 0.001] $orient
-  set y [expr {$y + $bank_height}]
+  place_fixed $bank [snap $x $site_width] $y $orient
+  set y [expr {$y + $bank_height + $bank_gap}]
 }
 
 # Put the page buffer on the west edge of the core, below the north pin band
 set buffer [lindex $buffers 0]
 set y [expr {$margin_y + $core_height - $buffer_top_gap - [macro_height $buffer]}]
-place_fixed $buffer $margin_x [snap $y $row_height] [facing [$buffer getMaster] $buffer_edge]
+place_fixed $buffer $margin_x [on_pin_tracks $buffer [snap $y $row_height]] [facing [$buffer getMaster] $buffer_edge]
 
 # Give every macro a halo and cut the rows under it
 set halo [expr {round($macro_halo * $dbu)}]

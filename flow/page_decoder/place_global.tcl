@@ -10,7 +10,23 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Keep the strip before the bank pins half empty, because every bank pin escapes through it on M3
+# The blockages serve the global placer alone and go before legalization, which would take them as hard
+set strips {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_master} continue
+  set box [$inst getBBox]
+  set right [expr {[$box xMin] - round($macro_halo * $dbu)}]
+  set left [expr {$right - round($bank_strip * $dbu)}]
+  set strip [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
+  $strip setMaxDensity $bank_strip_density
+  lappend strips $strip
+}
+
 global_placement -timing_driven -density 0.6
+foreach strip $strips {
+  odb::dbBlockage_destroy $strip
+}
 
 # Order the scan flops along a serpentine of horizontal bands from the north
 set band [expr {round(10.0 * $dbu)}]
