@@ -13,6 +13,8 @@ source tools/synth_libraries.tcl
 if {$partition_view ne "none"} {
   read_liberty $partition_view
 }
+# Keep equal registers apart, because the top copies its read selects for fan-out
+set_keep_registers
 read_rtl -top decode_cluster -include rtl/common -blackbox page_decoder {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
