@@ -73,6 +73,16 @@ set_input_delay {*}$apb_outside -min 0 $apb_test_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_test_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_test_outputs
 
+# Time the core chains' ports by the shift clock, 10 cycles for setup and 9 for hold. They carry data
+# only in scan shift, where both clocks run at 10 ns. In functional mode scan_en is 0, which masks
+# every scan input, and the scan shift simulation checks the chains at 10 ns.
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_multicycle_path -setup 10 -from $scan_core_inputs
+set_multicycle_path -hold 9 -from $scan_core_inputs
+# Shift-mode timing for the chain outputs, for the same reason
+set_multicycle_path -setup 10 -to $core_outputs
+set_multicycle_path -hold 9 -to $core_outputs
+
 # Resets
 # Bound the asynchronous resets into their synchronizers to one core_clk period, and drop
 # their hold, because they are asserted at any time and released through two stages.
@@ -81,6 +91,18 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
 set_false_path -hold -from $resets -to [all_registers -async_pins]
+
+# Drop the core reset synchronizer's release from the ports that it gates. It rises at least three
+# edges before the ready flop and the filter output flops can, as assertions in the dispatcher and
+# in each filter link check, so its late arrival never changes those ports.
+set_false_path -from [get_cells {u_core_reset_sync.stage2*}] -to [get_ports {dma_tready filter_valid[*]}]
+
+# Time the reset synchronizers' test bypass by the shift clock, 10 cycles for setup and 9 for hold.
+# With test_mode left free here, core_rst_n reaches dma_tready and filter_valid through the bypass,
+# which test_mode opens only in scan, where both clocks run at 10 ns. In functional mode test_mode
+# is 0, so this path does not exist there.
+set_multicycle_path -setup 10 -from [get_ports core_rst_n] -to [get_ports {dma_tready filter_valid[*]}]
+set_multicycle_path -hold 9 -from [get_ports core_rst_n] -to [get_ports {dma_tready filter_valid[*]}]
 
 # Bound the test controls by the shift period, because they change only while the clocks run at 10 ns
 set_max_delay 10000 -from [get_ports {scan_en test_mode}]

@@ -83,3 +83,13 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# Drop the core reset synchronizer's release from the ports that it gates. It rises at least three
+# edges before the ready flop and the filter output flops can, as assertions in the dispatcher and
+# in each filter link check, so its late arrival never changes those ports.
+set_false_path -from [get_cells {u_core_reset_sync.stage2*}] -to [get_ports {dma_tready filter_valid[*]}]
+
+# Drop the functional timing of the chain outputs. With scan_en held at 0 each scan_out is driven
+# only by its chain's last flop, and no receiver samples it outside scan shift, whose timing the
+# shift mode checks at 10 ns.
+set_false_path -to [get_ports {scan_out[*]}]

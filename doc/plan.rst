@@ -84,15 +84,15 @@ channels, 12 um at most      link wires with their pipeline flops, lane and cred
 east strip, 0.06 W           APB register file, reset synchronizers, clock entry (base revision only)
 ===========================  ============================================================================
 
-The grid with its margins must fit in 0.94 W, so that the narrow revision keeps every partition and every south pin in place.
+The grid with its margins must fit in 0.94 W, so that the narrow revision keeps every partition and every south pin in place. The sizes below follow from the partition's outline in its LEF view (149.742 x 172.530 um), and each is rounded up onto the placement site of 0.054 x 0.270 um, so the layout scripts derive them again whenever the partition changes.
 
 ====================  ===========================================  ===========
 Size                  Derivation                                   Value
 ====================  ===========================================  ===========
-W (base)              (3 x 110 + 2 x 12 + 2 x 6) / 0.94            390 um
-W (narrow)            0.94 W                                       366.6 um
-H                     32 + 3 x 172 + 2 x 12 + 6                    578 um
-notch                 W / 4 by H / 4 of the base outline            97.5 x 144.5 um
+W (base)              (3 x 149.742 + 2 x 12 + 2 x 6) / 0.94         516.240 um
+W (narrow)            0.94 W                                       485.298 um
+H                     32 + 3 x 172.530 + 2 x 12 + 6                579.690 um
+notch                 W / 4 by H / 4 of the base outline            129.060 x 144.990 um
 ====================  ===========================================  ===========
 
 The notch is fixed in microns from the base outline and kept in the narrow revision, where it is 27% of the width, so the DMA pins on its inner edges do not move. Top routing uses M1 to M7. Over a partition only M7 is free, and it runs north to south, so lane wires cross the partitions on M7 while east-west wires use the channels. M8 and M9 carry power.

@@ -217,6 +217,7 @@ dict for {decoder place} $decoder_places {
   set low [expr {$column == 0 ? 0 : ([lindex $column_x $column-1] + $partition_width + [lindex $column_x $column]) / 2}]
   set high [expr {$column == 2 ? $grid_width : ([lindex $column_x $column] + $partition_width + [lindex $column_x $column+1]) / 2}]
   check_region "south strip $decoder" "^gen_link\\\[$decoder\\\]\\.u_filter_link\\." [list [list $low 0 $high $south_strip]]
+  check_region "value counter $decoder" "^u_core_status\\.gen_decoder\\\[$decoder\\\]\\.u_values\\." [list [list $low 0 $high $south_strip]]
 }
 if {$width > $grid_width} {
   check_region "east strip" $east_pattern [list [list $grid_width 0 $width $height]]

@@ -41,6 +41,17 @@ if {$grid_east + $west_margin > $grid_width} {
 set report [open $build/reports/floorplan_grid.txt w]
 foreach line [list \
   [format "revision        %s" $revision] \
+  [format "partition LEF   %.3f x %.3f um" $partition_lef_width $partition_lef_height] \
+  [format "W base          (3 x %.3f + 2 x %.1f + 2 x %.1f) / %.2f = %.3f, on the %.3f um site %.3f um" \
+    $partition_lef_width $channel_most $west_margin $narrow_share \
+    [expr {(3 * $partition_lef_width + 2 * $channel_most + 2 * $west_margin) / $narrow_share}] $site_width $base_width] \
+  [format "W narrow        %.2f x %.3f = %.3f, on the site %.3f um" $narrow_share $base_width \
+    [expr {$narrow_share * $base_width}] $grid_width] \
+  [format "H               %.1f + 3 x %.3f + 2 x %.1f + %.1f = %.3f, on the %.3f um row %.3f um" \
+    $south_strip $partition_lef_height $channel_most $north_margin \
+    [expr {$south_strip + 3 * $partition_lef_height + 2 * $channel_most + $north_margin}] $site_height $height] \
+  [format "notch           W / 4 = %.3f and H / 4 = %.3f of the base outline, on the grid %.3f x %.3f um" \
+    [expr {$base_width / 4}] [expr {$height / 4}] $notch_width $notch_height] \
   [format "outline         %.3f x %.3f um, notch %.3f x %.3f um" $width $height $notch_width $notch_height] \
   [format "partition       %.3f x %.3f um" $partition_width $partition_height] \
   [format "channels        %.3f um between columns, %.3f um between rows" $channel_x $channel_y] \
@@ -56,6 +67,25 @@ set notch_floor [expr {$height - $notch_height}]
 set outline [list 0 0 $width 0 $width $height $notch_width $height $notch_width $notch_floor 0 $notch_floor]
 initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $outline
 source $platform/openRoad/make_tracks.tcl
+
+# Start the row under the notch floor east of the notch
+# The notch floor lies on a row edge, so that row's rail would run along the
+# notch's edge, where the M7 straps end and no via can reach it.
+set floor_dbu [expr {round($notch_floor * $dbu)}]
+set notch_dbu [expr {round($notch_width * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] != $floor_dbu || [$box xMin] >= $notch_dbu} continue
+  set site [$row getSite]
+  set site_dbu [$site getWidth]
+  set start [expr {$site_dbu * int(ceil(double($notch_dbu) / $site_dbu))}]
+  set sites [expr {([$box xMax] - $start) / $site_dbu}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $start [$box yMin] $orient HORIZONTAL $sites $site_dbu
+  puts "floorplan: row $name starts at [expr {double($start) / $dbu}] um"
+}
 
 # Place the decoders, the west column mirrored so that link pins face the channel
 set halo [expr {round($partition_halo * $dbu)}]
@@ -140,7 +170,7 @@ set group [make_region dispatcher [list \
   [list 0 $middle_top $middle_column $notch_floor]]]
 add_members $group $dispatcher_pattern
 
-# Put each staging FIFO in the south strip below its decoder's column
+# Put each staging FIFO and its value counter in the south strip below its decoder's column
 set strip_edges [list 0 \
   [expr {($west_column + $partition_width + $middle_column) / 2}] \
   [expr {($middle_column + $partition_width + $east_column) / 2}] \
@@ -151,6 +181,7 @@ for {set column 0} {$column < 3} {incr column} {
   dict for {decoder place} $decoder_places {
     if {[lindex $place 1] != $column} continue
     add_members $group "^gen_link\\\[$decoder\\\]\\.u_filter_link\\."
+    add_members $group "^u_core_status\\.gen_decoder\\\[$decoder\\\]\\.u_values\\."
   }
 }
 

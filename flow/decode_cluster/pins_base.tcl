@@ -31,10 +31,13 @@ proc dma_word {word} {
   return $ports
 }
 
+# Put the control pins in the middle of the data, so that filter_ready lies
+# as near as it can to every control flop of its staging FIFO
 proc filter_ports {link} {
-  set ports [list "filter_valid\[$link\]" "filter_ready\[$link\]" "filter_last\[$link\]"]
+  set ports [bus filter_data [expr {256 * $link}] [expr {256 * $link + 127}]]
+  lappend ports "filter_valid\[$link\]" "filter_ready\[$link\]" "filter_last\[$link\]"
   lappend ports {*}[bus filter_keep [expr {4 * $link}] [expr {4 * $link + 3}]]
-  lappend ports {*}[bus filter_data [expr {256 * $link}] [expr {256 * $link + 255}]]
+  lappend ports {*}[bus filter_data [expr {256 * $link + 128}] [expr {256 * $link + 255}]]
   return $ports
 }
 

@@ -25,6 +25,15 @@ if {[info commands place_tool_settings] ne ""} {
   place_tool_settings
 }
 repair_timing -setup -repair_tns 100
+
+# Repair slew and load again, then timing once more
+# Timing repair rebuilds logic and leaves the new nets unbuffered, with
+# slews of up to a nanosecond on the link words, so the electrical repair
+# runs after it and a second timing pass closes what that moved. No
+# electrical repair follows the last pass, because its splitting of long
+# wires put slow chains of small buffers on the lane wires.
+repair_design
+repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -39,6 +48,13 @@ report_wns >> $reports/place_summary.rpt
 report_worst_slack -max >> $reports/place_summary.rpt
 report_worst_slack -min >> $reports/place_summary.rpt
 report_design_area >> $reports/place_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+set file [open $reports/place_electrical.rpt]
+set violations [regexp -all {VIOLATED} [read $file]]
+close $file
+set summary_file [open $reports/place_summary.rpt a]
+puts $summary_file "electrical violations $violations"
+close $summary_file
 if {[info commands place_tool_reports] ne ""} {
   place_tool_reports $reports
 }

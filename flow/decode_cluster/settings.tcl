@@ -3,27 +3,48 @@
 # Revision
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
 
-# Outline in microns
-# The narrow revision gives the east 6% of the base width away. The notch is
-# fixed in microns from the base outline, so it is the same in both.
-set base_width 390.0
-set narrow_share 0.94
-set height 578.0
-set width [expr {$revision eq "narrow" ? $narrow_share * $base_width : $base_width}]
-set grid_width [expr {$narrow_share * $base_width}]
-set notch_width [expr {$base_width / 4}]
-set notch_height [expr {$height / 4}]
+# Outline in microns, from the partition's size
+# The partition's area at 46% utilization sets its outline, and the grid of
+# three by three places with its channels and margins sets W and H. The grid
+# with its margins must fit in 0.94 W, so that the narrow revision keeps every
+# partition and south pin where it is. The notch is fixed in microns from the
+# base outline, so it is the same in both revisions.
+proc lef_size {path master} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp "MACRO $master\\s.*?SIZE (\\S+) BY (\\S+) ;" $text -> size_x size_y]} {
+    error "no SIZE for $master in $path"
+  }
+  list $size_x $size_y
+}
 
-# Partition grid
-# Places take the partition's size from its LEF. Channels are 12 um at most
-# and shrink evenly where the partition has grown taller than planned. They
-# are aimed a little short, because each partition is snapped onto the tracks.
+# Round up onto the placement sites
+proc site_ceiling {value pitch} {
+  expr {round(ceil($value / $pitch - 1e-9) * $pitch * 1000) / 1000.0}
+}
+
 set partition_master page_decoder
+set site_width 0.054
+set site_height 0.270
+set narrow_share 0.94
 set west_margin 6.0
 set north_margin 6.0
 set south_strip 32.0
 set channel_most 12.0
 set channel_least 8.0
+lassign [lef_size $::env(PARTITION_LEF) $partition_master] partition_lef_width partition_lef_height
+set base_width [site_ceiling [expr {(3 * $partition_lef_width + 2 * $channel_most + 2 * $west_margin) / $narrow_share}] $site_width]
+set height [site_ceiling [expr {$south_strip + 3 * $partition_lef_height + 2 * $channel_most + $north_margin}] $site_height]
+set grid_width [site_ceiling [expr {$narrow_share * $base_width}] $site_width]
+set width [expr {$revision eq "narrow" ? $grid_width : $base_width}]
+set notch_width [site_ceiling [expr {$base_width / 4}] $site_width]
+set notch_height [site_ceiling [expr {$height / 4}] $site_height]
+
+# Partition grid
+# Places take the partition's size from its LEF. Channels are 12 um at most
+# and shrink evenly where the partition has grown taller than planned. They
+# are aimed a little short, because each partition is snapped onto the tracks.
 set snap_margin 0.1
 set partition_halo 0.5
 
@@ -72,4 +93,4 @@ set scan_flop_twins {
 set synchronizer_first_stage {_sync\.stage1}
 
 # Threads
-set threads 4
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]

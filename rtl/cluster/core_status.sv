@@ -34,9 +34,6 @@ module core_status
   logic [DECODERS-1:0]       page_done;
   logic [DECODERS-1:0]       error;
   logic [DECODERS-1:0][3:0]  error_code;
-  logic [DECODERS-1:0][31:0] pages;
-  logic [DECODERS-1:0][31:0] values;
-  logic [DECODERS-1:0][31:0] errors;
 
   logic                      ctrl_request_sync;
   logic                      snapshot_request_sync;
@@ -58,21 +55,43 @@ module core_status
     end
   end
 
-  // Counters and error toggles
+  // Error toggles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pages <= '0;
-      values <= '0;
-      errors <= '0;
       error_toggle <= '0;
     end else begin
-      for (int i = 0; i < DECODERS; i++) begin
-        pages[i] <= pages[i] + 32'(page_done[i]);
-        values[i] <= values[i] + 32'(value_count[i]);
-        errors[i] <= errors[i] + 32'(error[i]);
-      end
       error_toggle <= error_toggle ^ error;
     end
+  end
+
+  // Counters with their snapshot copies, one set per decoder
+  for (genvar i = 0; i < DECODERS; i++) begin : gen_decoder
+    status_counter u_pages (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .step     (page_done[i]),
+      .capture  (capture),
+      .snapshot (snapshot_pages[i])
+    );
+
+    status_counter #(.STEP_BITS($clog2(LANE_SLOTS+1))) u_values (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .step     (value_count[i]),
+      .capture  (capture),
+      .snapshot (snapshot_values[i])
+    );
+
+    status_counter u_errors (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .step     (error[i]),
+      .capture  (capture),
+      .snapshot (snapshot_errors[i])
+    );
   end
 
   // CTRL handshake, word held stable while the request is high
@@ -113,7 +132,7 @@ module core_status
     end
   end
 
-  // Snapshot registers, copied on one edge
+  // Error code copy, on the counters' edge
   clock_gate u_snapshot_gate (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -123,9 +142,6 @@ module core_status
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot_pages <= pages;
-    snapshot_values <= values;
-    snapshot_errors <= errors;
     snapshot_error_code <= error_code;
   end
 

@@ -32,12 +32,19 @@ module filter_link
   localparam int WORD_BITS = LANE_BITS + LANE_SLOTS + 1;
   localparam int VALUE_COUNT_BITS = $clog2(LANE_SLOTS + 1);
 
+  // The read select and the empty flag are copied for each value slot, so
+  // that each copy drives a quarter of the output word
+  localparam int SLICES = LANE_SLOTS;
+  localparam int SLICE_BITS = LANE_BITS / SLICES;
+
   logic [WORD_BITS-1:0]  lane_word;
   logic [WORD_BITS-1:0]  queue [QUEUE_ENTRIES];
   logic [QUEUE_ENTRIES-1:0] write_select;
-  logic [QUEUE_ENTRIES-1:0] read_select;
+  logic [SLICES-1:0][QUEUE_ENTRIES-1:0] read_select;
+  logic [SLICES-1:0]     slice_empty;
   logic [WORD_BITS-1:0]  queue_head;
   logic [COUNT_BITS-1:0] queue_count;
+  logic [COUNT_BITS-1:0] queue_count_next;
   logic                  queue_empty;
   logic                  queue_write;
   logic                  queue_read;
@@ -55,14 +62,19 @@ module filter_link
 
   // Transfer only while out of reset
   assign filter_valid = out_valid & reset_async_n;
-  assign take = filter_valid & filter_ready;
+
+  // Move the queue by the output flop alone, so that the synchronizer's far
+  // output reaches only the port. Between the reset's assertion and its
+  // arrival through the pipeline a word can leave unseen, but the pipeline
+  // then clears this queue and its decoder on the same edge.
+  assign take = out_valid & filter_ready;
 
   // Fill the output register from the queue, or straight from the lane
   assign out_open = ~out_valid | take;
-  assign queue_empty = (queue_count == '0);
   assign out_load = out_open & (~queue_empty | lane_valid);
   assign queue_read = out_open & ~queue_empty;
   assign queue_write = lane_valid & ~(out_open & queue_empty);
+  assign queue_count_next = queue_count + COUNT_BITS'(queue_write) - COUNT_BITS'(queue_read);
 
   // Count the values of each lane word
   always_comb begin
@@ -77,8 +89,11 @@ module filter_link
     if (!rst_n) begin
       out_valid <= 1'b0;
       write_select <= QUEUE_ENTRIES'(1);
-      read_select <= QUEUE_ENTRIES'(1);
+      read_select <= {SLICES{QUEUE_ENTRIES'(1)}};
       queue_count <= '0;
+      // Keep the empty flag in a flop of its own, because it selects every bit of the output word
+      queue_empty <= 1'b1;
+      slice_empty <= '1;
       lane_credit <= 1'b0;
       value_count <= '0;
     end else begin
@@ -87,9 +102,13 @@ module filter_link
         write_select <= {write_select[QUEUE_ENTRIES-2:0], write_select[QUEUE_ENTRIES-1]};
       end
       if (queue_read) begin
-        read_select <= {read_select[QUEUE_ENTRIES-2:0], read_select[QUEUE_ENTRIES-1]};
+        for (int c = 0; c < SLICES; c++) begin
+          read_select[c] <= {read_select[c][QUEUE_ENTRIES-2:0], read_select[c][QUEUE_ENTRIES-1]};
+        end
       end
-      queue_count <= queue_count + COUNT_BITS'(queue_write) - COUNT_BITS'(queue_read);
+      queue_count <= queue_count_next;
+      queue_empty <= (queue_count_next == '0);
+      slice_empty <= {SLICES{queue_count_next == '0}};
       lane_credit <= take;
       value_count <= lane_valid ? keep_count : '0;
     end
@@ -115,11 +134,16 @@ module filter_link
     assign queue[e] = entry;
   end
 
-  // Read the head entry
+  // Read the head entry, each slot by its own select, keep and last by the first
   always_comb begin
     queue_head = '0;
     for (int e = 0; e < QUEUE_ENTRIES; e++) begin
-      queue_head = queue_head | (queue[e] & {WORD_BITS{read_select[e]}});
+      for (int c = 0; c < SLICES; c++) begin
+        queue_head[c*SLICE_BITS +: SLICE_BITS] = queue_head[c*SLICE_BITS +: SLICE_BITS]
+          | (queue[e][c*SLICE_BITS +: SLICE_BITS] & {SLICE_BITS{read_select[c][e]}});
+      end
+      queue_head[WORD_BITS-1:LANE_BITS] = queue_head[WORD_BITS-1:LANE_BITS]
+        | (queue[e][WORD_BITS-1:LANE_BITS] & {(WORD_BITS-LANE_BITS){read_select[0][e]}});
     end
   end
 
@@ -133,7 +157,10 @@ module filter_link
   );
 
   always_ff @(posedge out_clk) begin
-    out_word[LANE_BITS-1:0] <= queue_empty ? lane_word[LANE_BITS-1:0] : queue_head[LANE_BITS-1:0];
+    for (int c = 0; c < SLICES; c++) begin
+      out_word[c*SLICE_BITS +: SLICE_BITS] <= slice_empty[c] ? lane_word[c*SLICE_BITS +: SLICE_BITS]
+                                                             : queue_head[c*SLICE_BITS +: SLICE_BITS];
+    end
   end
 
   // Reset keep and last, so that no control output is unknown after reset
@@ -160,5 +187,15 @@ module filter_link
   assert property (@(posedge clk) (checking && rst_n && queue_write && !queue_read) |-> (queue_count < COUNT_BITS'(QUEUE_ENTRIES)));
   assert property (@(posedge clk) (checking && rst_n) |-> (int'(queue_count) + int'(out_valid) <= STAGE_ENTRIES));
   assert property (@(posedge clk) (checking && !rst_n) |-> !filter_valid);
+  assert property (@(posedge clk) (checking && rst_n) |-> (queue_empty == (queue_count == '0)));
+  assert property (@(posedge clk) (checking && rst_n) |-> (slice_empty == {SLICES{queue_empty}}));
+  assert property (@(posedge clk) (checking && rst_n) |-> (read_select == {SLICES{read_select[0]}}));
+
+  // Check that out_valid is low on the edge where the synchronizer's output is
+  // first seen high and on the two after it. The layout constraints rely on
+  // this to drop the synchronizer's release from filter_valid.
+  assert property (@(posedge clk) (checking && reset_async_n && !$past(reset_async_n, 1)) |-> !out_valid);
+  assert property (@(posedge clk) (checking && $past(reset_async_n, 1) && !$past(reset_async_n, 2)) |-> !out_valid);
+  assert property (@(posedge clk) (checking && $past(reset_async_n, 2) && !$past(reset_async_n, 3)) |-> !out_valid);
 
 endmodule

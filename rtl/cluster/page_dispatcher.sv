@@ -25,105 +25,139 @@ module page_dispatcher
 );
 
   localparam int BEAT_BITS = 4 * LINK_BITS;
-  localparam int KEEP_BITS = BEAT_BITS / 8;
   localparam int WORD_KEEP_BITS = LINK_BITS / 8;
-  localparam int DEST_BITS = $clog2(DECODERS);
 
-  logic                 ready;
-  logic                 accept;
-  logic                 pop;
-  logic [DECODERS-1:0]  adapter_free;
+  // The input register and its skid entry are two equal entries, written
+  // in turn straight from the port and read in turn, so no decision about
+  // the adapters reaches their wide enables or data selects.
+  localparam int ENTRIES = 2;
 
-  logic                 head_valid;
-  logic [BEAT_BITS-1:0] head_data;
-  logic [KEEP_BITS-1:0] head_keep;
-  logic                 head_last;
-  logic [DEST_BITS-1:0] head_dest;
-  logic [3:0]           head_words;
-  logic                 head_load;
-  logic                 head_from_skid;
-  logic                 head_clk;
+  // The read pointer is copied for each 64-bit slice of the beat, so that
+  // each copy drives one slice of the read select
+  localparam int SLICES = 8;
+  localparam int SLICE_BITS = BEAT_BITS / SLICES;
 
-  logic                 skid_valid;
-  logic [BEAT_BITS-1:0] skid_data;
-  logic [KEEP_BITS-1:0] skid_keep;
-  logic                 skid_last;
-  logic [DEST_BITS-1:0] skid_dest;
-  logic                 skid_load;
-  logic                 skid_clk;
+  logic                     ready;
+  logic                     accept;
+  logic                     pop;
+  logic [1:0]               count;
+  logic [1:0]               count_next;
+  logic                     write_pointer;
+  logic                     read_pointer;
+  logic [SLICES-1:0]        slice_pointer;
+  logic [3:0]               arriving_words;
+  logic [DECODERS-1:0]      arriving_target;
 
-  logic                 skid_valid_next;
+  logic [BEAT_BITS-1:0]     entry_data [ENTRIES];
+  logic [3:0]               entry_words [ENTRIES];
+  logic                     entry_last [ENTRIES];
+  logic [DECODERS-1:0]      entry_target [ENTRIES];
+
+  logic                     head_valid;
+  logic [BEAT_BITS-1:0]     head_data;
+  logic [3:0]               head_words;
+  logic                     head_last;
+  logic [DECODERS-1:0]      head_target;
+  logic [DECODERS-1:0]      request;
+  logic [DECODERS-1:0]      request_next;
+  logic [DECODERS-1:0]      adapter_ready;
+  logic [DECODERS-1:0]      adapter_write;
 
   // Take a beat only while ready and out of reset
   assign dma_tready = ready & reset_async_n;
-  assign accept = dma_tvalid & dma_tready;
 
-  // Move the head beat when its adapter has room
-  assign pop = head_valid & adapter_free[head_dest];
+  // Fill the entries by the ready flop alone, so that the synchronizer's far
+  // output reaches only the port. Between the reset's assertion and its
+  // arrival through the pipeline a beat that the DMA did not hand over can
+  // enter, but the pipeline then clears the entries, the adapters and the
+  // decoders on the same edge.
+  assign accept = dma_tvalid & ready;
 
-  // Steer the arriving beat
-  assign head_from_skid = pop & skid_valid;
-  assign head_load = head_from_skid | (accept & (~head_valid | pop));
-  assign skid_load = accept & head_valid & ~pop;
-  assign skid_valid_next = skid_load | (skid_valid & ~pop);
+  // Mark the words of a last beat that carry data, and decode the target
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      arriving_words[w] = ~dma_tlast | (dma_tkeep[w*WORD_KEEP_BITS +: WORD_KEEP_BITS] != '0);
+    end
+  end
+
+  assign arriving_target = DECODERS'(1) << dma_tdest;
+
+  // Entries
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
+    logic                 entry_clk;
+    logic [BEAT_BITS-1:0] data;
+    logic [3:0]           words;
+    logic                 last;
+    logic [DECODERS-1:0]  target;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (accept & (write_pointer == 1'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= dma_tdata;
+      words <= arriving_words;
+      last <= dma_tlast;
+      target <= arriving_target;
+    end
+
+    assign entry_data[e] = data;
+    assign entry_words[e] = words;
+    assign entry_last[e] = last;
+    assign entry_target[e] = target;
+  end
+
+  // Read the oldest entry
+  assign head_valid = (count != '0);
+  always_comb begin
+    for (int c = 0; c < SLICES; c++) begin
+      head_data[c*SLICE_BITS +: SLICE_BITS] = entry_data[slice_pointer[c]][c*SLICE_BITS +: SLICE_BITS];
+    end
+  end
+
+  assign head_words = entry_words[read_pointer];
+  assign head_last = entry_last[read_pointer];
+  assign head_target = entry_target[read_pointer];
+
+  // Write the head into its adapter when the adapter's registered ready allows
+  assign adapter_write = request & adapter_ready;
+  assign pop = (adapter_write != '0);
+
+  assign count_next = count + 2'(accept) - 2'(pop);
+
+  // Register the head's target, so that the write decision is two gates from flops.
+  // The next head is the arriving beat when nothing else is left in the entries.
+  always_comb begin
+    if (count_next == '0) begin
+      request_next = '0;
+    end else if (count == 2'(pop)) begin
+      request_next = arriving_target;
+    end else begin
+      request_next = entry_target[read_pointer ^ pop];
+    end
+  end
 
   // Input control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      count <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      slice_pointer <= '0;
+      request <= '0;
       // Follow the stage ahead so that ready rises on the edge that ends the reset
       ready <= rst_n_early;
     end else begin
-      head_valid <= head_load | (head_valid & ~pop);
-      skid_valid <= skid_valid_next;
-      ready <= ~skid_valid_next;
-    end
-  end
-
-  // Head register
-  clock_gate u_head_gate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (head_from_skid) begin
-      head_data <= skid_data;
-      head_keep <= skid_keep;
-      head_last <= skid_last;
-      head_dest <= skid_dest;
-    end else begin
-      head_data <= dma_tdata;
-      head_keep <= dma_tkeep;
-      head_last <= dma_tlast;
-      head_dest <= dma_tdest;
-    end
-  end
-
-  // Skid entry
-  clock_gate u_skid_gate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (skid_load),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= dma_tdata;
-    skid_keep <= dma_tkeep;
-    skid_last <= dma_tlast;
-    skid_dest <= dma_tdest;
-  end
-
-  // Drop the empty words of a last beat
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      head_words[w] = ~head_last | (head_keep[w*WORD_KEEP_BITS +: WORD_KEEP_BITS] != '0);
+      count <= count_next;
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= read_pointer ^ pop;
+      slice_pointer <= slice_pointer ^ {SLICES{pop}};
+      request <= request_next;
+      ready <= (count_next != 2'(ENTRIES));
     end
   end
 
@@ -133,11 +167,11 @@ module page_dispatcher
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
-      .write       (pop && head_dest == DEST_BITS'(i)),
+      .write       (adapter_write[i]),
       .beat_data   (head_data),
       .beat_words  (head_words),
       .beat_last   (head_last),
-      .free        (adapter_free[i]),
+      .ready       (adapter_ready[i]),
       .link_valid  (link_valid[i]),
       .link_data   (link_data[i]),
       .link_last   (link_last[i]),
@@ -154,8 +188,19 @@ module page_dispatcher
     .enable (checking)
   );
 
-  assert property (@(posedge clk) (checking && rst_n && accept) |-> !skid_valid);
-  assert property (@(posedge clk) (checking && rst_n) |-> (ready == !skid_valid));
+  assert property (@(posedge clk) (checking && rst_n && accept) |-> (count < 2'(ENTRIES)));
+  assert property (@(posedge clk) (checking && reset_async_n) |-> (accept == (dma_tvalid && dma_tready)));
+  assert property (@(posedge clk) (checking && rst_n) |-> (ready == (count < 2'(ENTRIES))));
+  assert property (@(posedge clk) (checking && rst_n) |-> (count <= 2'(ENTRIES)));
   assert property (@(posedge clk) (checking && !rst_n) |-> !dma_tready);
+  assert property (@(posedge clk) (checking && rst_n) |-> (slice_pointer == {SLICES{read_pointer}}));
+  assert property (@(posedge clk) (checking && rst_n) |-> (request == (head_valid ? head_target : '0)));
+
+  // Check that ready is low on the edge where the synchronizer's output is
+  // first seen high and on the two after it. The layout constraints rely on
+  // this to drop the synchronizer's release from dma_tready.
+  assert property (@(posedge clk) (checking && reset_async_n && !$past(reset_async_n, 1)) |-> !ready);
+  assert property (@(posedge clk) (checking && $past(reset_async_n, 1) && !$past(reset_async_n, 2)) |-> !ready);
+  assert property (@(posedge clk) (checking && $past(reset_async_n, 2) && !$past(reset_async_n, 3)) |-> !ready);
 
 endmodule
