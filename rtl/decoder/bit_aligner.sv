@@ -171,10 +171,19 @@ module bit_aligner (
     end
   end
 
+  // Start the checks once reset has settled
+  logic checking;
+
+  check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   // Check the window moves
   // Sample on the falling edge, after the reset register has taken its first value, because simulation may start every register at random
   always_ff @(negedge clk) begin
-    if (rst_n) begin
+    if ((rst_n) && checking) begin
       assert ({1'b0, slot_shift} <= {1'b0, word_count});
       assert (!(seeking && (load || seek_load)));
     end

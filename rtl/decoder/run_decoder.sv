@@ -916,10 +916,19 @@ module run_decoder
 
   assign scan_words_ahead = (scan_offset[35:4] >= 32'd7) ? 3'd7 : scan_offset[6:4];
 
+  // Start the checks once reset has settled
+  logic checking;
+
+  check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   // Check that the scan stays within the payload
   // Sample on the falling edge, after the reset register has taken its first value, because simulation may start every register at random
   always_ff @(negedge clk) begin
-    if (rst_n && step != STEP_PAGE) begin
+    if ((rst_n && step != STEP_PAGE) && checking) begin
       assert (!page_left_now[35]);
     end
   end

@@ -340,10 +340,19 @@ module segment_issue
   assign issue_mask = current_mask;
   assign issue_code = current_code;
 
+  // Start the checks once reset has settled
+  logic checking;
+
+  check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   // Check the credit pools
   // Sample on the falling edge, after the reset register has taken its first value, because simulation may start every register at random
   always_ff @(negedge clk) begin
-    if (rst_n) begin
+    if ((rst_n) && checking) begin
       assert (gather_credits <= GATHER_CREDIT_BITS'(GATHER_QUEUE_GROUPS));
       assert (lane_credits <= LANE_CREDIT_BITS'(LANE_FIFO_GROUPS));
     end

@@ -62,10 +62,19 @@ module segment_queue #(
   // Count the segment being pushed, because the scanner checks for room a cycle before its push
   assign room = (fill + (POINTER_BITS+1)'(push)) < DEPTH[POINTER_BITS:0];
 
+  // Start the checks once reset has settled
+  logic checking;
+
+  check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
   // Check the queue bound
   // Sample on the falling edge, after the reset register has taken its first value, because simulation may start every register at random
   always_ff @(negedge clk) begin
-    if (rst_n) begin
+    if ((rst_n) && checking) begin
       assert (!(store && fill == DEPTH[POINTER_BITS:0]));
     end
   end

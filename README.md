@@ -2,7 +2,7 @@
 
 The decode cluster takes Parquet-style column pages from a scan DMA on a 512-bit AXI4-Stream link and delivers decoded 64-bit values, four a cycle per decoder, on eight 256-bit valid/ready links to a filter cluster. It is built on ASAP7 at 1.0 GHz in two levels: the partition `page_decoder` (page buffer, bit aligner, field extractor, run decoder, delta decoder, dictionary gather, lane output, five SRAMs), hardened once and placed eight times, and the top `decode_cluster` (page dispatcher, staging FIFOs, APB register file), in a base revision and a narrow one that gives the east 6% of the outline to a neighbour.
 
-![Placed page_decoder partition, run P4](runs/page_decoder_placed.png)
+![Routed page_decoder partition, run P5: the page buffer at the west edge, the four dictionary banks at the east edge, lane pins along the south edge](runs/page_decoder_routed.png)
 
 The design is not signed off. The trial netlist stage is closed: both levels are synthesized and placed from committed files, and both testbenches pass. Routing, sign-off and the narrow revision's hand-off are open; see [Status](#status).
 
