@@ -61,6 +61,28 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - -6.6
      - not run
      - not run
+   * - P5
+     - page_decoder
+     - 2bbb5eb
+     - sign-off, FAIL on ir
+     - 53,850 placed
+     - 9,022 cells on 149.7 x 172.5 die
+     - +39.2
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+   * - P6
+     - page_decoder
+     - ffa0ef9
+     - sign-off, PASS
+     - 53,762 placed
+     - 9,018 cells on 149.7 x 172.5 die
+     - +21.9
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0
    * - T1
      - decode_cluster base
      - b4bf614
