@@ -9,7 +9,9 @@ DC_COMMON := flow/common/platform.tcl flow/common/checks.tcl $(DC_FLOW)/settings
 DC_SDC := constraints/decode_cluster.flow.sdc
 
 # The partition as a hardened block, timed by its slow view
-DC_VIEWS := build/page_decoder/views
+# Take the views written from the routed partition, and those of its
+# placement only where no routed ones have been made yet.
+DC_VIEWS ?= $(if $(wildcard build/page_decoder/final_views/done),build/page_decoder/final_views,build/page_decoder/views)
 DC_PARTITION_LEF := $(DC_VIEWS)/page_decoder.lef
 DC_PARTITION_LIB := $(DC_VIEWS)/page_decoder_SS.lib
 DC_PLACE_HOOKS ?= tools/cluster_place.tcl
@@ -35,7 +37,11 @@ $(DC_STAMPS)/$(1).inputs: $(2) dc-force | $(DC_STAMPS)
 endef
 
 # Views of the partition
+# The routed views are taken as the partition's flow left them, so that a
+# top run never starts the partition's routing again.
+ifeq ($(DC_VIEWS),build/page_decoder/views)
 $(DC_PARTITION_LEF) $(DC_PARTITION_LIB): $(DC_VIEWS)/done
+endif
 
 # Synthesis
 $(eval $(call dc_inputs,synth,$(DC_RTL) $(DC_SDC) $(DC_PARTITION_LIB) tools/synth_decode_cluster.tcl tools/synth_libraries.tcl,$(SYNTHESIS_TOP)))

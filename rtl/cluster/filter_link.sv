@@ -51,10 +51,18 @@ module filter_link
 
   logic                  out_valid;
   logic [WORD_BITS-1:0]  out_word;
-  logic                  out_open;
   logic                  out_load;
   logic                  out_clk;
   logic                  take;
+  logic                  queue_empty_next;
+
+  // Next queue state with the output word held (0) or taken (1)
+  logic [1:0]            held_open;
+  logic [1:0]            held_load;
+  logic [1:0]            held_read;
+  logic [1:0]            held_write;
+  logic [COUNT_BITS-1:0] held_count [2];
+  logic [1:0]            held_empty;
 
   logic [VALUE_COUNT_BITS-1:0] keep_count;
 
@@ -70,11 +78,25 @@ module filter_link
   assign take = out_valid & filter_ready;
 
   // Fill the output register from the queue, or straight from the lane
-  assign out_open = ~out_valid | take;
-  assign out_load = out_open & (~queue_empty | lane_valid);
-  assign queue_read = out_open & ~queue_empty;
-  assign queue_write = lane_valid & ~(out_open & queue_empty);
-  assign queue_count_next = queue_count + COUNT_BITS'(queue_write) - COUNT_BITS'(queue_read);
+  // The queue's next state is worked out for a held and for a taken word,
+  // and filter_ready picks one in the last gate, because it arrives late
+  // in the cycle and is far from most of the queue's flops.
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      held_open[r] = ~out_valid | (r == 1);
+      held_load[r] = held_open[r] & (~queue_empty | lane_valid);
+      held_read[r] = held_open[r] & ~queue_empty;
+      held_write[r] = lane_valid & ~(held_open[r] & queue_empty);
+      held_count[r] = queue_count + COUNT_BITS'(held_write[r]) - COUNT_BITS'(held_read[r]);
+      held_empty[r] = (held_count[r] == '0);
+    end
+  end
+
+  assign out_load = filter_ready ? held_load[1] : held_load[0];
+  assign queue_read = filter_ready ? held_read[1] : held_read[0];
+  assign queue_write = filter_ready ? held_write[1] : held_write[0];
+  assign queue_count_next = filter_ready ? held_count[1] : held_count[0];
+  assign queue_empty_next = filter_ready ? held_empty[1] : held_empty[0];
 
   // Count the values of each lane word
   always_comb begin
@@ -107,8 +129,8 @@ module filter_link
         end
       end
       queue_count <= queue_count_next;
-      queue_empty <= (queue_count_next == '0);
-      slice_empty <= {SLICES{queue_count_next == '0}};
+      queue_empty <= queue_empty_next;
+      slice_empty <= {SLICES{queue_empty_next}};
       lane_credit <= take;
       value_count <= lane_valid ? keep_count : '0;
     end

@@ -63,6 +63,10 @@ module page_dispatcher
   logic [DECODERS-1:0]      adapter_ready;
   logic [DECODERS-1:0]      adapter_write;
 
+  // Next count and target, by dma_tvalid and then by pop
+  logic [1:0][1:0][1:0]     step_count;
+  logic [1:0][1:0][DECODERS-1:0] step_request;
+
   // Take a beat only while ready and out of reset
   assign dma_tready = ready & reset_async_n;
 
@@ -127,19 +131,28 @@ module page_dispatcher
   assign adapter_write = request & adapter_ready;
   assign pop = (adapter_write != '0);
 
-  assign count_next = count + 2'(accept) - 2'(pop);
-
   // Register the head's target, so that the write decision is two gates from flops.
   // The next head is the arriving beat when nothing else is left in the entries.
+  // The next count and target are worked out for each value of dma_tvalid
+  // and pop, which then pick one in the last gates, because dma_tvalid
+  // comes late from its port and pop from the adapters across the region.
   always_comb begin
-    if (count_next == '0) begin
-      request_next = '0;
-    end else if (count == 2'(pop)) begin
-      request_next = arriving_target;
-    end else begin
-      request_next = entry_target[read_pointer ^ pop];
+    for (int a = 0; a < 2; a++) begin
+      for (int p = 0; p < 2; p++) begin
+        step_count[a][p] = count + 2'(ready & (a == 1)) - 2'(p);
+        if (step_count[a][p] == '0) begin
+          step_request[a][p] = '0;
+        end else if (count == 2'(p)) begin
+          step_request[a][p] = arriving_target;
+        end else begin
+          step_request[a][p] = entry_target[read_pointer ^ 1'(p)];
+        end
+      end
     end
   end
+
+  assign count_next = dma_tvalid ? step_count[1][pop] : step_count[0][pop];
+  assign request_next = dma_tvalid ? step_request[1][pop] : step_request[0][pop];
 
   // Input control
   always_ff @(posedge clk) begin
