@@ -19,7 +19,7 @@ read_def $::env(DEF)
 
 # Show cells, macros and pins, without the supply straps and rails
 set options {}
-foreach layer {M1 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M7 M8 M9 V7 V8} {
   lappend options -display_option [list "Layers/$layer" false]
 }
 lappend options -display_option [list "Misc/Instances/Names" false]
