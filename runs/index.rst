@@ -105,3 +105,25 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - +15
      - not run
      - not run
+   * - T2
+     - decode_cluster base / narrow
+     - 84e9e9f
+     - placement
+     - 44,460 synthesized, 68,677 / 79,556 placed
+     - 516.2 x 579.7 / 485.3 x 579.7 die
+     - -51.3 / -212
+     - -338 / -6,573
+     - -6.4
+     - not run
+     - not run
+   * - T3
+     - decode_cluster base / narrow
+     - 4f7ef57
+     - placement
+     - 44,460 synthesized
+     - 516.2 x 579.7 / 485.3 x 579.7 die
+     - -170 / -87.3
+     - -4,902 / -746
+     - -6.3
+     - not run
+     - not run
