@@ -49,11 +49,12 @@ ci-early: $(PD_BUILD)/5_2_place.def $(DC_SYNTH_NETLIST)
 check-lock:
 	$(SIGNOFF) lock
 
-# Whole sign-off of every level, partition first
-signoff: signoff-page_decoder signoff-decode_cluster
+# Whole sign-off of every level from its layout, partition first, then the own checks
+signoff: signoff-page_decoder signoff-decode_cluster own-checks
 
-signoff-page_decoder:
+signoff-page_decoder: $(PD_BUILD)/final/page_decoder.gds $(PD_BUILD)/final/page_decoder.odb
 	$(SIGNOFF) run signoff/page_decoder.toml -j $(SIGNOFF_JOBS)
 
-signoff-decode_cluster:
+# The top has no routed layout yet, so this run reports its missing files as failures
+signoff-decode_cluster: $(DC_PLACED_DEF)
 	$(SIGNOFF) run signoff/decode_cluster.toml -j $(SIGNOFF_JOBS)

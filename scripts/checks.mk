@@ -4,7 +4,8 @@ include tools/own_checks.mk
 
 OWN_BUILD := build/owncheck
 OWN_PD := build/page_decoder
-OWN_DC := build/decode_cluster
+OWN_DC_REVISION ?= base
+OWN_DC := build/decode_cluster/$(OWN_DC_REVISION)
 
 # Netlists, the routed one once it exists, else the placed one
 OWN_PD_NETLIST ?= $(firstword $(wildcard $(OWN_PD)/final/page_decoder.v) $(OWN_PD)/5_2_place.v)

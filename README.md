@@ -4,24 +4,25 @@ The decode cluster takes Parquet-style column pages from a scan DMA on a 512-bit
 
 ![Routed page_decoder partition, run P5: the page buffer at the west edge, the four dictionary banks at the east edge, lane pins along the south edge](runs/page_decoder_routed.png)
 
-The design is not signed off. The trial netlist stage is closed: both levels are synthesized and placed from committed files, and both testbenches pass. Routing, sign-off and the narrow revision's hand-off are open; see [Status](#status).
+The design is not signed off. The partition passes every check of the sign-off command on its routed layout (run P6, SIGNOFF PASS). The top is placed on its derived L-shaped outline in both revisions, misses its placed timing aim, and has no clock tree, routing or sign-off run yet; see [Status](#status).
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty | partition placed: +47.6 ps worst setup slack with estimated wires | P4, c3738aa |
-| apb_clk | 100 MHz, asynchronous to core_clk | constrained; crossings bounded by one core_clk period | constraints |
-| Modes | functional and scan shift at 100 MHz | both constrained at both levels; scan shift simulation passes on all 4 partition and 16 top chains | own check, 3b84769 |
-| DMA input and output delay | 350 ps | in the top's constraints; top placed timing in T2 | T2 |
-| Filter link delay | 450 ps | as above | T2 |
-| APB delay | 4 ns against apb_clk | as above | T2 |
-| SLVT share | at most 28% of cells | partition 4.1% placed, top 7.9% placed | own check, 3b84769 |
-| Partition utilization | 46% at the start, SRAMs counted, M1 to M6 | 46.0% on 149.9 x 172.5 um | P4 |
-| Top outline | L-shaped, channels of 12 um at most, M1 to M7, M8 and M9 for power | floorplan check passes | T2 |
-| Static IR drop | 2% per rail, 0.4% partition and 1.6% top | not run | open |
-| Lane occupancy | at least 0.95 of the row lanes on the sustained workload | partition 0.996 (3.983 values a cycle), cluster 0.965 (30.88 over 32 lanes) | testbench `workload`, 13f076c |
-| Gather latency | index to row lane in at most 6 cycles without conflict | assertion in every bench run, counted from the gather's input | testbench |
+| core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | routed and extracted: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | P6, ffa0ef9 |
+| core_clk, top | as above | placed, estimated wires: -170 ps on base, -87.3 ps on narrow (open) | T3, 4f7ef57 |
+| apb_clk | 100 MHz, asynchronous to core_clk | constrained; every crossing bounded by one core_clk period | constraints |
+| Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at the partition's sign-off; scan shift simulation passes on all 4 partition and 16 top chains | P6; own check, c892620 |
+| DMA, filter and APB port budgets | 350 ps, 450 ps and 4 ns outside the cluster | in the top's constraints; the early sign-off run passes sdc and constrained | early run, c892620 |
+| SLVT share | at most 28% of cells | partition 6.1%, top 12.4% (most of synthesized, placed and routed netlists) | own check, c892620 |
+| Partition utilization | 46% at the start, SRAMs counted, M1 to M6 | 46.0% on 149.7 x 172.5 um, signals on M2 to M6 | P6 |
+| Top outline | L-shaped, channels of 12 um at most, M1 to M7, M8 and M9 for power | 516.2 x 579.7 um with a 129.1 x 145.0 um notch, floorplan check passes on both revisions | T3 |
+| Static IR drop | 2% per rail, 0.4% in the partition and 1.6% in the top | partition 0.399% (estimate, SRAMs at their stated full-load power); top not run | P6 |
+| Lane occupancy | at least 0.95 of the row lanes on the sustained workload | partition 0.996 (3.983 values a cycle), cluster 0.966 (30.9 over 32 lanes) | testbench `workload`, P6 |
+| Gather latency | index to row lane in at most 6 cycles without conflict | checked by an assertion in every bench run, counted from the gather's input | testbench |
+| Partition size | 54,000 cells planned | 45,020 synthesized, 53,762 placed with the tree and repair | P6 |
+| Top size | 32,000 cells planned for its own logic | 44,460 synthesized | T3 |
 
 Figures that rest on the SRAMs are estimates, because the SRAM Liberty views are typical only and carry a 10% derate.
 
@@ -34,7 +35,8 @@ Required tools: `signoff` (the project's sign-off command, which alone decides s
 | `make test` | the checks that CI runs: model self-test, bench and mutants at both levels, the partition through placement with its floorplan check, equivalence of the placed netlist with the RTL, the early sign-off run at both levels, and the own checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make page_decoder-place` | the partition from RTL to a placed database |
-| `make page_decoder-views` | the partition's LEF and Liberty views for the top |
+| `make page_decoder-gds` | the partition from RTL to its routed database and GDS |
+| `make page_decoder-final-views` | the partition's LEF and Liberty views for the top, from its routed database |
 | `make decode_cluster-place` | the top through placement (`REVISION=narrow` for the narrow revision) |
 | `make own-checks` | scan shift, four-state reset and SLVT checks |
 | `make signoff` | every level through the sign-off command |
@@ -59,6 +61,6 @@ Build output goes to `build/`, which may be a link to a scratch disk.
 
 ## Status
 
-Closed: the specification and design review, the reference model, the RTL of every unit at full size, both testbenches with their figures, the constraints of both modes at both levels, the partition and the top through placement on their designed floorplans, and the partition's placed netlist proved equal to its RTL.
+Closed: the specification and design review, the reference model, the RTL of every unit at full size, both testbenches with their figures, the constraints of both modes at both levels, the partition from RTL to GDS with SIGNOFF PASS, the top through placement on its derived floorplan in both revisions, and the own checks (scan shift, four-state reset, SLVT share), each seen to fail on its bad input.
 
-Open, with their reasons in `signoff/pending`: clock trees, routing, GDS and a whole sign-off run at both levels, the IR-drop runs, flat timing across the hierarchy, and the narrow revision's hand-off.
+Open, each with its figure and reason in `signoff/pending`: the top's placed timing, its clock tree, routing, GDS and whole sign-off run, its IR-drop run, flat timing across the hierarchy, the skew across the partitions' clock pins, the narrow revision's hand-off and pin comparison, and the cluster's mutant score. RTL freeze is not declared.
