@@ -17,6 +17,8 @@ module decode_cluster_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int APB_WAIT_LIMIT = 8;
   localparam int POLL_LIMIT = 40;
+  localparam real RATE_SHARE = 0.95;
+  localparam int SNAPSHOT_SKEW = 2;
   localparam real APB_PERIOD_NS = 10.0;
 
   // Core reset releases on edge 5 after the rise, so the first beat moves on edge 6
@@ -142,6 +144,10 @@ module decode_cluster_tb;
   // Filter checker
   int link_index [DECODERS];
   longint link_values [DECODERS];
+  int link_first_cycle [DECODERS];
+  int link_last_cycle [DECODERS];
+  int word_cycle [DECODERS][LINK_WORDS_MAX];
+  longint word_total [DECODERS][LINK_WORDS_MAX];
   longint total_values = 0;
   int first_word_cycle = -1;
   int last_word_cycle = -1;
@@ -377,6 +383,8 @@ module decode_cluster_tb;
     for (int i = 0; i < DECODERS; i++) begin
       link_index[i] = 0;
       link_values[i] = 0;
+      link_first_cycle[i] = -1;
+      link_last_cycle[i] = -1;
       beats_taken[i] = 0;
       pages_taken[i] = 0;
     end
@@ -404,6 +412,14 @@ module decode_cluster_tb;
     keep_count = $countones(got[259:256]);
     link_values[link] += keep_count;
     total_values += keep_count;
+    word_cycle[link][link_index[link]] = cycle;
+    word_total[link][link_index[link]] = link_values[link];
+    if (keep_count > 0 && link_first_cycle[link] < 0) begin
+      link_first_cycle[link] = cycle;
+    end
+    if (keep_count > 0) begin
+      link_last_cycle[link] = cycle;
+    end
     if (first_word_cycle < 0) begin
       first_word_cycle = cycle;
     end
@@ -846,16 +862,127 @@ module decode_cluster_tb;
     return words;
   endfunction
 
+  // Read PAGES, VALUES and ERRORS of every decoder
+  task automatic read_counters(output logic [31:0] counts [DECODERS][3]);
+    for (int i = 0; i < DECODERS; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        apb_read(ADDR_COUNTERS + 12'(16 * i + 4 * k), counts[i][k]);
+      end
+    end
+  endtask
+
+  // Check that a snapshot of VALUES was taken on one edge for every link
+  // Each count must fall between two words of its link, and with every filter link ready the
+  // staging path has one latency, so the cycles between those words must overlap across links.
+  task automatic check_snapshot_edge(input logic [31:0] counts [DECODERS][3], input string what);
+    int k;
+    int counted_cycle;
+    int next_cycle;
+    int latest_counted;
+    int earliest_next;
+    int latest_link;
+    int earliest_link;
+    latest_counted = -1;
+    earliest_next = CYCLE_LIMIT + 1;
+    latest_link = 0;
+    earliest_link = 0;
+    for (int i = 0; i < DECODERS; i++) begin
+      // Find the word that brings the link's count to the copy
+      k = 0;
+      while (k < link_index[i] && word_total[i][k] <= longint'(counts[i][1])) begin
+        k++;
+      end
+      if (counts[i][1] != 0 && (k == 0 || word_total[i][k - 1] != longint'(counts[i][1]))) begin
+        fail_check($sformatf("%s: VALUES of decoder %0d reads %0d, which no word boundary of its link reaches",
+                             what, i, counts[i][1]));
+        continue;
+      end
+      counted_cycle = (k > 0) ? word_cycle[i][k - 1] : -1;
+      next_cycle = (k < link_index[i]) ? word_cycle[i][k] - 1 : CYCLE_LIMIT + 1;
+      if (counted_cycle > latest_counted) begin
+        latest_counted = counted_cycle;
+        latest_link = i;
+      end
+      if (next_cycle < earliest_next) begin
+        earliest_next = next_cycle;
+        earliest_link = i;
+      end
+    end
+    if (latest_counted > earliest_next + SNAPSHOT_SKEW) begin
+      fail_check($sformatf("%s: VALUES of decoder %0d was copied %0d cycles after that of decoder %0d",
+                           what, latest_link, latest_counted - earliest_next, earliest_link));
+    end
+  endtask
+
+  // Snapshots in mid-traffic: one edge for all counters, copies held next_cycle the next snapshot
+  task automatic watch_snapshots(input string what);
+    logic [31:0] first [DECODERS][3];
+    logic [31:0] again [DECODERS][3];
+    logic [31:0] later [DECODERS][3];
+    int polls;
+    int rounds;
+    rounds = 0;
+    while (words_on('1) < expect_words_on('1) / 10) begin
+      @(posedge core_clk);
+    end
+    snapshot(what, polls);
+    read_counters(first);
+    while (words_on('1) < expect_words_on('1) * 8 / 10) begin
+      check_snapshot_edge(first, what);
+
+      // Read again with traffic running and no new snapshot
+      read_counters(again);
+      for (int i = 0; i < DECODERS; i++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (again[i][k] != first[i][k]) begin
+            fail_check($sformatf("%s: counter %0d of decoder %0d changed from %0d to %0d without a snapshot",
+                                 what, k, i, first[i][k], again[i][k]));
+          end
+        end
+      end
+
+      // A new snapshot shows more values on every link still sending
+      snapshot(what, polls);
+      read_counters(later);
+      for (int i = 0; i < DECODERS; i++) begin
+        if (link_index[i] < expect_count[i] && later[i][1] <= first[i][1]) begin
+          fail_check($sformatf("%s: VALUES of decoder %0d stayed at %0d over a new snapshot in traffic",
+                               what, i, later[i][1]));
+        end
+      end
+      first = later;
+      rounds++;
+    end
+    $display("%s: cycle %0d, %0d snapshots in traffic taken on one edge and held between snapshots", what, cycle, rounds + 1);
+    if (rounds < 2) fail_check($sformatf("%s: only %0d snapshots compared in traffic", what, rounds + 1));
+  endtask
+
   // Workload at full rate
   task automatic run_workload();
     real rate;
+    real bound;
+    real link_rate;
+    watch_snapshots("workload");
     wait_for_stream("workload");
 
     // Measure from the cycle in which the last link delivers its first value
     rate = real'(total_values - window_base_values) / real'(last_word_cycle - window_first_cycle + 1);
+    bound = RATE_SHARE * real'(links_expected() * ROW_LANES);
     $display("workload: %0d values from cycle %0d, when every link has started, to cycle %0d",
              total_values - window_base_values, window_first_cycle, last_word_cycle);
     $display("FIGURE values_per_cycle %.3f", rate);
+    if (rate < bound) fail_check($sformatf("values_per_cycle %.3f is below %.3f", rate, bound));
+
+    // Hold each link to its own share over the cycles it sends values
+    bound = RATE_SHARE * real'(ROW_LANES);
+    for (int i = 0; i < DECODERS; i++) begin
+      if (link_first_cycle[i] >= 0) begin
+        link_rate = real'(link_values[i]) / real'(link_last_cycle[i] - link_first_cycle[i] + 1);
+        $display("workload: link %0d, %0d values from cycle %0d to %0d, %.3f values per cycle",
+                 i, link_values[i], link_first_cycle[i], link_last_cycle[i], link_rate);
+        if (link_rate < bound) fail_check($sformatf("link %0d delivers %.3f values per cycle, below %.3f", i, link_rate, bound));
+      end
+    end
     rate = real'(total_values) / real'(last_word_cycle - first_word_cycle + 1);
     $display("workload: %0d values from the first at cycle %0d", total_values, first_word_cycle);
     $display("FIGURE all_values_per_cycle %.3f", rate);
