@@ -148,15 +148,15 @@ Outline and pins
 
 The outline is L-shaped, a rectangle of width W and height H with a notch at the north-west corner for the scan DMA tile. The notch is fixed in microns from the base outline and is the same in both revisions.
 
-=====  ================  ================
-Size   Base              Narrow
-=====  ================  ================
-W      390 um            366.6 um
-H      578 um            578 um
-notch  97.5 x 144.5 um   97.5 x 144.5 um
-=====  ================  ================
+=====  ====================  ====================
+Size   Base                  Narrow
+=====  ====================  ====================
+W      516.240 um            485.298 um
+H      579.690 um            579.690 um
+notch  129.060 x 144.990 um  129.060 x 144.990 um
+=====  ====================  ====================
 
-Measured from the south-west corner, the outline of the base revision runs through (0, 0), (390, 0), (390, 578), (97.5, 578), (97.5, 433.5) and (0, 433.5). The narrow revision is the same with the east edge at 366.6 um, and the 23.4 um strip east of it belongs to the neighbouring tile.
+Measured from the south-west corner, the outline of the base revision runs through (0, 0), (516.240, 0), (516.240, 579.690), (129.060, 579.690), (129.060, 434.700) and (0, 434.700). The narrow revision is the same with the east edge at 485.298 um, and the 30.942 um strip east of it belongs to the neighbouring tile. The sizes follow from the partition's outline, as the design plan derives them.
 
 ==================================================  ====================================
 Pins                                                Edge

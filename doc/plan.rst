@@ -29,7 +29,14 @@ The offset loop is the first of the two one-cycle loops. The group length ``n * 
 
 The second one-cycle loop is the delta base, a 64-bit parallel-prefix addition of the group's registered sum. The three other outputs of a group add the base to registered prefix sums in the next stage.
 
-Back-pressure never stalls the pipeline. The issue point holds two credit pools: one for the gather's queue (eight groups, returned as groups leave the queue) and one for the lane FIFO (twelve groups, returned as words leave for the port). A group is issued only while both pools hold a credit, which covers every group already in flight.
+Back-pressure never stalls the pipeline. The issue point holds two credit pools: one for the gather's queue (eight groups, returned as groups leave the queue) and one for the lane FIFO (twelve groups, returned as words leave for the port). A group is issued only while both pools hold a credit, which covers every group already in flight. Each pool is kept one credit above its loop, so that one group a cycle is sustained.
+
+==========  ==========================================================================================================  ======  =======
+Pool        Loop, from the issue decision back to the issue point                                                        Cycles  Credits
+==========  ==========================================================================================================  ======  =======
+gather      two extractor stages, two delta stages, the gather's input, its queue's free pulse, the counter               6       8
+lane        the stages above, serializer, bank request, macro, read-data flop, output register, lane port, the counter   11      12
+==========  ==========================================================================================================  ======  =======
 
 Cluster top
 ~~~~~~~~~~~
@@ -68,21 +75,21 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a rectangle of about 110 x 172 um, sized at the first synthesis for 46% utilization with the SRAMs counted. The four dictionary banks are stacked on the east edge and mirrored so that their pins face the logic, and the page buffer is on the west edge near the north. Logic runs from the page buffer through the aligner and decoders to the gather beside the banks. Link, configuration, clock and test pins are at the north-west and lane pins on the south edge. Routing uses M1 to M6, with supply straps on M5 and M6 as the block's pins.
+The partition is a rectangle of 149.742 x 172.530 um, sized from its synthesized area for 46% starting utilization with the SRAMs counted, where the plan's first estimate was about 110 x 172 um (run record, P1 to P4). The four dictionary banks are stacked on the east edge, where their pins, which all lie on one edge of the macro, already face the logic without mirroring, and the page buffer is on the west edge near the north, mirrored so that its pins face east. Logic runs from the page buffer through the aligner and decoders to the gather beside the banks. Link, configuration, clock and test pins are at the north-west and lane pins on the south edge. Routing uses M1 to M6, with supply straps on M5 and M6 as the block's pins.
 
 Top
 ~~~
 
 The top's outline is a rectangle of width W and height H with a notch at the north-west for the scan DMA tile. The partitions stand in a three-by-three grid with the north-west place left to the notch, so one arrangement serves both revisions. Partitions in the west column are mirrored so that their link pins face the channel.
 
-===========================  ============================================================================
-Region                       Contents
-===========================  ============================================================================
-L-shaped region at the notch page dispatcher and its eight link adapters
-south strip, 32 um           eight staging FIFOs
-channels, 12 um at most      link wires with their pipeline flops, lane and credit wires with repeaters
-east strip, 0.06 W           APB register file, reset synchronizers, clock entry (base revision only)
-===========================  ============================================================================
+=============================  ============================================================================
+Region                         Contents
+=============================  ============================================================================
+L-shaped region at the notch   page dispatcher and its eight link adapters
+south strip, 32 um             eight staging FIFOs and each decoder's counters
+channels, 12 um at most        link wires with their pipeline flops, lane and credit wires with repeaters
+east strip, 0.06 W             APB register file, reset synchronizers, clock entry (base revision only)
+=============================  ============================================================================
 
 The grid with its margins must fit in 0.94 W, so that the narrow revision keeps every partition and every south pin in place. The sizes below follow from the partition's outline in its LEF view (149.742 x 172.530 um), and each is rounded up onto the placement site of 0.054 x 0.270 um, so the layout scripts derive them again whenever the partition changes.
 
