@@ -11,12 +11,17 @@ The scan DMA sends pages on a 512-bit AXI4-Stream link whose ``dma_tdest`` names
 Page decoder
 ~~~~~~~~~~~~
 
-==============  ==========================================================================================================  ======  =======
-Pool    Loop, from the issue decision back to the issue point                                                       Cycles  Credits
-======  ==========================================================================================================  ======  =======
-gather  two extractor stages, two delta stages, the gather's input, its queue's free pulse, the counter             6       8
-lane    the stages above, serializer, bank request, macro, read-data flop, output register, lane port, the counter  11      12
-======  ==========================================================================================================  ======  =======
+==================  ==========================================================================================
+Unit                Contents
+==================  ==========================================================================================
+page buffer         link receiver, two-word write holding FIFO, one 256x128 SRAM as a circular buffer, read-ahead queue, bypass, credit return
+bit aligner         256-bit window of two words with a prefetch word, 8-bit bit offset, one-cycle offset loop, one offset register for each extractor
+field extractor     four 64-bit funnel shifters at the offset and its three running sums, two stages
+run decoder         page header, segment scanner ahead of the issue point, ULEB128 run headers, repeated and bit-packed runs, value count, page end, errors, credit pools
+delta decoder       delta page and block headers in the scanner; four-value prefix sum and 64-bit running base in the datapath
+dictionary gather   four 256x64 banks interleaved by index bits [1:0], queue of eight groups, address and data crossbars, conflict serializer, merge of equal addresses
+lane output         lane FIFO of twelve groups, credit counter for the staging FIFO, port flops
+==================  ==========================================================================================
 
 The page buffer's one SRAM port serves link writes and aligner reads. A read has the port unless the holding FIFO is full, in which case the oldest held word is written. While the SRAM holds data a decoder therefore takes about 64 bits of encoded input a cycle, which matches the cluster's bound of 64 bytes a cycle over eight decoders. A word that reaches an empty buffer goes straight to the aligner.
 
@@ -26,12 +31,12 @@ The second one-cycle loop is the delta base, a 64-bit parallel-prefix addition o
 
 Back-pressure never stalls the pipeline. The issue point holds two credit pools: one for the gather's queue (eight groups, returned as groups leave the queue) and one for the lane FIFO (twelve groups, returned as words leave for the port). A group is issued only while both pools hold a credit, which covers every group already in flight. Each pool is kept one credit above its loop, so that one group a cycle is sustained.
 
-==========  ==========================================================================================================  ======  =======
-Pool        Loop, from the issue decision back to the issue point                                                        Cycles  Credits
-==========  ==========================================================================================================  ======  =======
-gather      two extractor stages, two delta stages, the gather's input, its queue's free pulse, the counter               6       8
-lane        the stages above, serializer, bank request, macro, read-data flop, output register, lane port, the counter   11      12
-==========  ==========================================================================================================  ======  =======
+======  ==========================================================================================================  ======  =======
+Pool    Loop, from the issue decision back to the issue point                                                       Cycles  Credits
+======  ==========================================================================================================  ======  =======
+gather  two extractor stages, two delta stages, the gather's input, its queue's free pulse, the counter             6       8
+lane    the stages above, serializer, bank request, macro, read-data flop, output register, lane port, the counter  11      12
+======  ==========================================================================================================  ======  =======
 
 Cluster top
 ~~~~~~~~~~~
