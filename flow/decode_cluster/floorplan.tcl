@@ -191,6 +191,51 @@ if {$width > $grid_width} {
   add_members $group $east_pattern
 }
 
+# Take each region's gates into its group
+# A region keeps out every cell that is not in its group, and the gates from
+# synthesis carry flat names that no pattern finds. Left free, the gates
+# between a region's registers stood in the channels around it. A gate joins
+# a group when every grouped cell on its nets belongs to that group, and a
+# gate on a net wider than the limit stays free.
+set free_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+  lappend free_cells $inst
+}
+for {set pass 1} {$pass <= $group_passes} {incr pass} {
+  set joined {}
+  set still_free {}
+  foreach inst $free_cells {
+    set groups {}
+    set wide 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set pins [$net getITerms]
+      if {[llength $pins] > $group_net_limit} {
+        set wide 1
+        break
+      }
+      foreach pin $pins {
+        set group [[$pin getInst] getGroup]
+        if {$group ne "NULL"} { dict set groups [$group getName] $group }
+      }
+    }
+    if {!$wide && [dict size $groups] == 1} {
+      lappend joined [list $inst [lindex [dict values $groups] 0]]
+    } else {
+      lappend still_free $inst
+    }
+  }
+  foreach entry $joined {
+    lassign $entry inst group
+    $group addInst $inst
+  }
+  set free_cells $still_free
+  puts "floorplan: pass $pass took [llength $joined] gates into their regions"
+  if {![llength $joined]} break
+}
+
 # Place the pins by the plan
 source flow/decode_cluster/pins_base.tcl
 set plan [open $build/reports/pin_plan.txt w]

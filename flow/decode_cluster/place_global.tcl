@@ -122,6 +122,44 @@ repair_design
 set scan_en_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 puts "scan: scan_en port drives $scan_en_loads loads after buffering"
 
+# Move each buffer of the scan_en tree into the group of its loads, at their centre
+# New buffers stay free, and a region keeps them out, so the leaves of the
+# tree stood outside the dispatcher region, up to 130 um from the flops they
+# drive and over their slew limit.
+set tree {}
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    lappend tree $inst
+    lappend nets [[$inst findITerm Y] getNet]
+  }
+}
+set moved 0
+foreach inst $tree {
+  set groups {}
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set group [$load getGroup]
+    dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] $group
+    lassign [$load getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+  }
+  if {$loads == 0 || [dict size $groups] != 1 || [lindex [dict keys $groups] 0] eq ""} continue
+  [lindex [dict values $groups] 0] addInst $inst
+  $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+  incr moved
+}
+puts "scan: [llength $tree] scan_en buffers, $moved moved into the regions of their loads"
+
 # Check the constraints once every scan input is connected
 require_clean_setup
 

@@ -67,6 +67,12 @@ set mirrored_column 0
 set dispatcher_pattern {^u_dispatcher\.}
 set east_pattern {^(u_regfile|u_apb_reset_sync|u_core_reset_sync)\.}
 
+# Gates that follow their registers into a region
+# Clock, reset and enable trees stay free, and the widest word select (32
+# gates and its register) stays under the limit.
+set group_net_limit 100
+set group_passes 8
+
 # Metal
 set signal_layers {M2 M7}
 set pin_layer_horizontal M4
