@@ -127,3 +127,14 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - -6.3
      - not run
      - not run
+   * - T4
+     - decode_cluster base / narrow
+     - 59b133f
+     - placement
+     - 44,460 synthesized
+     - 516.2 x 579.7 / 485.3 x 579.7 die, 73% / 78%
+     - +80.3 / +60.8
+     - 0 / 0
+     - -6.4
+     - 14% of the die (trial global route)
+     - not run

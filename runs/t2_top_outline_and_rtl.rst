@@ -45,3 +45,18 @@ Remaining failing paths
 - Narrow: ``dma_tvalid`` into the dispatcher's request (-87 ps), 744 um of wire for 82 um of distance; decoder 3's word select into its link stage (-53 ps).
 
 The common cause is that the wire estimate routes round the partitions, over which only M7 is free, so wires run five to twenty times their distance. The base revision's target of -50 ps is not met in T3 and stays open. The next fixes are placement regions that keep each adapter beside its link pipe, and a final sizing pass that does not shrink cells.
+
+T4: gates follow their registers into the regions
+-------------------------------------------------
+
+The failing paths of T3 had one cause. The placement regions are fences, and their groups were built by instance name, which finds only registers, because synthesis gives gates flat names. Every gate between a region's registers was therefore pushed out into the channels: adapter 1's ``has_credit`` sat at y = 579 um and its ``ready`` at y = 395 um, with the logic between them crossing the gap three times through 29 buffers, and the staging FIFOs' multiplexers stood in the side channels beside the south strip. The floorplan now puts a free gate into a group when every grouped cell on its nets belongs to that group (nets of over 100 pins, the clock, reset and enable trees, stay free), which took 10,805 gates, and each ``scan_en`` tree buffer whose loads all lie in one group joins it and moves to their centre (579 of 859).
+
+=====  ==============================  ==========  ==========  ==========  ==========
+Run    Views, RTL                      Base WNS    Base TNS    Narrow WNS  Narrow TNS
+=====  ==============================  ==========  ==========  ==========  ==========
+T4     routed views, commit 59b133f    +80.3 ps    0           +60.8 ps    0
+=====  ==============================  ==========  ==========  ==========  ==========
+
+T4 was rebuilt by make from the floorplan in ``build/decode_cluster/base`` and ``narrow`` and gave the same figures as the scratch runs that chose the change. Hold is -6.4 ps before the tree in both. The worst paths left are a value counter's adder (+80 ps on base, +61 ps on narrow, mostly logic) and a filter link's empty flag into its output word. The floorplan check passes 72 items on base and 71 on narrow.
+
+Still open: 112 slew violations on base and 263 on narrow, on the lane-word inputs of the staging entries and on some scan-enable pins, which no repair after the last timing pass fixed without rebuilding slow buffer chains on the lane wires (a trial lost 574 ps); and congestion, since a trial global route of the scratch placement overflowed on 14% of the die, worst in the south channel between columns 1 and 2, and read -846 ps there. Both are the next work at the top, ahead of its clock tree.

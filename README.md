@@ -4,20 +4,20 @@ The decode cluster takes Parquet-style column pages from a scan DMA on a 512-bit
 
 ![Routed page_decoder partition, run P5: the page buffer at the west edge, the four dictionary banks at the east edge, lane pins along the south edge](runs/page_decoder_routed.png)
 
-The design is not signed off. The partition passes every check of the sign-off command on its routed layout (run P6, SIGNOFF PASS). The top is placed on its derived L-shaped outline in both revisions, misses its placed timing aim, and has no clock tree, routing or sign-off run yet; see [Status](#status).
+The design is not signed off. The partition passes every check of the sign-off command on its routed layout (run P6, SIGNOFF PASS). The top is placed on its derived L-shaped outline in both revisions with positive setup slack at the slow corner, and has no clock tree, routing or sign-off run yet; see [Status](#status).
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | routed and extracted: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | P6, ffa0ef9 |
-| core_clk, top | as above | placed, estimated wires: -170 ps on base, -87.3 ps on narrow (open) | T3, 4f7ef57 |
+| core_clk, top | as above | placed, estimated wires: +80.3 ps on base, +60.8 ps on narrow; not yet routed | T4, 59b133f |
 | apb_clk | 100 MHz, asynchronous to core_clk | constrained; every crossing bounded by one core_clk period | constraints |
 | Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at the partition's sign-off; scan shift simulation passes on all 4 partition and 16 top chains | P6; own check, c892620 |
 | DMA, filter and APB port budgets | 350 ps, 450 ps and 4 ns outside the cluster | in the top's constraints; the early sign-off run passes sdc and constrained | early run, c892620 |
 | SLVT share | at most 28% of cells | partition 6.1%, top 12.4% (most of synthesized, placed and routed netlists) | own check, c892620 |
 | Partition utilization | 46% at the start, SRAMs counted, M1 to M6 | 46.0% on 149.7 x 172.5 um, signals on M2 to M6 | P6 |
-| Top outline | L-shaped, channels of 12 um at most, M1 to M7, M8 and M9 for power | 516.2 x 579.7 um with a 129.1 x 145.0 um notch, floorplan check passes on both revisions | T3 |
+| Top outline | L-shaped, channels of 12 um at most, M1 to M7, M8 and M9 for power | 516.2 x 579.7 um with a 129.1 x 145.0 um notch, floorplan check passes on both revisions | T4 |
 | Static IR drop | 2% per rail, 0.4% in the partition and 1.6% in the top | partition 0.399% (estimate, SRAMs at their stated full-load power); top not run | P6 |
 | Lane occupancy | at least 0.95 of the row lanes on the sustained workload | partition 0.996 (3.983 values a cycle), cluster 0.966 (30.9 over 32 lanes) | testbench `workload`, P6 |
 | Gather latency | index to row lane in at most 6 cycles without conflict | checked by an assertion in every bench run, counted from the gather's input | testbench |
@@ -61,6 +61,6 @@ Build output goes to `build/`, which may be a link to a scratch disk.
 
 ## Status
 
-Closed: the specification and design review, the reference model, the RTL of every unit at full size, both testbenches with their figures, the constraints of both modes at both levels, the partition from RTL to GDS with SIGNOFF PASS, the top through placement on its derived floorplan in both revisions, and the own checks (scan shift, four-state reset, SLVT share), each seen to fail on its bad input.
+Closed: the specification and design review, the reference model, the RTL of every unit at full size, both testbenches with their figures, the constraints of both modes at both levels, the partition from RTL to GDS with SIGNOFF PASS, the top through placement on its derived floorplan in both revisions with positive placed setup slack, and the own checks (scan shift, four-state reset, SLVT share), each seen to fail on its bad input.
 
-Open, each with its figure and reason in `signoff/pending`: the top's placed timing, its clock tree, routing, GDS and whole sign-off run, its IR-drop run, flat timing across the hierarchy, the skew across the partitions' clock pins, the narrow revision's hand-off and pin comparison, and the cluster's mutant score. RTL freeze is not declared.
+Open, each with its figure and reason in `signoff/pending`: the top's slew violations and congestion at placement, its clock tree, routing, GDS and whole sign-off run, its IR-drop run, flat timing across the hierarchy, the skew across the partitions' clock pins, the narrow revision's hand-off and pin comparison, and the cluster's mutant score. RTL freeze is not declared.
