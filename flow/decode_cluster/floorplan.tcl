@@ -195,11 +195,15 @@ if {$width > $grid_width} {
 # A region keeps out every cell that is not in its group, and the gates from
 # synthesis carry flat names that no pattern finds. Left free, the gates
 # between a region's registers stood in the channels around it. A gate joins
-# a group when every grouped cell on its nets belongs to that group, and a
-# gate on a net wider than the limit stays free.
+# a group when every grouped cell on its nets belongs to that group. Nets
+# wider than the limit, such as a staging FIFO's read select, are not
+# counted, because a gate that they barred kept the whole read multiplexer
+# out of the south strip. Registers keep the region that their names give,
+# so that the link pipeline stages stay free in the channels.
 set free_cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} continue
   lappend free_cells $inst
 }
 for {set pass 1} {$pass <= $group_passes} {incr pass} {
@@ -207,21 +211,17 @@ for {set pass 1} {$pass <= $group_passes} {incr pass} {
   set still_free {}
   foreach inst $free_cells {
     set groups {}
-    set wide 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
       set pins [$net getITerms]
-      if {[llength $pins] > $group_net_limit} {
-        set wide 1
-        break
-      }
+      if {[llength $pins] > $group_net_limit} continue
       foreach pin $pins {
         set group [[$pin getInst] getGroup]
         if {$group ne "NULL"} { dict set groups [$group getName] $group }
       }
     }
-    if {!$wide && [dict size $groups] == 1} {
+    if {[dict size $groups] == 1} {
       lappend joined [list $inst [lindex [dict values $groups] 0]]
     } else {
       lappend still_free $inst

@@ -31,14 +31,19 @@ proc dma_word {word} {
   return $ports
 }
 
-# Put the control pins in the middle of the data, so that filter_ready lies
-# as near as it can to every control flop of its staging FIFO
-proc filter_ports {link} {
-  set ports [bus filter_data [expr {256 * $link}] [expr {256 * $link + 127}]]
-  lappend ports "filter_valid\[$link\]" "filter_ready\[$link\]" "filter_last\[$link\]"
-  lappend ports {*}[bus filter_keep [expr {4 * $link}] [expr {4 * $link + 3}]]
-  lappend ports {*}[bus filter_data [expr {256 * $link + 128}] [expr {256 * $link + 255}]]
-  return $ports
+# Name the filter port that a lane pin of a link's decoder feeds
+proc filter_port {lane_pin link} {
+  if {[regexp {^lane_data\[(\d+)\]$} $lane_pin -> bit]} {
+    return "filter_data\[[expr {256 * $link + $bit}]\]"
+  }
+  if {[regexp {^lane_keep\[(\d+)\]$} $lane_pin -> bit]} {
+    return "filter_keep\[[expr {4 * $link + $bit}]\]"
+  }
+  set names {lane_valid filter_valid lane_last filter_last lane_credit filter_ready}
+  if {![dict exists $names $lane_pin]} {
+    error "no filter port for $lane_pin"
+  }
+  return "[dict get $names $lane_pin]\[$link\]"
 }
 
 # Groups: edge, start and end along it in microns, ports in order from the start
@@ -52,18 +57,39 @@ lappend pin_groups [list notch_east [expr {$notch_floor + 5.0}] [expr {$height -
 lappend pin_groups [list notch_south 2.0 [expr {$notch_width - 3.0}] \
   [concat [dma_word 2] [dma_word 3]]]
 
-# Filter links below their decoders, in decoder order within a column
+# Filter links under the lane pins that feed them
+# The links of a column share the span of their decoders' lane pins, and
+# the pins of one lane bit stand side by side in decoder order, so that a
+# lane bit, its staging entries and its filter pins line up. A lane word
+# that had to run sideways to its pins took chains of repeaters through the
+# channels. The span grows where its pins would stand closer than the step.
+set filter_pin_step 0.1
 foreach column {0 1 2} {
   set links {}
   dict for {decoder place} $decoder_places {
     if {[lindex $place 1] == $column} { lappend links $decoder }
   }
-  set left [lindex $column_x $column]
-  set share [expr {$partition_width / [llength $links]}]
-  foreach link [lsort -integer $links] {
-    lappend pin_groups [list south [expr {$left + 0.5}] [expr {$left + $share - 0.5}] [filter_ports $link]]
-    set left [expr {$left + $share}]
+  set links [lsort -integer $links]
+  set lane_pins {}
+  foreach iterm [[[ord::get_db_block] findInst "u_decoder_[lindex $links 0]"] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match lane_* $name]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend lane_pins [list $x $name]
   }
+  set lane_pins [lsort -integer -index 0 $lane_pins]
+  set ports {}
+  foreach entry $lane_pins {
+    foreach link $links {
+      lappend ports [filter_port [lindex $entry 1] $link]
+    }
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  set low [expr {double([lindex $lane_pins 0 0]) / $dbu}]
+  set high [expr {double([lindex $lane_pins end 0]) / $dbu}]
+  set span [expr {max($high - $low, [llength $ports] * $filter_pin_step)}]
+  set centre [expr {($low + $high) / 2}]
+  lappend pin_groups [list south [expr {$centre - $span / 2}] [expr {$centre + $span / 2}] $ports]
 }
 
 # Test, reset, clock and APB on the east edge, from the south

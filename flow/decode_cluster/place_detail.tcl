@@ -8,9 +8,29 @@ read_liberty $::env(PARTITION_LIB)
 read_stage 5_1_global
 read_constraints $::env(TOP_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+source flow/decode_cluster/lanes.tcl
+route_lanes_on_top_layer
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+
+# Drop the placement regions
+# Global placement has put each group inside its region. Repair buffers join
+# no group and a region keeps them out, so they stood at its edge, up to 60 um
+# from their loads, and the wires to them crowded the channel mouths. From
+# here every cell is legalized where it stands.
+set region_boxes {}
+foreach region [$block getRegions] {
+  set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  dict set region_boxes [$region getName] $boxes
+}
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+puts "placement: [dict size $region_boxes] regions dropped after global placement"
 
 # Load the tool set's own settings and reports for this stage, where it gives any
 if {[info exists ::env(PLACE_HOOKS)] && $::env(PLACE_HOOKS) ne ""} {
@@ -75,7 +95,7 @@ close $paths
 report_checks -path_delay max -through [get_pins u_decoder_0/lane_*] -format full -fields {cap slew fanout} > $reports/place_lane_north.rpt
 report_checks -path_delay max -through [get_pins u_decoder_1/link_*] -format full -fields {cap slew fanout} > $reports/place_link_far.rpt
 
-# Count cells and fill by region, from where the cells stand
+# Count cells and fill by the dropped regions, from where the cells stand
 proc cell_area {inst} {
   global dbu
   set master [$inst getMaster]
@@ -83,11 +103,8 @@ proc cell_area {inst} {
 }
 
 set tally {}
-set region_boxes {}
-foreach region [$block getRegions] {
-  set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
-  dict set region_boxes [$region getName] $boxes
-  dict set tally [$region getName] {0 0.0}
+foreach name [dict keys $region_boxes] {
+  dict set tally $name {0 0.0}
 }
 dict set tally elsewhere {0 0.0}
 set cells 0

@@ -18,6 +18,64 @@ set dbu [$block getDefUnits]
 # after placement.
 global_placement -density 0.6
 
+# Repeat the lane words of the north and middle rows in the channels
+# Over a partition only M7 is free and no cell can stand, so a lane word
+# leaves its partition through a repeater just below its pin and crosses the
+# partitions beneath on M7. A north-row word is repeated again in the channel
+# below the middle row, straight below its pin. Left to the repairs, the
+# repeaters stood in the vertical channels, and the lane words crowded them,
+# so the repeaters are kept from the repairs.
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($site_height * $dbu)}]
+set halo_dbu [expr {round($partition_halo * $dbu)}]
+
+proc repeat_lanes {decoder first_row step} {
+  global block dbu site_dbu site_height lane_repeater lane_repeater_rows
+  set pins {}
+  foreach iterm [[$block findInst "u_decoder_$decoder"] getITerms] {
+    if {![$iterm isOutputSignal] || ![string match lane_* [[$iterm getMTerm] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $x $iterm]
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $pins] {
+    lassign $entry x iterm
+    set column [expr {round(double($x) / $site_dbu) * $site_dbu / double($dbu)}]
+    set row [expr {$first_row + $step * ($index % $lane_repeater_rows) * $site_height}]
+    set repeater [insert_buffer -net [[$iterm getNet] getName] -buffer_cell $lane_repeater \
+      -location [list $column $row] -buffer_name lane_repeater -net_name lane_repeated]
+    set_dont_touch $repeater
+    incr index
+  }
+  return $index
+}
+
+set south_top 0
+dict for {decoder place} $decoder_places {
+  if {[lindex $place 0] == 2} {
+    set south_top [expr {max($south_top, [[[$block findInst "u_decoder_$decoder"] getBBox] yMax])}]
+  }
+}
+set channel_floor [expr {(($south_top + $halo_dbu) / $row_dbu + 1) * $row_dbu / double($dbu)}]
+set repeaters 0
+dict for {decoder place} $decoder_places {
+  if {[lindex $place 0] == 0} {
+    incr repeaters [repeat_lanes $decoder $channel_floor 1]
+  }
+}
+dict for {decoder place} $decoder_places {
+  if {[lindex $place 0] == 2} continue
+  set bottom [[[$block findInst "u_decoder_$decoder"] getBBox] yMin]
+  set first_row [expr {(($bottom - $halo_dbu) / $row_dbu - 1) * $row_dbu / double($dbu)}]
+  incr repeaters [repeat_lanes $decoder $first_row -1]
+}
+puts "placement: $repeaters lane repeaters in the channels"
+
+# Keep the repairs off the lane nets, which split them again in the vertical channels
+source flow/decode_cluster/lanes.tcl
+set_dont_touch [get_nets [lane_nets]]
+route_lanes_on_top_layer
+
 # Find the clock port behind a register, through clock gates and buffers
 proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
