@@ -918,6 +918,100 @@ def case_cluster_short(rng):
     return streams, model.interleave_round_robin(queues)
 
 
+def paced_slots():
+    """Decoder of each beat slot in a period of 16 beats. Stepping by 7
+    around 16 slots visits every slot, and pairing neighbours on that walk
+    gives each decoder two slots, 7 and then 9 beats apart."""
+    walk = [(7 * k) % 16 for k in range(16)]
+    slots = [0] * 16
+    for d in range(DECODERS):
+        slots[walk[2 * d]] = d
+        slots[walk[2 * d + 1]] = d
+    return slots
+
+
+def case_cluster_paced(rng, pages=12):
+    """Four-word beats at one a cycle, each decoder's beats 7 and 9 beats
+    apart, so that every decoder gets one link word in two cycles. Each page
+    fills 64 link words with fields of 24 to 64 bits, which decode faster
+    than they arrive."""
+    streams = []
+    queues = []
+    for d in range(DECODERS):
+        stream = Stream()
+        for _ in range(pages):
+            width = rng.randint(24, 64)
+            count = 63 * 128 // width
+            stream.plain(random_values(rng, count, width), width)
+        streams.append(stream)
+        queues.append([b for page in stream.pages for b in model.page_beats(page.link_words(), d)])
+        if any(bin(b.keep).count("1") != 64 for b in queues[-1]):
+            raise RuntimeError("a paced page does not fill its last beat")
+    slots = paced_slots()
+    heads = [0] * DECODERS
+    beats = []
+    while any(heads[d] < len(queues[d]) for d in range(DECODERS)):
+        for d in slots:
+            beats.append(queues[d][heads[d]])
+            heads[d] += 1
+    return streams, beats
+
+
+def lookahead_runs(rng, count, width, draw):
+    """Long bit-packed runs, each followed by a run whose header starts at
+    byte 14 of a link word: a repeated run of one value byte or a run with a
+    two-byte header. Narrow values issue slower than the link delivers them,
+    so the aligner stays full, and the header enters the scanner's view in
+    the offered word, where its second byte is the view's last."""
+    runs = []
+    placed = 0
+    position = 0
+
+    def add(run):
+        nonlocal position
+        runs.append(run)
+        position += len(model.encode_hybrid([run], width))
+
+    while placed < count:
+        # End a long bit-packed run where the next header starts at byte 14 of a word
+        choices = [(groups, header) for groups in range(8, 15) for header in range(1, 5)
+                   if (position + header + groups * width) % 16 == 14]
+        if not choices:
+            add(("repeat", draw(1)[0], rng.randint(1, 4), 1))
+            placed += runs[-1][2]
+            continue
+        groups, header = rng.choice(choices)
+        add(("packed", draw(8 * groups), header, None))
+        placed += 8 * groups
+
+        # Follow it with a run whose second byte is the word's last
+        if rng.random() < 0.5:
+            add(("repeat", draw(1)[0], rng.randint(1, 12), 1))
+            placed += runs[-1][2]
+        else:
+            add(("packed", draw(8), 2, None))
+            placed += 8
+    return runs, placed
+
+
+def case_cluster_lookahead(rng, pages=4):
+    streams = []
+    queues = []
+    for d in range(DECODERS):
+        stream = Stream()
+        stream.dictionary_page(random_values(rng, 256, 64), 64)
+        for page in range(pages):
+            width = rng.randint(5, 8)
+            reach = 1 << width
+            runs, placed = lookahead_runs(rng, rng.randint(300, 500), width,
+                                          lambda n: [rng.randrange(reach) for _ in range(n)])
+            count = placed - rng.randint(0, 3)
+            stream.hybrid(runs, width, count, dictionary=page % 2 == 1)
+        streams.append(stream)
+        queues.append([b for page in stream.pages for b in model.page_beats(page.link_words(), d)])
+    return streams, model.interleave_round_robin(queues)
+
+
 # Main
 
 PARTITION_CASES = {
@@ -935,6 +1029,8 @@ CLUSTER_CASES = {
     "cluster_workload": (case_cluster_workload, 201),
     "cluster_mixed": (case_cluster_mixed, 202),
     "cluster_short": (case_cluster_short, 203),
+    "cluster_paced": (case_cluster_paced, 204),
+    "cluster_lookahead": (case_cluster_lookahead, 205),
 }
 
 

@@ -18,6 +18,7 @@ module decode_cluster_tb;
   localparam int APB_WAIT_LIMIT = 8;
   localparam int POLL_LIMIT = 40;
   localparam real RATE_SHARE = 0.95;
+  localparam real PACED_SHARE = 0.99;
   localparam int SNAPSHOT_SKEW = 2;
   localparam real APB_PERIOD_NS = 10.0;
 
@@ -140,6 +141,8 @@ module decode_cluster_tb;
   int pages_taken [DECODERS];
   bit dma_live = 1'b0;
   bit dma_gaps = 1'b0;
+  int first_take_cycle = -1;
+  int last_take_cycle = -1;
 
   // Filter checker
   int link_index [DECODERS];
@@ -169,8 +172,10 @@ module decode_cluster_tb;
   int cycle = 0;
   int progress_cycle = 0;
   bit stall_allowed = 1'b0;
-  int complete_streams = 0;
   bit stream_counted = 1'b0;
+  longint due_pages [DECODERS];
+  longint due_values [DECODERS];
+  longint due_errors [DECODERS];
   int failures = 0;
   bit finished = 1'b0;
 
@@ -373,6 +378,8 @@ module decode_cluster_tb;
       end
     end
     dma_position = 0;
+    first_take_cycle = -1;
+    last_take_cycle = -1;
     stream_counted = 1'b0;
     total_values = 0;
     first_word_cycle = -1;
@@ -508,6 +515,10 @@ module decode_cluster_tb;
           end
           dma_position++;
           progress_cycle = cycle;
+          if (first_take_cycle < 0) begin
+            first_take_cycle = cycle;
+          end
+          last_take_cycle = cycle;
           if (dma_position % 250 == 0) begin
             $display("%s: cycle %0d, %0d of %0d beats, %0d values", test_name, cycle, dma_position, dma_count, total_values);
           end
@@ -665,25 +676,33 @@ module decode_cluster_tb;
     logic [31:0] data;
     logic [31:0] codes;
     int polls;
-    int factor;
-    factor = complete_streams;
     snapshot(what, polls);
     apb_read(ADDR_ERROR_CODE, codes);
     for (int i = 0; i < DECODERS; i++) begin
       apb_read(ADDR_COUNTERS + 12'(16 * i), data);
-      if (data != factor * meta_words[3 * i]) fail_check($sformatf("%s: PAGES of decoder %0d reads %0d, expected %0d", what, i, data, factor * meta_words[3 * i]));
+      if (data != 32'(due_pages[i])) fail_check($sformatf("%s: PAGES of decoder %0d reads %0d, expected %0d", what, i, data, due_pages[i]));
       apb_read(ADDR_COUNTERS + 12'(16 * i + 4), data);
-      if (data != factor * meta_words[3 * i + 1]) fail_check($sformatf("%s: VALUES of decoder %0d reads %0d, expected %0d", what, i, data, factor * meta_words[3 * i + 1]));
+      if (data != 32'(due_values[i])) fail_check($sformatf("%s: VALUES of decoder %0d reads %0d, expected %0d", what, i, data, due_values[i]));
       apb_read(ADDR_COUNTERS + 12'(16 * i + 8), data);
-      if (data != factor * meta_words[3 * i + 2]) fail_check($sformatf("%s: ERRORS of decoder %0d reads %0d, expected %0d", what, i, data, factor * meta_words[3 * i + 2]));
-      if (meta_words[3 * i + 2] == 0 && codes[4 * i +: 4] != 4'd0) begin
+      if (data != 32'(due_errors[i])) fail_check($sformatf("%s: ERRORS of decoder %0d reads %0d, expected %0d", what, i, data, due_errors[i]));
+      if (due_errors[i] == 0 && codes[4 * i +: 4] != 4'd0) begin
         fail_check($sformatf("%s: ERROR_CODE of decoder %0d is %0d with no malformed page", what, i, codes[4 * i +: 4]));
       end
-      if (meta_words[3 * i + 2] != 0 && (codes[4 * i +: 4] < 4'd1 || codes[4 * i +: 4] > 4'd6)) begin
+      if (due_errors[i] != 0 && (codes[4 * i +: 4] < 4'd1 || codes[4 * i +: 4] > 4'd6)) begin
         fail_check($sformatf("%s: ERROR_CODE of decoder %0d is %0d after a malformed page", what, i, codes[4 * i +: 4]));
       end
     end
-    $display("%s: cycle %0d, snapshot after %0d polls matches %0d times the meta counts, ERROR_CODE %08h", what, cycle, polls, factor, codes);
+    $display("%s: cycle %0d, snapshot after %0d polls matches the meta counts of the streams since the core reset, ERROR_CODE %08h",
+             what, cycle, polls, codes);
+  endtask
+
+  // Clear the counts owed since the core reset
+  task automatic clear_due_counts();
+    for (int i = 0; i < DECODERS; i++) begin
+      due_pages[i] = 0;
+      due_values[i] = 0;
+      due_errors[i] = 0;
+    end
   endtask
 
   // Snapshot that must read zero everywhere
@@ -717,7 +736,11 @@ module decode_cluster_tb;
     repeat (200) @(posedge core_clk);
     if (filter_valid != '0) fail_check($sformatf("%s: filter_valid %02h after the last word", what, filter_valid));
     if (!stream_counted) begin
-      complete_streams++;
+      for (int i = 0; i < DECODERS; i++) begin
+        due_pages[i] += longint'(meta_words[3 * i]);
+        due_values[i] += longint'(meta_words[3 * i + 1]);
+        due_errors[i] += longint'(meta_words[3 * i + 2]);
+      end
       stream_counted = 1'b1;
     end
     $display("%s: cycle %0d, stream %s complete, %0d beats, %0d values", what, cycle, case_name, dma_position, total_values);
@@ -769,7 +792,7 @@ module decode_cluster_tb;
     #(0.3 * period_ns);
     core_rst_n = 1'b0;
     dma_live = 1'b0;
-    complete_streams = 0;
+    clear_due_counts();
     stream_counted = 1'b1;
     repeat (low_cycles - 1) @(posedge core_clk);
     #(0.8 * period_ns);
@@ -989,6 +1012,39 @@ module decode_cluster_tb;
     $display("FIGURE cycles %0d", last_word_cycle - first_word_cycle + 1);
     check_idle("workload", error_mask());
     check_counters("workload");
+    run_paced();
+  endtask
+
+  // Beats at the input bound, each decoder's seven and nine beats apart
+  // A decoder's beat that comes seven beats after its previous one arrives as that beat's last word
+  // leaves the buffer, so the buffer must take it in that cycle to keep the DMA link at one beat a cycle.
+  task automatic run_paced();
+    real rate;
+    load_case("cluster_paced");
+    begin_stream('1);
+    dma_live = 1'b1;
+    wait_for_stream("paced");
+    rate = real'(dma_count) / real'(last_take_cycle - first_take_cycle + 1);
+    $display("paced: %0d beats taken from cycle %0d to %0d", dma_count, first_take_cycle, last_take_cycle);
+    $display("FIGURE paced_beats_per_cycle %.4f", rate);
+    if (rate < PACED_SHARE) fail_check($sformatf("paced_beats_per_cycle %.4f is below %.2f", rate, PACED_SHARE));
+    check_idle("paced", error_mask());
+    check_counters("paced");
+  endtask
+
+  // Random traffic, then the scanner look-ahead case under the same gaps and ready pattern
+  task automatic run_mixed();
+    logic [7:0] bad;
+    wait_for_stream("mixed");
+    bad = error_mask();
+    check_idle("mixed", bad);
+    check_counters("mixed");
+    load_case("cluster_lookahead");
+    begin_stream('1);
+    dma_live = 1'b1;
+    wait_for_stream("lookahead");
+    check_idle("lookahead", bad | error_mask());
+    check_counters("lookahead");
   endtask
 
   // One link held not ready until the DMA stops
@@ -1317,6 +1373,7 @@ module decode_cluster_tb;
 
   // Runs
   initial begin
+    clear_due_counts();
     for (int i = 0; i < DECODERS; i++) begin
       expect_count[i] = 0;
       link_index[i] = 0;
@@ -1373,9 +1430,7 @@ module decode_cluster_tb;
     if (test_name == "workload") begin
       run_workload();
     end else if (test_name == "mixed") begin
-      wait_for_stream("mixed");
-      check_idle("mixed", error_mask());
-      check_counters("mixed");
+      run_mixed();
     end else if (test_name == "held_link") begin
       run_held_link();
     end else if (test_name == "core_reset") begin
