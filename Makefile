@@ -8,6 +8,8 @@ include model/cases.mk
 include flow/page_decoder.mk
 include flow/decode_cluster.mk
 include scripts/checks.mk
+include scripts/flat_timing.mk
+include scripts/revisions.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -31,15 +33,16 @@ ci-bench:
 	$(MAKE) -j 2 ci-bench-page_decoder ci-bench-decode_cluster
 
 ci-bench-page_decoder:
-	$(SIGNOFF) run signoff/page_decoder.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/ci_bench_page_decoder
+	$(SIGNOFF) run signoff/page_decoder.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/ci_bench_page_decoder
 
 ci-bench-decode_cluster:
-	$(SIGNOFF) run signoff/decode_cluster.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/ci_bench_decode_cluster
+	$(SIGNOFF) run signoff/decode_cluster.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/ci_bench_decode_cluster
 
 # Own checks that need no routed layout
 ci-own-checks: $(PD_BUILD)/5_2_place.def
 	$(MAKE) check-four-state-page_decoder check-four-state-decode_cluster check-scan-shift-page_decoder check-slvt-page_decoder
 	$(MAKE) test-own-checks
+	$(MAKE) test-revisions
 
 # Constraints and taps of each level before routing
 ci-early: $(PD_BUILD)/5_2_place.def $(DC_SYNTH_NETLIST)
@@ -50,7 +53,7 @@ check-lock:
 	$(SIGNOFF) lock
 
 # Whole sign-off of every level from its layout, partition first, then the own checks
-signoff: signoff-page_decoder signoff-decode_cluster own-checks
+signoff: signoff-page_decoder signoff-decode_cluster own-checks flat-checks check-revisions
 
 signoff-page_decoder: $(PD_BUILD)/final/page_decoder.gds $(PD_BUILD)/final/page_decoder.odb
 	$(SIGNOFF) run signoff/page_decoder.toml -j $(SIGNOFF_JOBS)
