@@ -5,7 +5,7 @@ DC_BUILD := build/decode_cluster/$(DC_REVISION)
 DC_STAMPS := $(DC_BUILD)/stamps
 DC_LOGS := $(DC_BUILD)/logs
 DC_FLOW := flow/decode_cluster
-DC_COMMON := flow/common/platform.tcl flow/common/checks.tcl $(DC_FLOW)/settings.tcl
+DC_COMMON := flow/common/platform.tcl flow/common/checks.tcl $(DC_FLOW)/settings.tcl $(DC_FLOW)/lanes.tcl
 DC_SDC := constraints/decode_cluster.flow.sdc
 
 # The partition as a hardened block, timed by its slow view
@@ -15,16 +15,19 @@ DC_VIEWS ?= $(if $(wildcard build/page_decoder/final_views/done),build/page_deco
 DC_PARTITION_LEF := $(DC_VIEWS)/page_decoder.lef
 DC_PARTITION_LIB := $(DC_VIEWS)/page_decoder_SS.lib
 DC_PLACE_HOOKS ?= tools/cluster_place.tcl
+DC_THREADS ?= 8
 DC_RUN = BUILD=$(DC_BUILD) SETTINGS=$(DC_FLOW)/settings.tcl REVISION=$(DC_REVISION) \
-  PARTITION_LEF=$(DC_PARTITION_LEF) PARTITION_LIB=$(DC_PARTITION_LIB) TOP_SDC=$(DC_SDC) \
-  PLACE_HOOKS=$(DC_PLACE_HOOKS)
+  PARTITION_LEF=$(DC_PARTITION_LEF) PARTITION_LIB=$(DC_PARTITION_LIB) PARTITION_VIEWS=$(DC_VIEWS) \
+  TOP_SDC=$(DC_SDC) PLACE_HOOKS=$(DC_PLACE_HOOKS) THREADS=$(DC_THREADS)
 
 # RTL of the top; the partition's own file declares the black box
 DC_RTL := rtl/common/pdc_pkg.sv $(filter-out rtl/common/pdc_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/cluster/*.sv)) rtl/decoder/page_decoder.sv
 
 .PHONY: dc-force decode_cluster-synth decode_cluster-floorplan decode_cluster-scan decode_cluster-power \
-  decode_cluster-global decode_cluster-place decode_cluster-picture check-cluster-floorplan
+  decode_cluster-global decode_cluster-place decode_cluster-picture check-cluster-floorplan \
+  decode_cluster-cts decode_cluster-cts-repair decode_cluster-groute decode_cluster-droute \
+  decode_cluster-antenna decode_cluster-fill decode_cluster-final decode_cluster-gds
 
 $(DC_STAMPS) $(DC_LOGS) $(DC_BUILD)/reports $(DC_BUILD)/synth:
 	mkdir -p $@
@@ -65,6 +68,46 @@ $(eval $(call dc_stage,3_scan,scan_swap,$(DC_BUILD)/2_floorplan.odb))
 $(eval $(call dc_stage,4_power,power,$(DC_BUILD)/3_scan.odb))
 $(eval $(call dc_stage,5_1_global,place_global,$(DC_BUILD)/4_power.odb))
 $(eval $(call dc_stage,5_2_place,place_detail,$(DC_BUILD)/5_1_global.odb $(DC_PLACE_HOOKS)))
+
+# Clock tree, repair behind it, routing and fill, timed at the slow and the fast corner
+# Each reads the partition's views of both corners beside its slow one.
+DC_CORNER_VIEWS := flow/common/corners.tcl $(DC_VIEWS)/page_decoder_FF.lib
+$(eval $(call dc_stage,6_cts,clock_tree,$(DC_BUILD)/5_2_place.odb $(DC_CORNER_VIEWS)))
+$(eval $(call dc_stage,6_repair,cts_repair,$(DC_BUILD)/6_cts.odb $(DC_CORNER_VIEWS)))
+$(eval $(call dc_stage,7_1_groute,global_route,$(DC_BUILD)/6_repair.odb $(DC_CORNER_VIEWS)))
+$(eval $(call dc_stage,7_2_droute,detail_route,$(DC_BUILD)/7_1_groute.odb $(DC_CORNER_VIEWS)))
+$(eval $(call dc_stage,7_3_antenna,antenna,$(DC_BUILD)/7_2_droute.odb $(DC_CORNER_VIEWS)))
+$(eval $(call dc_stage,8_fill,fill,$(DC_BUILD)/7_3_antenna.odb))
+
+# Final database, DEF and netlist
+$(eval $(call dc_inputs,final,$(DC_FLOW)/final.tcl $(DC_COMMON) $(DC_SDC) $(DC_PARTITION_LEF) $(DC_CORNER_VIEWS) $(DC_BUILD)/8_fill.odb,$(LAYOUT)))
+$(DC_BUILD)/final/decode_cluster.odb: $(DC_STAMPS)/final.inputs | $(DC_LOGS) $(DC_BUILD)/reports
+	@echo "layout: decode_cluster final"
+	$(DC_RUN) $(LAYOUT) $(DC_FLOW)/final.tcl > $(DC_LOGS)/final.log 2>&1 || { rm -f $@; tail -n 20 $(DC_LOGS)/final.log; exit 1; }
+	$(LOG_GATE) $(DC_LOGS)/final.log || { rm -f $@; exit 1; }
+	@grep -h -E '^(timing|cells|final):' $(DC_LOGS)/final.log || true
+$(DC_BUILD)/final/decode_cluster.def $(DC_BUILD)/final/decode_cluster.v: $(DC_BUILD)/final/decode_cluster.odb ;
+
+# GDS merge with the partition's own GDS in place of its abstract
+DC_GDS_BLOCKS := build/page_decoder/final/page_decoder.gds
+DC_GDS_MERGE = klayout -zz -r flow/common/gds_merge.py -rd tech_file=$(PD_PLATFORM)/KLayout/asap7.lyt \
+  -rd lef_files="$(PD_GDS_LEFS) $(DC_PARTITION_LEF)" -rd gds_files="$(PD_GDS_CELLS)" \
+  -rd block_gds_files="$(DC_GDS_BLOCKS)" -rd allow_empty='fakeram_.*'
+$(eval $(call dc_inputs,gds,flow/common/gds_merge.py $(DC_BUILD)/final/decode_cluster.def $(DC_GDS_BLOCKS),$(DC_GDS_MERGE)))
+$(DC_BUILD)/final/decode_cluster.gds: $(DC_STAMPS)/gds.inputs | $(DC_LOGS)
+	@echo "gds: decode_cluster"
+	$(DC_GDS_MERGE) -rd def_file=$(DC_BUILD)/final/decode_cluster.def -rd out_file=$@ > $(DC_LOGS)/gds.log 2>&1 || { rm -f $@; tail -n 20 $(DC_LOGS)/gds.log; exit 1; }
+	@if grep -i -E '^(warning|error)' $(DC_LOGS)/gds.log | grep -v 'DEF UNITS does not match reader DBU'; then rm -f $@; echo "gds: the merge warned"; exit 1; fi
+	@grep -h '^gds:' $(DC_LOGS)/gds.log
+
+decode_cluster-cts: $(DC_BUILD)/6_cts.odb
+decode_cluster-cts-repair: $(DC_BUILD)/6_repair.odb
+decode_cluster-groute: $(DC_BUILD)/7_1_groute.odb
+decode_cluster-droute: $(DC_BUILD)/7_2_droute.odb
+decode_cluster-antenna: $(DC_BUILD)/7_3_antenna.odb
+decode_cluster-fill: $(DC_BUILD)/8_fill.odb
+decode_cluster-final: $(DC_BUILD)/final/decode_cluster.odb
+decode_cluster-gds: $(DC_BUILD)/final/decode_cluster.gds
 
 # Netlist and placed layout for the early sign-off run
 DC_SYNTH_NETLIST := $(DC_BUILD)/synth/decode_cluster.v

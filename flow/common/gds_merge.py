@@ -44,6 +44,7 @@ def fail(message):
 
 lef_paths = words(lef_files)
 gds_paths = words(gds_files)
+block_paths = words(globals().get("block_gds_files", ""))
 empty_pattern = re.compile(allow_empty) if allow_empty else None
 
 # Read the DEF with the platform's layer map and the LEFs given here
@@ -74,6 +75,32 @@ for path in gds_paths:
     gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.AddToCell
     layout.read(path, gds_options)
     print(f"gds: merged {path}")
+
+# Take each hardened block's cell from its own GDS, with the cells below it
+# The block's GDS holds the cell layouts again, so its cell is read under a
+# new name and the cells that are already laid are skipped, which keeps one
+# copy of each cell. The top's instances then move to the block's cell.
+for path in block_paths:
+    block_layout = pya.Layout()
+    block_layout.read(path)
+    name = block_layout.top_cell().name
+    placeholder = layout.cell(name)
+    if placeholder is None:
+        fail(f"{path} holds {name}, which the DEF does not place")
+    placeholder.name = name + "__abstract"
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    layout.read(path, block_options)
+    block = layout.cell(name)
+    if block is None or block.bbox().empty():
+        fail(f"{path} gave no layout for {name}")
+    moved = 0
+    for instance in list(top.each_inst()):
+        if instance.cell_index == placeholder.cell_index():
+            instance.cell_index = block.cell_index()
+            moved += 1
+    layout.delete_cell(placeholder.cell_index())
+    print(f"gds: merged {path}, {moved} instances of {name}")
 
 # Stop on a placed master without layout, unless it is a macro that has none
 black_boxes = []

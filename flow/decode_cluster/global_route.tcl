@@ -1,0 +1,52 @@
+# Cluster top global route
+
+source flow/common/platform.tcl
+source flow/common/corners.tcl
+set_thread_count $threads
+read_platform_corners $timing_corners
+read_block_views $::env(PARTITION_LEF) $::env(PARTITION_VIEWS) $partition_master $timing_corners
+read_stage 6_repair
+read_clocked_constraints $::env(TOP_SDC)
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+source flow/decode_cluster/lanes.tcl
+route_lanes_on_top_layer
+
+# Route with some capacity held back for the detailed router
+# The router writes its congestion report only where it finds congestion, so the old file goes first
+set congestion $build/reports/7_1_groute_congestion.rpt
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+file delete $congestion
+global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose
+puts "global route: [count_markers $congestion] congested places"
+
+# Report and repair on the global routes, then route the changed nets again
+estimate_parasitics -global_routing
+report_stage_timing 7_1_groute_before $timing_corners
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+file delete $congestion
+global_route -end_incremental
+set overflow [count_markers $congestion]
+puts "global route: $overflow congested places after repair"
+
+estimate_parasitics -global_routing
+report_stage_timing 7_1_groute $timing_corners
+report_failing_paths -file $build/reports/7_1_groute_failing.json
+
+# Stop before detailed routing while any place is congested or timing is far from met
+if {$overflow > 0} {
+  error "global route leaves $overflow congested places, see $congestion"
+}
+foreach corner $timing_corners {
+  set setup [corner_slack $corner max]
+  set hold [corner_slack $corner min]
+  if {$setup eq "none" || $hold eq "none" || $setup < $route_setup_floor || $hold < $route_hold_floor} {
+    error "global route: $corner setup $setup and hold $hold ps, too far from met to route in detail"
+  }
+}
+
+write_stage 7_1_groute
