@@ -1,4 +1,4 @@
-# Cluster top placement hooks
+# Cluster top layout hooks
 
 # Close the ends within reach while ends held by their constraints stay missed
 proc place_tool_settings {} {
@@ -8,4 +8,8 @@ proc place_tool_settings {} {
 # Tell by register whether logic, wire or skew holds each failing path
 proc place_tool_reports {folder} {
   report_failing_paths > $folder/place_failing.rpt
+}
+
+proc stage_tool_reports {path} {
+  report_failing_paths -file $path
 }
