@@ -170,7 +170,9 @@ Pins                                                Edge
 ``scan_out``
 ==================================================  ====================================
 
-In the narrow revision the east-edge pins move 23.4 um west with the edge and keep their order. Every other pin keeps its place and its layer, so the DMA tile and the filter cluster connect to both revisions in the same way. The pin files give the position and layer of each pin.
+The filter pins of each column of decoders lie under the lane pins of those decoders, between 54 and 133 um from the west edge of the middle and east columns, and between 22 and 91 um in the mirrored west column. They are ordered as the partition's lane pins are, and the links of one column are interleaved, with the pins of one lane bit side by side in decoder order. Pins are at least 0.096 um apart on M5, and the pin files give the order.
+
+In the narrow revision the east-edge pins move 30.942 um west with the edge and keep their order. Every other pin keeps its place and its layer, so the DMA tile and the filter cluster connect to both revisions in the same way. The pin files give the position and layer of each pin.
 
 The top routes its signals on M1 to M7 and its power grid on M8 and M9. Over a partition only M7 is used for signals, and it runs north to south.
 

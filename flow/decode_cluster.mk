@@ -5,7 +5,7 @@ DC_BUILD := build/decode_cluster/$(DC_REVISION)
 DC_STAMPS := $(DC_BUILD)/stamps
 DC_LOGS := $(DC_BUILD)/logs
 DC_FLOW := flow/decode_cluster
-DC_COMMON := flow/common/platform.tcl flow/common/checks.tcl $(DC_FLOW)/settings.tcl $(DC_FLOW)/lanes.tcl
+DC_COMMON := flow/common/platform.tcl flow/common/checks.tcl $(DC_FLOW)/settings.tcl $(DC_FLOW)/lanes.tcl $(DC_FLOW)/common.tcl
 DC_SDC := constraints/decode_cluster.flow.sdc
 
 # The partition as a hardened block, timed by its slow view
@@ -14,11 +14,11 @@ DC_SDC := constraints/decode_cluster.flow.sdc
 DC_VIEWS ?= $(if $(wildcard build/page_decoder/final_views/done),build/page_decoder/final_views,build/page_decoder/views)
 DC_PARTITION_LEF := $(DC_VIEWS)/page_decoder.lef
 DC_PARTITION_LIB := $(DC_VIEWS)/page_decoder_SS.lib
-DC_PLACE_HOOKS ?= tools/cluster_place.tcl
+DC_LAYOUT_HOOKS ?= tools/cluster_hooks.tcl
 DC_THREADS ?= 8
 DC_RUN = BUILD=$(DC_BUILD) SETTINGS=$(DC_FLOW)/settings.tcl REVISION=$(DC_REVISION) \
   PARTITION_LEF=$(DC_PARTITION_LEF) PARTITION_LIB=$(DC_PARTITION_LIB) PARTITION_VIEWS=$(DC_VIEWS) \
-  TOP_SDC=$(DC_SDC) PLACE_HOOKS=$(DC_PLACE_HOOKS) THREADS=$(DC_THREADS)
+  TOP_SDC=$(DC_SDC) LAYOUT_HOOKS=$(DC_LAYOUT_HOOKS) THREADS=$(DC_THREADS)
 
 # RTL of the top; the partition's own file declares the black box
 DC_RTL := rtl/common/pdc_pkg.sv $(filter-out rtl/common/pdc_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -67,11 +67,11 @@ $(eval $(call dc_stage,2_floorplan,floorplan,$(DC_BUILD)/synth/decode_cluster.v 
 $(eval $(call dc_stage,3_scan,scan_swap,$(DC_BUILD)/2_floorplan.odb))
 $(eval $(call dc_stage,4_power,power,$(DC_BUILD)/3_scan.odb))
 $(eval $(call dc_stage,5_1_global,place_global,$(DC_BUILD)/4_power.odb))
-$(eval $(call dc_stage,5_2_place,place_detail,$(DC_BUILD)/5_1_global.odb $(DC_PLACE_HOOKS)))
+$(eval $(call dc_stage,5_2_place,place_detail,$(DC_BUILD)/5_1_global.odb $(DC_LAYOUT_HOOKS)))
 
 # Clock tree, repair behind it, routing and fill, timed at the slow and the fast corner
 # Each reads the partition's views of both corners beside its slow one.
-DC_CORNER_VIEWS := flow/common/corners.tcl $(DC_VIEWS)/page_decoder_FF.lib
+DC_CORNER_VIEWS := flow/common/corners.tcl $(DC_VIEWS)/page_decoder_FF.lib $(DC_LAYOUT_HOOKS)
 $(eval $(call dc_stage,6_cts,clock_tree,$(DC_BUILD)/5_2_place.odb $(DC_CORNER_VIEWS)))
 $(eval $(call dc_stage,6_repair,cts_repair,$(DC_BUILD)/6_cts.odb $(DC_CORNER_VIEWS)))
 $(eval $(call dc_stage,7_1_groute,global_route,$(DC_BUILD)/6_repair.odb $(DC_CORNER_VIEWS)))

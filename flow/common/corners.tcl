@@ -93,12 +93,3 @@ proc count_markers {report} {
   close $file
   return $count
 }
-
-# Read a hardened block's abstract and its Liberty for each corner
-# Each view was written in a session with its own corner alone
-proc read_block_views {lef folder master corners} {
-  read_lef $lef
-  foreach corner $corners {
-    read_liberty -corner $corner $folder/${master}_$corner.lib
-  }
-}

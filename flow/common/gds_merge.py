@@ -1,5 +1,6 @@
 # GDS merge of a routed block
 
+import os
 import re
 import sys
 
@@ -42,13 +43,14 @@ def fail(message):
     sys.exit(1)
 
 
-lef_paths = words(lef_files)
+lef_paths = [os.path.abspath(path) for path in words(lef_files)]
 gds_paths = words(gds_files)
 block_paths = words(globals().get("block_gds_files", ""))
 empty_pattern = re.compile(allow_empty) if allow_empty else None
 
 # Read the DEF with the platform's layer map and the LEFs given here
-# LEF paths in the technology file count from the DEF's folder, so the list is replaced by full paths
+# LEF paths in the technology file, and relative ones given here, count from the DEF's folder,
+# so the list is replaced by full paths
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
@@ -118,9 +120,10 @@ for name in black_boxes:
 if missing:
     fail(f"{len(missing)} masters have no layout: {' '.join(missing[:10])}")
 
-# Write the top cell and the cells below it
+# Write the top cell and the cells below it, without a date, so that the same layout gives the same file
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
 save_options.select_cell(top.cell_index())
 layout.write(out_file, save_options)
 print(f"gds: wrote {out_file}")

@@ -1,6 +1,7 @@
 # Cluster top antenna check and repair
 
 source flow/common/platform.tcl
+source flow/decode_cluster/common.tcl
 source flow/common/corners.tcl
 set_thread_count $threads
 read_platform_corners $timing_corners

@@ -1,6 +1,7 @@
 # Cluster top clock tree
 
 source flow/common/platform.tcl
+source flow/decode_cluster/common.tcl
 source flow/common/corners.tcl
 set_thread_count $threads
 read_platform_corners $timing_corners
@@ -8,8 +9,6 @@ read_block_views $::env(PARTITION_LEF) $::env(PARTITION_VIEWS) $partition_master
 read_stage 5_2_place
 read_constraints $::env(TOP_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-source flow/decode_cluster/lanes.tcl
-route_lanes_on_top_layer
 estimate_clock_wires
 
 set block [ord::get_db_block]

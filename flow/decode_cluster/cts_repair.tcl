@@ -1,8 +1,10 @@
 # Cluster top timing repair behind the clock tree
 
 source flow/common/platform.tcl
+source flow/decode_cluster/common.tcl
 source flow/common/corners.tcl
 set_thread_count $threads
+source_layout_hooks
 read_platform_corners $timing_corners
 read_block_views $::env(PARTITION_LEF) $::env(PARTITION_VIEWS) $partition_master $timing_corners
 read_stage 6_cts
@@ -10,8 +12,6 @@ read_stage 6_cts
 # Read the constraints again, so that the port budgets count from the built tree
 read_clocked_constraints $::env(TOP_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-source flow/decode_cluster/lanes.tcl
-route_lanes_on_top_layer
 estimate_parasitics -placement
 report_stage_timing 6_repair_before $timing_corners
 
@@ -28,6 +28,8 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing 6_repair $timing_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_repair_electrical.rpt
-report_failing_paths -file $build/reports/6_repair_failing.json
+if {[info commands stage_tool_reports] ne ""} {
+  stage_tool_reports $build/reports/6_repair_failing.json
+}
 
 write_stage 6_repair

@@ -1,6 +1,7 @@
 # Cluster top detailed route
 
 source flow/common/platform.tcl
+source flow/decode_cluster/common.tcl
 source flow/common/corners.tcl
 set_thread_count $threads
 read_platform_corners $timing_corners
@@ -16,7 +17,7 @@ detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_laye
 # Count what the router's checker still marks
 file delete $build/reports/7_2_droute_check.rpt
 detailed_route -check_only -output_drc $build/reports/7_2_droute_check.rpt
-set violations [count_markers $build/reports/7_2_droute_check.rpt]
+set violations [count_route_markers $build/reports/7_2_droute_check.rpt]
 puts "detailed route: $violations violations"
 set opens [check_wiring]
 puts "detailed route: $opens wiring faults"

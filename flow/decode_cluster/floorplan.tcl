@@ -170,6 +170,40 @@ set group [make_region dispatcher [list \
   [list 0 $middle_top $middle_column $notch_floor]]]
 add_members $group $dispatcher_pattern
 
+# Keep cells out of the crossing of the channels at the dispatcher's corner
+# Every link but those of decoders 0 and 2 leaves the dispatcher through this
+# crossing, and the cells packed into it left the router short of tracks. A
+# blockage of partial density was not kept by the global placer, and taps
+# stood under a full one, so the rows are cut round it as well.
+set crossing_box [list \
+  [expr {round(($middle_column - $crossing_west) * $dbu)}] [expr {round(($middle_top - $crossing_south) * $dbu)}] \
+  [expr {round(($middle_column + $crossing_east) * $dbu)}] [expr {round(($middle_top + $crossing_north) * $dbu)}]]
+lassign $crossing_box cross_x1 cross_y1 cross_x2 cross_y2
+odb::dbBlockage_create $block {*}$crossing_box
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $cross_y1 || [$box yMin] >= $cross_y2 || [$box xMax] <= $cross_x1 || [$box xMin] >= $cross_x2} continue
+  set site [$row getSite]
+  set site_dbu [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set west_sites [expr {($cross_x1 - [$box xMin]) / $site_dbu}]
+  set east_start [expr {[$box xMin] + $site_dbu * int(ceil(double($cross_x2 - [$box xMin]) / $site_dbu))}]
+  set east_sites [expr {([$box xMax] - $east_start) / $site_dbu}]
+  set row_x [$box xMin]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $site_dbu
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start $row_y $orient HORIZONTAL $east_sites $site_dbu
+  }
+  incr cut
+}
+puts "floorplan: $cut rows cut round the channel crossing"
+
 # Put each staging FIFO and its value counter in the south strip below its decoder's column
 set strip_edges [list 0 \
   [expr {($west_column + $partition_width + $middle_column) / 2}] \

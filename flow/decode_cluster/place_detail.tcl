@@ -1,6 +1,7 @@
 # Cluster top detailed placement and timing
 
 source flow/common/platform.tcl
+source flow/decode_cluster/common.tcl
 set_thread_count $threads
 read_platform
 read_lef $::env(PARTITION_LEF)
@@ -8,8 +9,6 @@ read_liberty $::env(PARTITION_LIB)
 read_stage 5_1_global
 read_constraints $::env(TOP_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-source flow/decode_cluster/lanes.tcl
-route_lanes_on_top_layer
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -33,9 +32,7 @@ foreach region [$block getRegions] {
 puts "placement: [dict size $region_boxes] regions dropped after global placement"
 
 # Load the tool set's own settings and reports for this stage, where it gives any
-if {[info exists ::env(PLACE_HOOKS)] && $::env(PLACE_HOOKS) ne ""} {
-  source $::env(PLACE_HOOKS)
-}
+source_layout_hooks
 
 detailed_placement
 estimate_parasitics -placement

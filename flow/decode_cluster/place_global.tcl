@@ -22,7 +22,9 @@ global_placement -density 0.6
 # Over a partition only M7 is free and no cell can stand, so a lane word
 # leaves its partition through a repeater just below its pin and crosses the
 # partitions beneath on M7. A north-row word is repeated again in the channel
-# below the middle row, straight below its pin. Left to the repairs, the
+# below the middle row, and every such word once more at the top of the south
+# strip, each straight below its pin, so that only the last repeater's
+# fan-out to the staging entries runs east or west. Left to the repairs, the
 # repeaters stood in the vertical channels, and the lane words crowded them,
 # so the repeaters are kept from the repairs.
 set site_dbu [expr {round($site_width * $dbu)}]
@@ -57,7 +59,13 @@ dict for {decoder place} $decoder_places {
   }
 }
 set channel_floor [expr {(($south_top + $halo_dbu) / $row_dbu + 1) * $row_dbu / double($dbu)}]
+set strip_top [expr {(round($south_strip * $dbu) / $row_dbu - 1) * $row_dbu / double($dbu)}]
 set repeaters 0
+dict for {decoder place} $decoder_places {
+  if {[lindex $place 0] != 2} {
+    incr repeaters [repeat_lanes $decoder $strip_top -1]
+  }
+}
 dict for {decoder place} $decoder_places {
   if {[lindex $place 0] == 0} {
     incr repeaters [repeat_lanes $decoder $channel_floor 1]
@@ -71,10 +79,11 @@ dict for {decoder place} $decoder_places {
 }
 puts "placement: $repeaters lane repeaters in the channels"
 
-# Keep the repairs off the lane nets, which split them again in the vertical channels
+# Keep the repairs off the lane nets up to the last repeater, which they split again in the vertical channels
 source flow/decode_cluster/lanes.tcl
-set_dont_touch [get_nets [lane_nets]]
-route_lanes_on_top_layer
+set nets [lane_nets]
+set_dont_touch [get_nets $nets]
+puts "placement: [llength $nets] lane nets kept from the repairs"
 
 # Find the clock port behind a register, through clock gates and buffers
 proc clock_source {inst} {

@@ -67,11 +67,23 @@ set mirrored_column 0
 set dispatcher_pattern {^u_dispatcher\.}
 set east_pattern {^(u_regfile|u_apb_reset_sync|u_core_reset_sync)\.}
 
+# Reach of the cell-free channel crossing at the dispatcher's corner from the
+# middle column's west edge and the middle row's top, in um
+set crossing_west 14.0
+set crossing_east 24.0
+set crossing_south 6.0
+set crossing_north 16.0
+
 # Gates that follow their registers into a region
-# Clock, reset and enable trees stay free, and the widest word select (32
-# gates and its register) stays under the limit.
+# Nets wider than the limit, the clock, reset, enable and read-select trees
+# among them, do not decide a gate's region.
 set group_net_limit 100
 set group_passes 8
+
+# Lane repeaters in the channels, staggered over rows
+set lane_repeater BUFx6f_ASAP7_75t_R
+set lane_repeater_rows 6
+set lane_layer M7
 
 # Metal
 set signal_layers {M2 M7}
@@ -100,3 +112,39 @@ set synchronizer_first_stage {_sync\.stage1}
 
 # Threads
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Timing corners of the repairs, slow first
+set timing_corners {SS FF}
+
+# Clock tree
+# The partitions' clock pins are sinks whose Liberty gives the insertion
+# delay inside the block, so the tree reaches them earlier by that much.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+
+# Repair
+# The hold margin covers the few ps that flat timing reads worse than the
+# top with the partitions' views. On the global routes the fast corner read
+# about 13 ps less hold than on placement, and restoring the whole margin
+# there took 11,700 buffers that overflowed the channels, so the repair on
+# the routes keeps a smaller one.
+set hold_margin 10
+set route_hold_margin 3
+
+# Routing
+# Detailed routing starts only from global routes with slack above these
+# floors, in ps, and stops after the time limit, in seconds.
+set routing_adjustment 0.1
+set route_setup_floor -20
+set route_hold_floor -5
+set route_time_limit 2400
+
+# Congested places that detailed routing may start with
+# About 40 to 65 places of one or two tracks over stay in the channel east of
+# the crossing at the dispatcher's corner, where the links to the east
+# columns pass. The detailed router's own report then decides.
+set route_overflow_limit 80
+
+# Fill
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
