@@ -104,7 +104,7 @@ notch                 W / 4 by H / 4 of the base outline            129.060 x 14
 
 The notch is fixed in microns from the base outline and kept in the narrow revision, where it is 27% of the width, so the DMA pins on its inner edges do not move. Top routing uses M1 to M7. Over a partition only M7 is free, and it runs north to south, so lane wires cross the partitions on M7 while east-west wires use the channels. M8 and M9 carry power.
 
-A lane word of the north or middle row leaves its partition through a repeater in the channel just below the lane pin, and a north-row word is repeated again in the channel below the middle row, straight below its pin. Each segment is then about 190 um of M7, which a BUFx6f drives with an edge well inside the 320 ps limit. The staging FIFOs and the filter pins line up under the lane pins, so a lane bit runs straight south from its pin to its filter pin. Cells are kept out of the crossing of the channels at the dispatcher's corner, where every link but those of decoders 0 and 2 leaves the dispatcher.
+A lane word of the north or middle row leaves its partition through a repeater in the channel just below the lane pin, a north-row word is repeated again in the channel below the middle row, and every such word once more at the top of the south strip, each straight below its pin. Each segment across a partition is about 190 um of M7, which a BUFx6f drives with an edge of about 80 ps at the slow corner, against the limit of 320 ps. The staging FIFOs and the filter pins lie under the lane pins of their column, and only the last repeater's fan-out to the staging entries runs east or west, by up to about 100 um, so it is left to the repairs. Cells are kept out of the crossing of the channels at the dispatcher's corner, where every link but those of decoders 0 and 2 leaves the dispatcher.
 
 Power
 -----

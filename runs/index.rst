@@ -138,3 +138,25 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - -6.4
      - 14% of the die (trial global route)
      - not run
+   * - T5
+     - decode_cluster base
+     - bced245 to 5003cf4
+     - trial global route
+     - 53,400 placed
+     - 516.2 x 579.7 die
+     - +83.6
+     - 0
+     - -6.4
+     - 7,110 tracks, 1.9% of the die (from 744,899)
+     - not run
+   * - T6
+     - decode_cluster base
+     - 5003cf4
+     - GDS
+     - 83,773 routed
+     - 516.2 x 579.7 die, 74%
+     - +251.7
+     - 0
+     - +9.7 (FF)
+     - 63 places before detailed routing
+     - 0 (router check)
