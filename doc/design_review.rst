@@ -166,3 +166,40 @@ The changes C1, C2 and S1 were reviewed in the same way, against the requirement
      - low
      - The partition's outline follows its first synthesis (R10).
      - First synthesis in the run record.
+
+Review of the top's floorplan change
+------------------------------------
+
+The change of the top's floorplan for routing (run record, T5 and T6) was reviewed in the same way: filter pins in the order of the lane pins, lane repeaters in the channels kept from the repairs, gates joining their regions without wide nets, the regions dropped after global placement, and a cell-free crossing at the dispatcher's corner. The review worked through a placed and globally routed copy of the base revision and fresh floorplans of both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 30 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With the repairs kept off every lane net, the last segment of decoder 0's ``lane_data[211]`` runs 202 um south and 50 um east to its staging entries, and its edge reaches 503 ps against 320 ps, on 40 nets and 204 pins.
+     - high
+     - A third repeater stands at the top of the south strip under each north- and middle-row lane pin, and its fan-out to the staging entries is left to the repairs.
+     - T6, electrical check of the top's sign-off run.
+   * - F2
+     - Global routing still stopped with 214 to 241 tracks of overflow at the east edge of the crossing's blockage.
+     - high
+     - The crossing was widened to 38 x 22 um, the electrical repair on the global routes was left out, and detailed routing may start from at most 80 congested places, after which the router's own check decides.
+     - T6, 63 places before detailed routing and 0 violations after it.
+   * - F3
+     - The layer setting of the lane nets and the failing-path reports of the top's later stages are commands of the layout tool alone, which another OpenROAD does not have.
+     - medium
+     - The layer setting is dropped, because the router did not keep it, and the top's reports go through the tool hooks. The partition's stage scripts still call the report command directly, which is left for the partition's next hardening, because changing them rebuilds the signed-off partition.
+     - Open for the partition.
+   * - F4
+     - The integration notes gave the east pins' shift in the narrow revision as 23.4 um, where it is 30.942 um.
+     - low
+     - The notes give 30.942 um and the order of the filter pins.
+     - The revision check on both revisions' pins.
+
+The review found sound: every pin off the east edge keeps its place and layer in fresh floorplans of both revisions, and the 120 east pins move 30.942 um in order; the filter pins are on M5 tracks at least 0.096 um apart and within their decoder's span; the 190 um M7 segments give about 110 ps of delay and an 80 ps edge from a BUFx6f; the lane paths keep +391 ps of setup and +94 ps of hold. It also noted that the filter pins now follow the partition's lane pins, so a new hardening of the partition that moves them moves the hand-off pins as well.
