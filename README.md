@@ -4,14 +4,14 @@ The decode cluster takes Parquet-style column pages from a scan DMA on a 512-bit
 
 ![Routed page_decoder partition, run P5: the page buffer at the west edge, the four dictionary banks at the east edge, lane pins along the south edge](runs/page_decoder_routed.png)
 
-The design is not signed off. The partition passes every check of the sign-off command on its routed layout (run P6, SIGNOFF PASS). The top is placed on its derived L-shaped outline in both revisions with positive setup slack at the slow corner, and has no clock tree, routing or sign-off run yet; see [Status](#status).
+The design is not signed off. The partition passes every check of the sign-off command on its routed layout (run P7, SIGNOFF PASS). Both revisions of the top are routed to GDS with the partition's GDS merged in and a clean router check, and their kept pins and partition cells compare equal, but the top has had no whole sign-off run yet; see [Status](#status).
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | routed and extracted: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | P6, ffa0ef9 |
-| core_clk, top | as above | placed, estimated wires: +80.3 ps on base, +60.8 ps on narrow; not yet routed | T4, 59b133f |
+| core_clk, top | as above | base routed, the flow's own extraction: +251.7 ps setup at SS, +9.7 ps hold at FF; narrow placed at +60.8 ps (T4) | T6, 5003cf4 |
 | apb_clk | 100 MHz, asynchronous to core_clk | constrained; every crossing bounded by one core_clk period | constraints |
 | Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at the partition's sign-off; scan shift simulation passes on all 4 partition and 16 top chains | P6; own check, c892620 |
 | DMA, filter and APB port budgets | 350 ps, 450 ps and 4 ns outside the cluster | in the top's constraints; the early sign-off run passes sdc and constrained | early run, c892620 |
@@ -22,7 +22,7 @@ The design is not signed off. The partition passes every check of the sign-off c
 | Lane occupancy | at least 0.95 of the row lanes on the sustained workload | partition 0.996 (3.983 values a cycle), cluster 0.966 (30.9 over 32 lanes) | testbench `workload`, P6 |
 | Gather latency | index to row lane in at most 6 cycles without conflict | checked by an assertion in every bench run, counted from the gather's input | testbench |
 | Partition size | 54,000 cells planned | 45,020 synthesized, 53,762 placed with the tree and repair | P6 |
-| Top size | 32,000 cells planned for its own logic | 44,460 synthesized | T3 |
+| Top size | 32,000 cells planned for its own logic | 44,460 synthesized, 83,773 routed with repeaters and hold buffers | T6 |
 
 Figures that rest on the SRAMs are estimates, because the SRAM Liberty views are typical only and carry a 10% derate.
 
@@ -37,7 +37,10 @@ Required tools: `signoff` (the project's sign-off command, which alone decides s
 | `make page_decoder-place` | the partition from RTL to a placed database |
 | `make page_decoder-gds` | the partition from RTL to its routed database and GDS |
 | `make page_decoder-final-views` | the partition's LEF and Liberty views for the top, from its routed database |
-| `make decode_cluster-place` | the top through placement (`REVISION=narrow` for the narrow revision) |
+| `make decode_cluster-place` | the top through placement (`DC_REVISION=narrow` for the narrow revision) |
+| `make decode_cluster-gds` | the top from RTL to its routed database and GDS, with the partition's GDS merged in |
+| `make flat-checks` | flat timing and clock balance across the hierarchy, from both levels' sign-off runs |
+| `make check-revisions` | pins and partition cell of the two revisions compared |
 | `make own-checks` | scan shift, four-state reset and SLVT checks |
 | `make signoff` | every level through the sign-off command |
 
@@ -61,6 +64,8 @@ Build output goes to `build/`, which may be a link to a scratch disk.
 
 ## Status
 
-Closed: the specification and design review, the reference model, the RTL of every unit at full size, both testbenches with their figures, the constraints of both modes at both levels, the partition from RTL to GDS with SIGNOFF PASS, the top through placement on its derived floorplan in both revisions with positive placed setup slack, and the own checks (scan shift, four-state reset, SLVT share), each seen to fail on its bad input.
+RTL freeze is declared at commit 4f7ef57 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
-Open, each with its figure and reason in `signoff/pending`: the top's slew violations and congestion at placement, its clock tree, routing, GDS and whole sign-off run, its IR-drop run, flat timing across the hierarchy, the skew across the partitions' clock pins, the narrow revision's hand-off and pin comparison, and the cluster's mutant score. RTL freeze is not declared.
+Closed: the specification and design review (with the review of the top's floorplan change), the reference model, the RTL of every unit at full size, both testbenches with their figures, mutants and coverage at both levels in CI (top 26 of 30 mutants, coverage 99.3% of lines and 98.8% of branches), the constraints of both modes at both levels, the partition from RTL to GDS with SIGNOFF PASS (P7), the top of both revisions from RTL to GDS (T6: base +251.7 ps setup at SS and +9.7 ps hold at FF, narrow +303.6 ps and +11.5 ps, on the flow's own extraction), the revision check on the routed tops, and the own checks (scan shift, four-state reset, SLVT share, flat timing, clock balance, revision check), each seen to fail on its bad input.
+
+Open, each with its figure and reason in `signoff/pending`: the top's whole sign-off run in both revisions, and with it the top's IR-drop figure, flat timing and the clock balance across the hierarchy. The top's tree spreads 90 ps at the fast corner, and its DMA port flops are clocked up to 75 ps after the port registers' mean, which the sign-off clock check may fail. The partition's tree repair, global route and final stages still call the layout tool's failing-path report by name outside `tools/`; moving it into the hooks rebuilds the signed-off partition and is left for its next hardening. The hand-off views of the top (LEF, Liberty, SPEF) are not built by the Makefile yet.
