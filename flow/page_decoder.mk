@@ -6,7 +6,8 @@ PD_LOGS := $(PD_BUILD)/logs
 PD_FLOW := flow/page_decoder
 PD_COMMON := flow/common/platform.tcl $(PD_FLOW)/settings.tcl
 PD_SDC := constraints/page_decoder.flow.sdc
-PD_RUN = BUILD=$(PD_BUILD) SETTINGS=$(PD_FLOW)/settings.tcl
+PD_LAYOUT_HOOKS ?= tools/partition_hooks.tcl
+PD_RUN = BUILD=$(PD_BUILD) SETTINGS=$(PD_FLOW)/settings.tcl LAYOUT_HOOKS=$(PD_LAYOUT_HOOKS)
 
 # RTL, with stand-ins from PD_STAND_INS for units that have not landed
 PD_DECODER_RTL ?= rtl/decoder
@@ -63,19 +64,19 @@ $(eval $(call pd_stage,2_floorplan,floorplan,$(PD_BUILD)/synth/page_decoder.v fl
 $(eval $(call pd_stage,3_scan,scan_swap,$(PD_BUILD)/2_floorplan.odb))
 $(eval $(call pd_stage,4_power,power,$(PD_BUILD)/3_scan.odb))
 $(eval $(call pd_stage,5_1_global,place_global,$(PD_BUILD)/4_power.odb flow/common/checks.tcl))
-$(eval $(call pd_stage,5_2_place,place_detail,$(PD_BUILD)/5_1_global.odb))
+$(eval $(call pd_stage,5_2_place,place_detail,$(PD_BUILD)/5_1_global.odb $(PD_LAYOUT_HOOKS)))
 
 # Clock tree, repair behind it, routing and fill, timed at the slow and the fast corner
 PD_CORNERS_TCL := flow/common/corners.tcl
 $(eval $(call pd_stage,6_cts,clock_tree,$(PD_BUILD)/5_2_place.odb $(PD_CORNERS_TCL)))
-$(eval $(call pd_stage,6_repair,cts_repair,$(PD_BUILD)/6_cts.odb $(PD_CORNERS_TCL)))
-$(eval $(call pd_stage,7_1_groute,global_route,$(PD_BUILD)/6_repair.odb $(PD_CORNERS_TCL)))
+$(eval $(call pd_stage,6_repair,cts_repair,$(PD_BUILD)/6_cts.odb $(PD_CORNERS_TCL) $(PD_LAYOUT_HOOKS)))
+$(eval $(call pd_stage,7_1_groute,global_route,$(PD_BUILD)/6_repair.odb $(PD_CORNERS_TCL) $(PD_LAYOUT_HOOKS)))
 $(eval $(call pd_stage,7_2_droute,detail_route,$(PD_BUILD)/7_1_groute.odb $(PD_CORNERS_TCL)))
 $(eval $(call pd_stage,7_3_antenna,antenna,$(PD_BUILD)/7_2_droute.odb $(PD_CORNERS_TCL)))
 $(eval $(call pd_stage,8_fill,fill,$(PD_BUILD)/7_3_antenna.odb))
 
 # Final database, DEF and netlist
-$(eval $(call pd_inputs,final,$(PD_FLOW)/final.tcl $(PD_COMMON) $(PD_CORNERS_TCL) $(PD_SDC) $(PD_BUILD)/8_fill.odb,$(LAYOUT)))
+$(eval $(call pd_inputs,final,$(PD_FLOW)/final.tcl $(PD_COMMON) $(PD_CORNERS_TCL) $(PD_SDC) $(PD_BUILD)/8_fill.odb $(PD_LAYOUT_HOOKS),$(LAYOUT)))
 $(PD_BUILD)/final/page_decoder.odb: $(PD_STAMPS)/final.inputs | $(PD_LOGS) $(PD_BUILD)/reports
 	@echo "layout: final"
 	@start=$$(date +%s); \

@@ -23,6 +23,12 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage_timing 6_repair $timing_corners
-report_failing_paths -file $build/reports/6_repair_failing.json
+# Failing-path report of the tool set, where the flow names a file of hooks
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+if {[info commands stage_tool_reports] ne ""} {
+  stage_tool_reports $build/reports/6_repair_failing.json
+}
 
 write_stage 6_repair

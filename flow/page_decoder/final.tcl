@@ -26,7 +26,13 @@ report_stage_timing final $timing_corners
 foreach corner $timing_corners {
   report_clock_skew -scenes $corner > $build/reports/final_${corner}_skew.rpt
 }
-report_failing_paths -file $build/reports/final_failing.json
+# Failing-path report of the tool set, where the flow names a file of hooks
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+if {[info commands stage_tool_reports] ne ""} {
+  stage_tool_reports $build/reports/final_failing.json
+}
 
 if {$violations > 0 || $opens > 0} {
   error "final database has $violations router violations and $opens wiring faults"

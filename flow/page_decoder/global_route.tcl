@@ -31,7 +31,13 @@ puts "global route: $overflow congested places after repair"
 
 estimate_parasitics -global_routing
 report_stage_timing 7_1_groute $timing_corners
-report_failing_paths -file $build/reports/7_1_groute_failing.json
+# Failing-path report of the tool set, where the flow names a file of hooks
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+if {[info commands stage_tool_reports] ne ""} {
+  stage_tool_reports $build/reports/7_1_groute_failing.json
+}
 
 # Stop before detailed routing while any place is congested or timing is far from met
 if {$overflow > 0} {

@@ -47,7 +47,13 @@ report_wns >> $build/reports/place_summary.rpt
 report_worst_slack -max >> $build/reports/place_summary.rpt
 report_worst_slack -min >> $build/reports/place_summary.rpt
 report_design_area >> $build/reports/place_summary.rpt
-report_failing_paths > $build/reports/place_failing.rpt
+# Failing-path report of the tool set, where the flow names a file of hooks
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+if {[info commands place_tool_reports] ne ""} {
+  place_tool_reports $build/reports
+}
 puts [read [open $build/reports/place_summary.rpt]]
 
 write_stage 5_2_place
