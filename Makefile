@@ -15,7 +15,8 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 CHECK_OUT := build/signoff
 
-.PHONY: help test ci ci-bench ci-bench-page_decoder ci-bench-decode_cluster ci-own-checks ci-early check-lock signoff signoff-page_decoder signoff-decode_cluster
+.PHONY: help test ci ci-bench ci-bench-page_decoder ci-bench-decode_cluster ci-own-checks ci-early check-lock signoff signoff-page_decoder signoff-decode_cluster \
+  signoff-decode_cluster-narrow flat-checks-narrow
 
 help:
 	@echo "make test             the checks that CI runs on every landing"
@@ -52,12 +53,22 @@ ci-early: $(PD_BUILD)/5_2_place.def $(DC_SYNTH_NETLIST)
 check-lock:
 	$(SIGNOFF) lock
 
-# Whole sign-off of every level from its layout, partition first, then the own checks
-signoff: signoff-page_decoder signoff-decode_cluster own-checks flat-checks check-revisions
+# Whole sign-off of every level from its layout: the partition, both revisions of the top, then the own checks
+signoff: signoff-page_decoder signoff-decode_cluster signoff-decode_cluster-narrow own-checks flat-checks flat-checks-narrow check-revisions
 
 signoff-page_decoder: $(PD_BUILD)/final/page_decoder.gds $(PD_BUILD)/final/page_decoder.odb
 	$(SIGNOFF) run signoff/page_decoder.toml -j $(SIGNOFF_JOBS)
 
-# The top has no routed layout yet, so this run reports its missing files as failures
-signoff-decode_cluster: $(DC_PLACED_DEF)
+# Build the partition's routed views and GDS ahead of the top, which reads them
+signoff-decode_cluster:
+	$(MAKE) page_decoder-final-views page_decoder-gds
+	$(MAKE) DC_REVISION=base decode_cluster-gds
 	$(SIGNOFF) run signoff/decode_cluster.toml -j $(SIGNOFF_JOBS)
+
+signoff-decode_cluster-narrow:
+	$(MAKE) page_decoder-final-views page_decoder-gds
+	$(MAKE) DC_REVISION=narrow decode_cluster-gds
+	$(SIGNOFF) run signoff/decode_cluster.toml -D revision=narrow -j $(SIGNOFF_JOBS)
+
+flat-checks-narrow:
+	$(MAKE) DC_REVISION=narrow flat-checks
