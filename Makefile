@@ -10,6 +10,7 @@ include flow/decode_cluster.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/revisions.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -23,6 +24,7 @@ help:
 	@echo "make cases            regenerate tests/cases from the reference model"
 	@echo "make page_decoder-place, decode_cluster-place   the layout flows through placement"
 	@echo "make signoff          every level through the sign-off command"
+	@echo "make handoff          the hand-off views of both levels (doc/handoff.rst)"
 
 # CI gate, in the order of cost
 test: ci
@@ -54,7 +56,7 @@ check-lock:
 	$(SIGNOFF) lock
 
 # Whole sign-off of every level from its layout: the partition, both revisions of the top, then the own checks
-signoff: signoff-page_decoder signoff-decode_cluster signoff-decode_cluster-narrow own-checks flat-checks flat-checks-narrow check-revisions
+signoff: signoff-page_decoder signoff-decode_cluster signoff-decode_cluster-narrow own-checks flat-checks flat-checks-narrow check-revisions handoff
 
 signoff-page_decoder: $(PD_BUILD)/final/page_decoder.gds $(PD_BUILD)/final/page_decoder.odb
 	$(SIGNOFF) run signoff/page_decoder.toml -j $(SIGNOFF_JOBS)

@@ -1,0 +1,93 @@
+Hand-off views
+==============
+
+Each level of the cluster is handed to you as one folder of views, written from that level's signed-off layout. The partition ``page_decoder`` is delivered once, and the top ``decode_cluster`` once for each revision (``base`` or ``narrow``). Every folder holds the same kinds of file and a manifest that lists them.
+
+Building the folders
+--------------------
+
+You build the folders with make from the repository's root. A target never starts a layout stage of either level. It takes the final database, GDS and netlist as the level's own flow left them, and it stops with the name of the target to run first when one of them is missing or no longer matches its inputs.
+
+==================================================  ========================================
+Command                                             Folder
+==================================================  ========================================
+``make handoff-page_decoder``                       ``build/handoff/page_decoder/``
+``make handoff-decode_cluster``                     ``build/handoff/decode_cluster-base/``
+``make handoff-decode_cluster DC_REVISION=narrow``  ``build/handoff/decode_cluster-narrow/``
+``make handoff``                                    both levels, base revision
+==================================================  ========================================
+
+Each step hashes its inputs, so a second run with unchanged inputs does nothing. The top's Liberty, SPEF and LEF take about 40 seconds for the three corners, and the partition's SPEF about 10.
+
+Delivered files
+---------------
+
+Both levels deliver the files below, where ``NAME`` is ``page_decoder`` or ``decode_cluster`` and ``C`` is one of ``SS``, ``TT`` and ``FF``.
+
+=======================  =====================================================================
+File                     Contents
+=======================  =====================================================================
+``NAME.gds``             layout, with the cells merged in and, at the top, the partitions' own layout
+``NAME.lef``             abstract with the outline, pins and a blockage over each layer in use
+``NAME_C.lib``           timing model of the ports at corner ``C`` (time in ps, load in fF)
+``NAME.v``               routed netlist, with the stitched scan chains and without supply pins
+``NAME_C.spef``          parasitics of the level's own routed nets at corner ``C``
+``NAME.func.sdc``        sign-off constraints, functional mode
+``NAME.shift.sdc``       sign-off constraints, scan shift
+``MANIFEST.txt``         one line a file: SHA-256, size in bytes, name and the file it was copied from
+=======================  =====================================================================
+
+The manifest is generated. Check a folder against it before you use the files.
+
+How each view is made
+---------------------
+
+=============  ==============================================================================================
+View           Made from
+=============  ==============================================================================================
+GDS            the final DEF, merged with the platform's cell layouts (the SRAMs stay black boxes)
+LEF            the final database, once, because the abstract is the same at every corner
+Liberty        the final database with the built clock tree and extracted wires, from the functional constraints without the clock ports' driving cell
+netlist        the final database
+SPEF           the final database, extracted with the platform's rules
+SDC            the constraint files as signed off, unchanged
+=============  ==============================================================================================
+
+Every Liberty and SPEF file is written in a session that loads that one corner alone, because a second corner in the same session leaks into the model. At the top, the session reads the partition's abstract and its Liberty of the same corner, so the top's model at ``FF`` rests on the partition's model at ``FF``. The top's model is timed on the SPEF that the same session wrote.
+
+The clock ports carry no driving cell while a model is written, because the model would count that driver into every arc. Your own constraints set the driver of the clock.
+
+Corners
+-------
+
+The corners are those of the ASAP7 cell libraries.
+
+======  ==============  =======  ============
+Corner  Process         Supply   Temperature
+======  ==============  =======  ============
+SS      slow            0.63 V   100 C
+TT      typical         0.70 V   25 C
+FF      fast            0.77 V   0 C
+======  ==============  =======  ============
+
+The platform's extraction rules hold a single model, so the three SPEF files of a level describe the same wires. They differ only by rounding in a few hundred lines.
+
+Port budgets in the SDC
+-----------------------
+
+The functional and shift constraints of both levels contain the line ``source /opt/signoff/sdc.tcl`` and set their port delays with ``[at_mean_arrival CLOCK]``. Before you read them, you must provide a file at that path, or change the line to your own copy, that defines the Tcl procedure ``at_mean_arrival`` with one argument, the clock's name. It must return the words that follow ``set_input_delay`` and ``set_output_delay``:
+
+- ``-clock CLOCK`` where the clock is ideal, or where the global ``::clock_tree_built`` is unset or 0.
+- ``-clock CLOCK -reference_pin PIN`` behind the clock tree, where ``PIN`` is the clock pin of the rising-edge register whose propagated arrival lies nearest to the mean arrival of all that clock's registers, at every loaded corner. Macros and clock gates are not counted.
+
+Set ``::clock_tree_built`` to 1 and read the constraints before you propagate the clocks of a routed level. The budgets then count from the mean clock arrival at the port registers, as the integration notes describe under Timing at the ports. If you replace the procedure by a plain ``-clock CLOCK``, the ports are timed from the ideal edge, and the budgets no longer hold.
+
+Caveats
+-------
+
+- The SRAMs (``fakeram_256x64``, ``fakeram_256x128``) have a typical Liberty view only. Each corner's model of the partition, and so of the top, uses that view with the 10% derate of the constraints, so every arc through an SRAM is an estimate at ``SS`` and ``FF``.
+- The top is L-shaped, with a notch of 129.06 x 144.99 um cut from its north-west corner (base revision). The LEF can only give a rectangle, so its ``SIZE`` is the whole bounding box (516.24 x 579.69 um in base, 485.298 x 579.69 um in narrow), and its blockages cover every layer over that box, the notch included. The 582 ``dma_*`` pins lie on the notch's inner edges, on M4 and M5 (for example ``dma_tdata[0]`` at x = 129.06 um, y = 440.4 um). The DMA tile meets them in the notch, so remove the blockages over the notch from the abstract before you place the tile there or route to those pins. The GDS has the true outline.
+- The timing model leaves out path exceptions given with ``-to``. The top's functional constraints drop the reset synchronizer's release to ``dma_tready`` and ``filter_valid[*]`` and every path to ``scan_out[*]``. The top's Liberty still holds these paths, so ``dma_tready`` and each ``filter_valid`` bit have a second, slower arc from ``core_clk`` (``filter_valid[0]`` at the least slew and load is 803 ps on the first arc and 1174 ps on the reset arc at ``SS``). Judge these ports by the first arc or by the top's own timing reports.
+- The top's SPEF holds the top's nets alone. The partitions are blocks in it. For flat timing read the partition's SPEF once for each instance, with that instance as its path.
+- The netlists have no supply connections. Take the supplies from the LEF and the GDS.
+- Some outputs in the top's Liberty carry two attributes that the format does not define (``behind_joint_inputs``, ``ways_through``). The open-source timer reads the files without a warning.
