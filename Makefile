@@ -11,13 +11,14 @@ include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/revisions.mk
 include flow/handoff.mk
+include scripts/test_paths.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 CHECK_OUT := build/signoff
 
 .PHONY: help test ci ci-bench ci-bench-page_decoder ci-bench-decode_cluster ci-own-checks ci-early check-lock signoff signoff-page_decoder signoff-decode_cluster \
-  signoff-decode_cluster-narrow flat-checks-narrow
+  signoff-decode_cluster-narrow flat-checks-narrow check-test-paths-narrow
 
 help:
 	@echo "make test             the checks that CI runs on every landing"
@@ -46,6 +47,7 @@ ci-own-checks: $(PD_BUILD)/5_2_place.def
 	$(MAKE) check-four-state-page_decoder check-four-state-decode_cluster check-scan-shift-page_decoder check-slvt-page_decoder
 	$(MAKE) test-own-checks
 	$(MAKE) test-revisions
+	$(MAKE) test-test-paths
 
 # Constraints and taps of each level before routing
 ci-early: $(PD_BUILD)/5_2_place.def $(DC_SYNTH_NETLIST)
@@ -56,7 +58,11 @@ check-lock:
 	$(SIGNOFF) lock
 
 # Whole sign-off of every level from its layout: the partition, both revisions of the top, then the own checks
-signoff: signoff-page_decoder signoff-decode_cluster signoff-decode_cluster-narrow own-checks flat-checks flat-checks-narrow check-revisions handoff
+signoff: signoff-page_decoder signoff-decode_cluster signoff-decode_cluster-narrow own-checks flat-checks flat-checks-narrow \
+  check-revisions check-test-paths-page_decoder check-test-paths-decode_cluster check-test-paths-narrow handoff
+
+check-test-paths-narrow:
+	$(MAKE) DC_REVISION=narrow check-test-paths-decode_cluster
 
 signoff-page_decoder: $(PD_BUILD)/final/page_decoder.gds $(PD_BUILD)/final/page_decoder.odb
 	$(SIGNOFF) run signoff/page_decoder.toml -j $(SIGNOFF_JOBS)
