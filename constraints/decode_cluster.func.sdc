@@ -77,19 +77,30 @@ set_output_delay {*}$apb_outside -max 4000 $apb_test_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_test_outputs
 
 # Resets
-# Bound the asynchronous resets into their synchronizers to one core_clk period, and drop
-# their hold, because they are asserted at any time and released through two stages
+# Bound the asynchronous resets into their synchronizers' clear pins to one core_clk period, and
+# drop their hold, because they are asserted at any time and released through two stages
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay 1000 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
 set_false_path -hold -from $resets
+
+# Bound the resets' other paths by the shift period. They pass only the synchronizers' test-mode
+# bypass, which test_mode at 0 closes, but the timer keeps them through a redundant term of the
+# bypass gate. The test-path check proves on the netlist that no gate behind a reset port
+# depends on it while test_mode is 0.
+set_max_delay 10000 -ignore_clock_latency -from $resets
 
 # Drop the core reset synchronizer's release from the ports that it gates. It rises at least three
 # edges before the ready flop and the filter output flops can, as assertions in the dispatcher and
 # in each filter link check, so its late arrival never changes those ports.
 set_false_path -from [get_cells {u_core_reset_sync.stage2*}] -to [get_ports {dma_tready filter_valid[*]}]
 
-# Drop the functional timing of the chain outputs. With scan_en held at 0 each scan_out is driven
-# only by its chain's last flop, and no receiver samples it outside scan shift, whose timing the
-# shift mode checks at 10 ns.
-set_false_path -to [get_ports {scan_out[*]}]
+# Time the core chains' ports by the shift clock, 10 cycles for setup and 9 for hold. With scan_en
+# held at 0, scan_in reaches only the scan flops' SI pins and the partitions' scan inputs, none of
+# which is captured, and each scan_out shows one flop's state, which no receiver samples outside
+# scan shift. The test-path check proves both on the netlist, and the shift mode times the chains.
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_multicycle_path -setup 10 -from $scan_core_inputs
+set_multicycle_path -hold 9 -from $scan_core_inputs
+set_multicycle_path -setup 10 -to $core_outputs
+set_multicycle_path -hold 9 -to $core_outputs

@@ -7,9 +7,10 @@ set_clock_uncertainty -setup 30 [get_clocks {core_clk apb_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
 
 # Bound every crossing between the asynchronous clocks to one core_clk period, because the
-# synchronizers and the qualified words assume the data settles within a cycle
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# synchronizers and the qualified words assume the data settles within a cycle. In scan shift
+# that period is 10 ns.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Drop hold across the crossings, because the clocks have no phase relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
@@ -48,3 +49,10 @@ set_input_delay {*}$apb_outside -max 4000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Resets
+# Bound the resets into the synchronizers' clear pins by the shift period, and drop their removal
+# check, because the tester holds both resets off through shift and capture
+set resets [get_ports {core_rst_n apb_rst_n}]
+set_max_delay 10000 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
+set_false_path -hold -from $resets -to [all_registers -async_pins]
