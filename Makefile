@@ -12,6 +12,7 @@ include scripts/flat_timing.mk
 include scripts/revisions.mk
 include flow/handoff.mk
 include scripts/test_paths.mk
+include scripts/feed_drop.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -48,6 +49,7 @@ ci-own-checks: $(PD_BUILD)/5_2_place.def
 	$(MAKE) test-own-checks
 	$(MAKE) test-revisions
 	$(MAKE) test-test-paths
+	$(MAKE) test-feed-drop
 
 # Constraints and taps of each level before routing
 ci-early: $(PD_BUILD)/5_2_place.def $(DC_SYNTH_NETLIST)

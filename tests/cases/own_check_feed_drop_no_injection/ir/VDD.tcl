@@ -1,0 +1,3 @@
+# Cut from the base layout's sign-off drop run, its ohms and volts lines
+set ::so::volts "0.7"
+set ::so::ohms [list "V0" "0.0" "M1" "1.268" "V1" "17.2" "M2" "0.832" "V2" "17.2" "M3" "0.654" "V3" "17.2" "M4" "0.487" "V4" "11.8" "M5" "0.463" "V5" "11.8" "M6" "0.38" "V6" "8.2" "M7" "0.401" "V7" "8.2" "M8" "0.401" "V8" "6.3" "M9" "0.401" "V9" "6.3" "Pad" "0.401"]
