@@ -5,11 +5,13 @@
 
 import re
 
-pitch, offset, width = 10.8, 2.0, 1.6          # flow/decode_cluster/power.tcl, settings.tcl
+pitch, offset, width = 5.4, 2.0, 1.6           # flow/decode_cluster/power.tcl, settings.tcl
 narrow_width, height = 485.298, 579.690
 notch_width, notch_south = 129.060, 579.690 - 144.990
 bump, bump_pitch = 16.0, 40.0
-first = {"VDD": (10.0, 20.0), "VSS": (30.0, 40.0)}   # bump centres, one rail 40 um apart, the other offset by half
+# Bump centres, each rail 40 um apart and the other rail offset by half, with both rails
+# within 30 um of the south edge, where the filter links draw most
+first = {"VDD": (10.0, 10.0), "VSS": (30.0, 30.0)}
 strap_first = {"VSS": offset, "VDD": offset + pitch / 2}
 rises = (-6.0, 0.0, 6.0)
 

@@ -31,8 +31,8 @@ set site_dbu [expr {round($site_width * $dbu)}]
 set row_dbu [expr {round($site_height * $dbu)}]
 set halo_dbu [expr {round($partition_halo * $dbu)}]
 
-proc repeat_lanes {decoder first_row step} {
-  global block dbu site_dbu site_height lane_repeater lane_repeater_rows
+proc repeat_lanes {decoder first_row step cell} {
+  global block dbu site_dbu site_height lane_repeater_rows
   set pins {}
   foreach iterm [[$block findInst "u_decoder_$decoder"] getITerms] {
     if {![$iterm isOutputSignal] || ![string match lane_* [[$iterm getMTerm] getName]]} continue
@@ -44,7 +44,7 @@ proc repeat_lanes {decoder first_row step} {
     lassign $entry x iterm
     set column [expr {round(double($x) / $site_dbu) * $site_dbu / double($dbu)}]
     set row [expr {$first_row + $step * ($index % $lane_repeater_rows) * $site_height}]
-    set repeater [insert_buffer -net [[$iterm getNet] getName] -buffer_cell $lane_repeater \
+    set repeater [insert_buffer -net [[$iterm getNet] getName] -buffer_cell $cell \
       -location [list $column $row] -buffer_name lane_repeater -net_name lane_repeated]
     set_dont_touch $repeater
     incr index
@@ -63,19 +63,20 @@ set strip_top [expr {(round($south_strip * $dbu) / $row_dbu - 1) * $row_dbu / do
 set repeaters 0
 dict for {decoder place} $decoder_places {
   if {[lindex $place 0] != 2} {
-    incr repeaters [repeat_lanes $decoder $strip_top -1]
+    incr repeaters [repeat_lanes $decoder $strip_top -1 $lane_repeater]
   }
 }
 dict for {decoder place} $decoder_places {
   if {[lindex $place 0] == 0} {
-    incr repeaters [repeat_lanes $decoder $channel_floor 1]
+    incr repeaters [repeat_lanes $decoder $channel_floor 1 $lane_repeater_long]
   }
 }
 dict for {decoder place} $decoder_places {
   if {[lindex $place 0] == 2} continue
   set bottom [[[$block findInst "u_decoder_$decoder"] getBBox] yMin]
   set first_row [expr {(($bottom - $halo_dbu) / $row_dbu - 1) * $row_dbu / double($dbu)}]
-  incr repeaters [repeat_lanes $decoder $first_row -1]
+  set cell [expr {[lindex $place 0] == 1 ? $lane_repeater_long : $lane_repeater}]
+  incr repeaters [repeat_lanes $decoder $first_row -1 $cell]
 }
 puts "placement: $repeaters lane repeaters in the channels"
 
@@ -181,6 +182,30 @@ for {set i 0} {$i < $chains} {incr i} {
   stitch [lindex $core_chains $i] [lrange $members $first $last]
 }
 stitch $apb_chain [dict get $flops apb_clk]
+
+# Buffer each port that meets a gate at its pin
+# A port may reach a flop, a buffer, an inverter or a partition without one, but a gate behind
+# it would take the outside slew and load.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in {core_clk apb_clk}} continue
+  set gate 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [regexp {^(BUF|INV)} [$master getName]]} continue
+    set gate 1
+  }
+  if {!$gate} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_buffered
+  incr port_buffers
+}
+puts "placement: $port_buffers ports given a buffer"
 
 # Buffer scan_en and the other wide nets into trees
 estimate_parasitics -placement

@@ -81,7 +81,12 @@ set group_net_limit 100
 set group_passes 8
 
 # Lane repeaters in the channels, staggered over rows
+# The repeaters in the channel below the middle row drive a word across a south partition to the
+# top of the strip, and take the larger cell, because a BUFx6f left the last repeater's input at up
+# to 358 ps of slew at SS. Those below the north row keep the smaller one, which the crowded
+# channel there needs.
 set lane_repeater BUFx6f_ASAP7_75t_R
+set lane_repeater_long BUFx12f_ASAP7_75t_R
 set lane_repeater_rows 6
 set lane_layer M7
 
@@ -95,10 +100,16 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Power
+# M8 and M9 carry power alone, so their straps run at 5.4 um, 1.6 um wide, which their wide-metal
+# spacing of 1 um allows. M7 straps at 5.4 um over the partitions were tried and left the global
+# route with 227 congested places, against 66 at 10.8 um.
 set strap_width_m7 0.544
 set strap_pitch_m7 10.8
 set strap_width_upper 1.6
-set strap_pitch_upper 10.8
+set strap_pitch_upper 5.4
+
+# Port buffers
+set port_buffer BUFx4_ASAP7_75t_R
 
 # Scan
 set core_chains {8 9 10 11 12 13 14}
