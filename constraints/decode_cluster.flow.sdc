@@ -97,12 +97,12 @@ set_false_path -hold -from $resets -to [all_registers -async_pins]
 # in each filter link check, so its late arrival never changes those ports.
 set_false_path -from [get_cells {u_core_reset_sync.stage2*}] -to [get_ports {dma_tready filter_valid[*]}]
 
-# Time the reset synchronizers' test bypass by the shift clock, 10 cycles for setup and 9 for hold.
-# With test_mode left free here, core_rst_n reaches dma_tready and filter_valid through the bypass,
-# which test_mode opens only in scan, where both clocks run at 10 ns. In functional mode test_mode
-# is 0, so this path does not exist there.
-set_multicycle_path -setup 10 -from [get_ports core_rst_n] -to [get_ports {dma_tready filter_valid[*]}]
-set_multicycle_path -hold 9 -from [get_ports core_rst_n] -to [get_ports {dma_tready filter_valid[*]}]
+# Bound the core reset's assertion at dma_tready and filter_valid to one core_clk period, because
+# both ports must fall as the reset does. The timer does not trace the synchronizer's clear arc, but
+# it reaches the ports through a redundant term of the test-mode bypass gate, which drives the same
+# wires, so the bound holds the reset's spread to those ports.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {dma_tready filter_valid[*]}]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_ports {dma_tready filter_valid[*]}]
 
 # Bound the test controls by the shift period, because they change only while the clocks run at 10 ns
 set_max_delay 10000 -from [get_ports {scan_en test_mode}]

@@ -84,11 +84,18 @@ set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
 set_false_path -hold -from $resets
 
-# Bound the resets' other paths by the shift period. They pass only the synchronizers' test-mode
-# bypass, which test_mode at 0 closes, but the timer keeps them through a redundant term of the
-# bypass gate. The test-path check proves on the netlist that no gate behind a reset port
-# depends on it while test_mode is 0.
-set_max_delay 10000 -ignore_clock_latency -from $resets
+# Bound the core reset's assertion at dma_tready and filter_valid to one core_clk period, because
+# both ports must fall as the reset does. The timer does not trace the synchronizer's clear arc, but
+# it reaches the ports through a redundant term of the test-mode bypass gate, which drives the same
+# wires, so the bound holds the reset's spread to those ports.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {dma_tready filter_valid[*]}]
+
+# Bound the core reset's assertion at the other registers to half its shortest length of 8
+# core_clk cycles, so that every register is clocked in reset before it ends, and the APB
+# reset's at its registers and at apb_pready to one apb_clk period of its 4. The timer reaches
+# them through the bypass gate's redundant term, as above.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 
 # Drop the core reset synchronizer's release from the ports that it gates. It rises at least three
 # edges before the ready flop and the filter output flops can, as assertions in the dispatcher and

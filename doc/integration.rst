@@ -189,7 +189,16 @@ top                    1.6
 total                  2.0
 =====================  ==================================
 
-The drop analysis assumes that the chip feeds the cluster from bumps of 16 um on a 40 um pitch for each rail, and it treats each bump as several feed points on the M9 straps beneath it. Your bump plan must give the cluster at least these bumps.
+The drop analysis assumes that the chip feeds the cluster from bumps of 16 um on a 40 um pitch for each rail, and it treats each bump as several feed points on the M9 straps beneath it. The grids are placed from the cluster's south-west corner as the table shows, so that each rail has a row of bumps within 30 um of the south edge, where the filter links draw most. Your bump plan must give the cluster these bumps at these places. A grid moved north by 10 um more was seen to raise the drop at the south edge past the top's share (run T7).
+
+=====  ======================  ======================
+Rail   First bump centre (um)  Pitch in x and y (um)
+=====  ======================  ======================
+VDD    (10, 10)                40
+VSS    (30, 30)                40
+=====  ======================  ======================
+
+The M9 straps run north to south at 5.4 um for each rail, 1.6 um wide, and the M8 straps east to west at the same pitch.
 
 The analysis counts the SRAMs at full load as follows.
 
