@@ -194,8 +194,8 @@ The change of the top's floorplan for routing (run record, T5 and T6) was review
    * - F3
      - The layer setting of the lane nets and the failing-path reports of the top's later stages are commands of the layout tool alone, which another OpenROAD does not have.
      - medium
-     - The layer setting is dropped, because the router did not keep it, and the top's reports go through the tool hooks. The partition's stage scripts still call the report command directly, which is left for the partition's next hardening, because changing them rebuilds the signed-off partition.
-     - Open for the partition.
+     - The layer setting is dropped, because the router did not keep it, and the reports of both levels go through the tool hooks. The partition, rebuilt with its hooks, came out byte-identical, so its sign-off run stands.
+     - The partition's rebuild compared file by file.
    * - F4
      - The integration notes gave the east pins' shift in the narrow revision as 23.4 um, where it is 30.942 um.
      - low
@@ -203,3 +203,36 @@ The change of the top's floorplan for routing (run record, T5 and T6) was review
      - The revision check on both revisions' pins.
 
 The review found sound: every pin off the east edge keeps its place and layer in fresh floorplans of both revisions, and the 120 east pins move 30.942 um in order; the filter pins are on M5 tracks at least 0.096 um apart and within their decoder's span; the 190 um M7 segments give about 110 ps of delay and an 80 ps edge from a BUFx6f; the lane paths keep +391 ps of setup and +94 ps of hold. It also noted that the filter pins now follow the partition's lane pins, so a new hardening of the partition that moves them moves the hand-off pins as well.
+
+Review of the changes after the top's first sign-off run
+--------------------------------------------------------
+
+The changes that the first sign-off run of the routed top called for (run record, T7) were reviewed in the same way: the bounds on the resets and scan ports, the test-path check that proves the scan exceptions, the feed-drop check that stands in for the drop at the partitions, and the port buffers, lane repeaters, M8 and M9 straps and bump rows of the layout. The review timed a small netlist of the reset path in the open-source timer, with and without the clear arcs, and ran the test-path check on a netlist of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 30 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``dma_tready`` and ``filter_valid`` are the ready and valid flops gated by the synchronized core reset, so ``core_rst_n`` reaches them through the synchronizer's clear. With a 10 ns bound on the reset's other paths, a delay of 8 to 9.65 ns passes, and ``dma_tready`` could stay high through a whole reset of the shortest length.
+     - high
+     - ``core_rst_n`` keeps a 1 ns bound to both port groups, in the flow's constraints too. The timer does not trace the clear arc, so the bound holds the bypass gate's term, which drives the same wires.
+     - T8, slack check of the top's sign-off run.
+   * - G2
+     - The test-path check stops at the clear pins and takes the synchronizer's output as a free input, so it passes a netlist in which ``dma_tready`` follows ``core_rst_n`` within 166 ps.
+     - high
+     - No exception rests on that half of the check any more: the reset bounds follow the reset lengths of the interface specification. The check's reset half shows only that the bypass gate does not depend on the reset while ``test_mode`` is 0. It does not follow the cleared flops' outputs, and this weakness is not mended.
+     - Listed as a weakness.
+   * - G3
+     - The bump rows rest on an alignment that the integration notes did not ask for. A grid 20 um further north puts the VSS row 50 um from the south edge, farther than in T7, which failed.
+     - medium
+     - The integration notes give the first bump centre of each rail and ask for those places. Other offsets have not been analysed.
+     - Integration notes, Power.
+
+The review found sound: the shift-clock multicycles on the scan ports put the hold check back on the launch edge, no scan output shares a net with a functional output, and the scan inputs reach only scan inputs of flops and partitions; the shift mode's 10 ns crossing bound and its dropped removal check on the synchronizers' clears; the M8 and M9 straps keep 1.1 um between rails against 1.0 um of wide-metal spacing; every bump lies inside the narrow outline and off the notch; the port buffers keep every pin in place and come from the same netlist in both revisions. It also noted that the feed-drop check's figures on T6 were over the top's share on VSS, and that it assumes the partition's own analysis covers its M6 pins from the top's M7 connections down.
+

@@ -1,0 +1,41 @@
+T7 and T8: the top's first sign-off run and its fixes
+=====================================================
+
+T7 is the first run of the sign-off command on the routed base top of T6, with the logic, layout and timing groups (``--only logic,layout,timing``, 94 minutes, 14 GB) and, beside it, the decks group. T8 is the layout of both revisions rebuilt by make with the fixes that T7 called for, and the whole sign-off runs on it.
+
+T7
+--
+
+Fifteen checks passed, among them clocks, crossings, routing, equivalence with the RTL, the grid and the power (the notch's DMA pins, which the router counts as shorts against the outside of the die, passed the routing check). The short excerpt is in ``t7_signoff_decode_cluster.txt``. LVS passed in the decks group, and its DRC was stopped once the layout had changed.
+
+==========  =============================================================================  ===================================================================
+Check       Miss                                                                            Cause
+==========  =============================================================================  ===================================================================
+ir          VDD 2.17% at u_decoder_1, VSS 2.39% at the south edge (limit 1.6%)             M8 and M9 at 10.8 um, VSS bumps 40 um from the filter links, and the drop analysis's single feed node in each partition
+electrical  4 lane repeater inputs at up to 358 ps of slew (limit 320), 77 ports with      BUFx6f driving 180 um of M7 across a south partition, and no port buffers in the flow
+            a gate at the pin
+slack       reset ports 0.48 to 3.5 ns over a 1 ns bound, scan inputs 0.44 ns over         the bound on the resets reached every register through a redundant term of the
+            at SS, shift-mode crossings and removal                                          reset bypass gate, scan inputs carry hold buffers for shift, and the shift constraints kept func-mode bounds
+exceptions  one case analysis without a reason                                              the shift constraints were edited while the run read them
+==========  =============================================================================  ===================================================================
+
+The drop files show how the analysis takes a hardened block: each partition's whole 78.5 mA enters at one node of each of its 32 M6 pin straps, in one column near the block's centre, and the 3 to 7 um of M6 from there to the nearest M7 strap alone reads 8 to 12 mV. The partition draws its current along the whole strap, and its own run fed its M6 pins as ideal sources, so that stretch belongs to neither budget. The feed-drop check reads the same files at the M7 connections beside the feed node: 1.14 to 1.34% on VDD and 1.47 to 1.76% on VSS on this layout.
+
+Fixes (T8)
+----------
+
+- Constraints. The 1 ns bound on the resets ends at the synchronizers' clear pins, and at ``dma_tready`` and ``filter_valid`` from ``core_rst_n``, which must fall as the reset does; the flow's constraints hold that bound too. The other reset paths are bounded by half the core reset's shortest length and by one ``apb_clk`` period. The scan ports are timed by the shift clock in functional mode, which the test-path check proves on the netlist. Shift mode bounds its crossings by its own 10 ns period and takes the resets as asynchronous.
+- A buffer at each port that meets a gate (118 ports).
+- BUFx12f lane repeaters below the middle row.
+- M8 and M9 straps at 5.4 um, and the bump rows 10 um further south. M7 at 5.4 um over the partitions was tried too and left 227 congested places after global routing, against 66, so it was dropped.
+
+=================================  ================  ================  ==============  ==============
+Layout                             SS setup (ps)     FF hold (ps)      Cells           Router check
+=================================  ================  ================  ==============  ==============
+T6 base, final                     +251.7            +9.7              83,773          0
+T8 base, global route              +146.6            +11.7             73,666          59 places
+T8 base, final                     +244.8            +9.2              73,666          0
+T8 narrow, final                   +233.2            +11.5             81,008          0
+=================================  ================  ================  ==============  ==============
+
+The figures are the flow's own, on its extraction. On T8 the revision check passes its 10 items, the test-path check passes on both revisions, and the SLVT share is 0.92% (base) and 1.26% (narrow).
