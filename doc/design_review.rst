@@ -222,7 +222,7 @@ The changes that the first sign-off run of the routed top called for (run record
      - ``dma_tready`` and ``filter_valid`` are the ready and valid flops gated by the synchronized core reset, so ``core_rst_n`` reaches them through the synchronizer's clear. With a 10 ns bound on the reset's other paths, a delay of 8 to 9.65 ns passes, and ``dma_tready`` could stay high through a whole reset of the shortest length.
      - high
      - ``core_rst_n`` keeps a 1 ns bound to both port groups, in the flow's constraints too. The timer does not trace the clear arc, so the bound holds the bypass gate's term, which drives the same wires.
-     - T8, slack check of the top's sign-off run.
+     - Open: the T8 sign-off run reads -0.61 ns on this bound (base), and the bounds of 4 and 10 ns on the other reset paths break the specification's 1 ns limit on ``set_max_delay``.
    * - G2
      - The test-path check stops at the clear pins and takes the synchronizer's output as a free input, so it passes a netlist in which ``dma_tready`` follows ``core_rst_n`` within 166 ps.
      - high

@@ -109,7 +109,7 @@ A lane word of the north or middle row leaves its partition through a repeater i
 Power
 -----
 
-The top's grid is on M8 and M9, and M7 straps bring it down to the partitions' M6 pins. The partition's own grid has M1 rails, M2 followpins, and M5 and M6 straps. The static drop is within 2% of the supply per rail in all, of which 0.4% is allowed inside the partition and 1.6% in the top. The drop analysis feeds the cluster from bumps of 16 um on a 40 um pitch for each rail, each bump given as several feed points on the M9 straps beneath it, and counts 4 mW for each 256x64 SRAM and 7 mW for each 256x128 SRAM at full load.
+The top's grid is on M8 and M9, and M7 straps bring it down to the partitions' M6 pins. The partition's own grid has M1 rails, M2 followpins, and M5 and M6 straps. The static drop is within 2% of the supply per rail in all, of which 0.4% is allowed inside the partition and 1.6% in the top. The top's M8 and M9 straps are 1.6 um wide at 5.4 um for each rail, and its M7 straps 0.544 um at 10.8 um. The drop analysis feeds the cluster from bumps of 16 um on a 40 um pitch for each rail, the first VDD bump centred 10 um and the first VSS bump 30 um from the south-west corner in both directions, each bump given as several feed points on the M9 straps beneath it, and counts 4 mW for each 256x64 SRAM and 7 mW for each 256x128 SRAM at full load.
 
 Timing budgets
 --------------

@@ -160,3 +160,36 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - +9.7 (FF)
      - 63 places before detailed routing
      - 0 (router check)
+   * - T7
+     - decode_cluster base
+     - acce3e8
+     - sign-off (logic, layout, timing) on the T6 layout
+     - 83,773 routed
+     - 516.2 x 579.7 die, 74%
+     - -3,525 (reset to apb_pready)
+     - not recorded
+     - not recorded
+     - not run
+     - not run (routing check passes)
+   * - T8
+     - decode_cluster base
+     - 9ad887d
+     - GDS and whole sign-off run
+     - 73,666 routed
+     - 516.2 x 579.7 die, 74%
+     - -607 (core_rst_n to filter_valid); +244.8 in the flow
+     - -4,884 output, -1,125 register
+     - +9.2 (FF, flow)
+     - 59 places before detailed routing
+     - 0 (sign-off DRC passes)
+   * - T8
+     - decode_cluster narrow
+     - 9ad887d
+     - GDS and whole sign-off run
+     - 81,008 routed
+     - 485.3 x 579.7 die, 79%
+     - -531 (core_rst_n to filter_valid); +233.2 in the flow
+     - -4,539 output
+     - +3.4 (sign-off)
+     - 53 places before detailed routing
+     - 0 (sign-off DRC passes)

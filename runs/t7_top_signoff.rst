@@ -39,3 +39,31 @@ T8 narrow, final                   +233.2            +11.5             81,008   
 =================================  ================  ================  ==============  ==============
 
 The figures are the flow's own, on its extraction. On T8 the revision check passes its 10 items, the test-path check passes on both revisions, and the SLVT share is 0.92% (base) and 1.26% (narrow).
+
+T8 sign-off
+-----------
+
+Both revisions had a whole run of the sign-off command on the T8 layout (commit 9ad887d), side by side at 7 cores each. Base took 130 minutes and 22 GB, narrow 92 minutes and 19 GB. Both end SIGNOFF FAIL. Power on the workload is 464 mW in both, and hold +3.9 ps (base) and +3.4 ps (narrow). The short excerpts are in ``t8_signoff_decode_cluster-base.txt`` and ``t8_signoff_decode_cluster-narrow.txt``, and the figures are in ``signoff.csv``.
+
+DRC, LVS, routing, clocks, crossings, equivalence, placement, grid, power, mutants, coverage and levels passed in both revisions. These checks failed:
+
+==========  ==================================================================  =======================================================
+Check       Base                                                                Narrow
+==========  ==================================================================  =======================================================
+ir          VDD 1.67% at u_decoder_3's feed node, VSS passes                    VDD 1.67% at u_decoder_3's feed node, VSS 1.99% at the south edge
+slack       core_rst_n to filter_valid[2] -0.61 ns at SS; dma_tdata to the      core_rst_n to filter_valid[2] -0.53 ns at SS
+            dispatcher's DMA entries -15 ps on 222 endpoints
+electrical  64 ports meet a gate                                                69 ports meet a gate
+sdc         set_max_delay of 10 ns against the limit of 1 ns, in both modes     the same
+gatesim     the synthesized netlist fails the apb test from every start          the same
+==========  ==================================================================  =======================================================
+
+The causes, as far as they are known:
+
+- ir. The stand-in feed-drop check reads VDD at most 0.76% at the top's M7 connections beside the partitions' feed nodes in both revisions, so the VDD figure is the analysis's single feed node. On base the check passes on both rails (worst top cells 1.37% on VDD and 1.55% on VSS). In narrow VSS is over (1.99%) on the bottom row of the south strip near its east end, where the filter links' hold buffers crowd the edge 30 um below the first VSS bump row.
+- slack. With ``test_mode`` at 0 the timer reaches ``filter_valid`` from ``core_rst_n`` only through the redundant term of the reset bypass gate, which the flow did not see as a path of its own. The DMA inputs' misses lie behind the hold buffers of those inputs.
+- electrical. The timing repairs removed buffers that the flow put at the ports.
+- sdc. The bounds of 4 and 10 ns on the resets and of 10 ns on the shift-mode crossings are over the specification's 1 ns. The exceptions, constrained and clocks checks passed with them.
+- gatesim. The routed netlist passes the apb test and is proved equal to the synthesized one, but the synthesized netlist reads ``pslverr`` 0 on unmapped addresses. The cause is not found.
+
+A trial on the branch ``next-reset-bypass`` replaces each reset bypass gate by the same function without its redundant term, puts every bound back at 1 ns, and keeps the port buffers from the repairs. An early run on its placed base layout passes sdc, constrained and exceptions, but its global route left 94 congested places against the limit of 80, so it is not taken.

@@ -4,25 +4,25 @@ The decode cluster takes Parquet-style column pages from a scan DMA on a 512-bit
 
 ![Routed page_decoder partition, run P5: the page buffer at the west edge, the four dictionary banks at the east edge, lane pins along the south edge](runs/page_decoder_routed.png)
 
-The design is not signed off. The partition passes every check of the sign-off command on its routed layout (run P7, SIGNOFF PASS). Both revisions of the top are routed to GDS with the partition's GDS merged in and a clean router check, and their kept pins and partition cells compare equal, but the top has had no whole sign-off run yet; see [Status](#status).
+The design is not signed off. The partition passes every check of the sign-off command on its routed layout (run P7, SIGNOFF PASS). Both revisions of the top are routed to GDS with the partition's GDS merged in, and each has had a whole sign-off run (T8): DRC, LVS, routing, clocks, crossings and equivalence pass, and the drop, slack, port buffers, SDC limits and a gate-level run of the synthesized netlist fail; see [Status](#status).
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | routed and extracted: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | P6, ffa0ef9 |
-| core_clk, top | as above | base routed, the flow's own extraction: +251.7 ps setup at SS, +9.7 ps hold at FF; narrow placed at +60.8 ps (T4) | T6, 5003cf4 |
+| core_clk, top | as above | sign-off: core_rst_n to filter_valid -0.61 ns (base) and -0.53 ns (narrow) at SS against a 1 ns bound, DMA inputs -15 ps on 222 endpoints (base), hold +3.4 ps (narrow); the flow's own extraction: +244.8 ps setup at SS and +9.2 ps hold at FF (base), +233.2 ps and +11.5 ps (narrow) | T8, 9ad887d |
 | apb_clk | 100 MHz, asynchronous to core_clk | constrained; every crossing bounded by one core_clk period | constraints |
 | Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at the partition's sign-off; scan shift simulation passes on all 4 partition and 16 top chains | P6; own check, c892620 |
 | DMA, filter and APB port budgets | 350 ps, 450 ps and 4 ns outside the cluster | in the top's constraints; the early sign-off run passes sdc and constrained | early run, c892620 |
-| SLVT share | at most 28% of cells | partition 6.1%, top 12.4% (most of synthesized, placed and routed netlists) | own check, c892620 |
+| SLVT share | at most 28% of cells | partition 6.1%, top 1.01% (base) and 1.26% (narrow), the most of the synthesized, placed and routed netlists | own check, T8 |
 | Partition utilization | 46% at the start, SRAMs counted, M1 to M6 | 46.0% on 149.7 x 172.5 um, signals on M2 to M6 | P6 |
 | Top outline | L-shaped, channels of 12 um at most, M1 to M7, M8 and M9 for power | 516.2 x 579.7 um with a 129.1 x 145.0 um notch, floorplan check passes on both revisions | T4 |
-| Static IR drop | 2% per rail, 0.4% in the partition and 1.6% in the top | partition 0.399% (estimate, SRAMs at their stated full-load power); top not run | P6 |
+| Static IR drop | 2% per rail, 0.4% in the partition and 1.6% in the top | partition 0.399% (SRAMs at their stated full-load power); top VDD 1.67% at a partition's single feed node, 0.76% at the top's M7 connections beside it (feed-drop check, narrow); top VSS 1.99% at the south edge (narrow) | P7, T8 |
 | Lane occupancy | at least 0.95 of the row lanes on the sustained workload | partition 0.996 (3.983 values a cycle), cluster 0.966 (30.9 over 32 lanes) | testbench `workload`, P6 |
 | Gather latency | index to row lane in at most 6 cycles without conflict | checked by an assertion in every bench run, counted from the gather's input | testbench |
 | Partition size | 54,000 cells planned | 45,020 synthesized, 53,762 placed with the tree and repair | P6 |
-| Top size | 32,000 cells planned for its own logic | 44,460 synthesized, 83,773 routed with repeaters and hold buffers | T6 |
+| Top size | 32,000 cells planned for its own logic | 44,460 synthesized, 73,666 (base) and 81,008 (narrow) routed with repeaters and hold buffers | T8 |
 
 Figures that rest on the SRAMs are estimates, because the SRAM Liberty views are typical only and carry a 10% derate.
 
@@ -42,6 +42,9 @@ Required tools: `signoff` (the project's sign-off command, which alone decides s
 | `make flat-checks` | flat timing and clock balance across the hierarchy, from both levels' sign-off runs |
 | `make check-revisions` | pins and partition cell of the two revisions compared |
 | `make own-checks` | scan shift, four-state reset and SLVT checks |
+| `make check-test-paths-decode_cluster` | netlist proof of the scan-port exceptions and of the reset bypass gates |
+| `make check-feed-drop` | the top's drop at the partitions' M7 connections and at its own cells, from a sign-off run's drop files |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` |
 | `make signoff` | every level through the sign-off command |
 
 Build output goes to `build/`, which may be a link to a scratch disk.
@@ -66,6 +69,15 @@ Build output goes to `build/`, which may be a link to a scratch disk.
 
 RTL freeze is declared at commit 4f7ef57 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
-Closed: the specification and design review (with the review of the top's floorplan change), the reference model, the RTL of every unit at full size, both testbenches with their figures, mutants and coverage at both levels in CI (top 26 of 30 mutants, coverage 99.3% of lines and 98.8% of branches), the constraints of both modes at both levels, the partition from RTL to GDS with SIGNOFF PASS (P7), the top of both revisions from RTL to GDS (T6: base +251.7 ps setup at SS and +9.7 ps hold at FF, narrow +303.6 ps and +11.5 ps, on the flow's own extraction), the revision check on the routed tops, and the own checks (scan shift, four-state reset, SLVT share, flat timing, clock balance, revision check), each seen to fail on its bad input.
+Closed: the specification and design review (with the reviews of the top's floorplan change and of the changes after its first sign-off run), the reference model, the RTL of every unit at full size, both testbenches with their figures, mutants and coverage at both levels in CI (top 26 of 30 mutants, coverage 99.3% of lines and 98.8% of branches), the constraints of both modes at both levels, the partition from RTL to GDS with SIGNOFF PASS (P7), the top of both revisions from RTL to GDS with a whole sign-off run each (T8), the hand-off views of both levels ([doc/handoff.rst](doc/handoff.rst)), and the own checks (scan shift, four-state reset, SLVT share, flat timing, clock balance, revision check, test paths, feed drop), each seen to fail on its bad input.
 
-Open, each with its figure and reason in `signoff/pending`: the top's whole sign-off run in both revisions, and with it the top's IR-drop figure, flat timing and the clock balance across the hierarchy. The top's tree spreads 90 ps at the fast corner, and its DMA port flops are clocked up to 75 ps after the port registers' mean, which the sign-off clock check may fail. The partition's tree repair, global route and final stages still call the layout tool's failing-path report by name outside `tools/`; moving it into the hooks rebuilds the signed-off partition and is left for its next hardening. The hand-off views of the top (LEF, Liberty, SPEF) are not built by the Makefile yet.
+Open, each with its figure and reason in `signoff/pending` and the run record [runs/t7_top_signoff.rst](runs/t7_top_signoff.rst):
+
+- The top's drop on VSS at the south edge, where the filter links' hold buffers crowd the bottom row.
+- The top's VDD drop as the sign-off command reads it. The command takes each hardened partition's whole current at one node of each M6 pin strap, and the M6 stretch from there to the nearest M7 strap alone reads 8 to 10 mV, which a partition drawing along its straps does not see. This row is a limit of the command (`tool:`), and the project's feed-drop check (`make check-feed-drop`) stands in for it: it reads the same result files at the top's M7 connections beside each feed node.
+- Slack from `core_rst_n` to `filter_valid` and `dma_tready` through a redundant term of the reset bypass gate, and the DMA inputs by 15 ps.
+- The ports that the timing repairs left without a buffer.
+- Reset and shift-mode bounds over the specification's 1 ns `set_max_delay` limit.
+- The gate-level run of the synthesized top netlist, which fails the APB test on unmapped addresses while the routed netlist passes it.
+
+The branch `next-reset-bypass` holds a trial for the bypass gate, the bounds and the port buffers, which passes the constraint checks but not yet the global route.
