@@ -67,3 +67,26 @@ The causes, as far as they are known:
 - gatesim. The routed netlist passes the apb test and is proved equal to the synthesized one, but the synthesized netlist reads ``pslverr`` 0 on unmapped addresses. The cause is not found.
 
 A trial on the branch ``next-reset-bypass`` replaces each reset bypass gate by the same function without its redundant term, puts every bound back at 1 ns, and keeps the port buffers from the repairs. An early run on its placed base layout passes sdc, constrained and exceptions, but its global route left 94 congested places against the limit of 80, so it is not taken.
+
+Own checks on T8
+----------------
+
+=========================  =========================================================  =====================================================
+Check                      Base                                                       Narrow
+=========================  =========================================================  =====================================================
+flat timing, func SS       setup -610.6 ps (core reset to filter_valid)               setup -526.1 ps (the same path)
+flat timing, func FF       setup -189.6 ps, hold -9.53 ps at the ports                setup -136.1 ps, hold -2.74 ps at the ports
+flat timing, shift         setup +1428.0 ps at SS, hold -9.53 ps at FF                setup +1474.3 ps at SS, hold -2.74 ps at FF
+flat timing, partitions    setup +435.4 ps at FF, hold +5.9 ps at FF                  the same
+clock balance              pass, skew 45 to 47 ps, farthest register 26 ps off        pass, skew 37 to 57 ps, farthest register 34 ps off
+                           the mean (bar 50 ps)                                         the mean (bar 50 ps)
+feed drop                  pass: VDD 0.76%, VSS 0.66% at the partitions, top cells    fail: VSS top cell 1.99% at the south edge
+                           1.37% and 1.55%
+scan shift                 pass on all 16 chains                                      pass on all 16 chains
+test paths                 pass                                                       pass
+revision check             pass, 10 items (both revisions compared)
+SLVT share                 1.01%                                                      1.26%
+=========================  =========================================================  =====================================================
+
+Flat timing finds hold misses at the ports that the sign-off run of the top alone does not see (it reads +3.9 and +3.4 ps). Their paths have not been read yet, and they are the next work with the DMA inputs' setup.
+
