@@ -79,5 +79,6 @@ Open, each with its figure and reason in `signoff/pending` and the run record [r
 - The ports that the timing repairs left without a buffer.
 - Reset and shift-mode bounds over the specification's 1 ns `set_max_delay` limit.
 - The gate-level run of the synthesized top netlist, which fails the APB test on unmapped addresses while the routed netlist passes it.
+- Flat timing across the hierarchy: the same reset path, and port hold at FF of -9.53 ps (base) and -2.74 ps (narrow) that the top alone does not show. The clock balance across the partitions' clock pins passes in both revisions.
 
 The branch `next-reset-bypass` holds a trial for the bypass gate, the bounds and the port buffers, which passes the constraint checks but not yet the global route.
