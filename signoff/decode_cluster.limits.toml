@@ -82,3 +82,9 @@ top_supply_layer = "M9"
 figure = "lane_occupancy"
 value = "bench_values_per_cycle / bench_row_lanes"
 min = 0.95
+
+# Outline fixed at RTL freeze: the L-shaped base outline of 516.240 x 579.690 um around
+# the 46% partitions and channels of at most 12 um; the figure counts the bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 299300

@@ -34,3 +34,8 @@ macro_mw.fakeram_256x128 = 7.0
 figure = "lane_occupancy"
 value = "bench_values_per_cycle / bench_row_lanes"
 min = 0.95
+
+# Outline fixed at RTL freeze: 149.742 x 172.530 um, the 46% starting utilization with the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 25900
