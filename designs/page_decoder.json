@@ -19,6 +19,7 @@
       "+test=malformed",
       "+test=short_runs",
       "+test=rate16",
+      "+test=hazards",
       "+test=backpressure",
       "+test=reset",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+5"

@@ -821,6 +821,328 @@ def case_rate16(rng):
     return stream
 
 
+# Overtaking after bank conflicts
+
+def one_bank_groups(rng, groups, bank, size=4):
+    """Index groups whose slots all fall in one bank at different addresses,
+    so that each group takes as many bank cycles as it has slots."""
+    rows = model.DICT_ENTRIES // model.DICT_BANKS
+    indices = []
+    for _ in range(groups):
+        indices += [address * model.DICT_BANKS + bank for address in rng.sample(range(rows), size)]
+    return indices
+
+
+def conflict_tail_page(rng, stream, tail_groups, partial=0, head_groups=None, bank=None):
+    """A HYBRID_DICT page of 10-bit indices whose last groups are all in one
+    bank. partial adds a last group of 2 or 3 slots in that bank too.
+    Returns the indices of the conflicting groups."""
+    bank = rng.randrange(model.DICT_BANKS) if bank is None else bank
+    head_groups = rng.randint(2, 30) if head_groups is None else head_groups
+    head = conflict_free_indices(rng, 4 * head_groups)
+    tail = one_bank_groups(rng, tail_groups, bank)
+    if partial:
+        tail += one_bank_groups(rng, 1, bank, partial)
+    indices = head + tail
+    stream.hybrid([("packed", indices)], 10, len(indices), dictionary=True,
+                  note=f"{tail_groups} one-bank groups at the end, bank {bank}")
+    return tail
+
+
+def quick_page(rng, stream, kind):
+    """A short page of the given kind, which the decoder can issue at once
+    behind a conflicting page."""
+    if kind == "plain":
+        width = rng.choice([8, 16, 64])
+        stream.plain(random_values(rng, rng.randint(1, 9), width), width)
+    elif kind == "packed":
+        width = rng.choice([5, 13, 32])
+        stream.hybrid([("packed", random_values(rng, 8, width))], width, rng.randint(1, 8))
+    elif kind == "repeated":
+        width = rng.choice([7, 24, 64])
+        count = rng.randint(1, 12)
+        stream.hybrid([("repeat", rng.getrandbits(width), count)], width, count)
+    elif kind == "delta_first":
+        stream.delta([rng.getrandbits(64)])
+    elif kind == "delta":
+        values = design_delta(rng, rng.randint(2, 40), 128, 4, lambda b, m: rng.randint(0, 12),
+                              minimum_for(rng), rng.getrandbits(64))
+        stream.delta(values)
+    elif kind == "index":
+        count = rng.randint(1, 12)
+        stream.hybrid([("packed", conflict_free_indices(rng, count))], 10, count, dictionary=True)
+    elif kind == "merged":
+        count = rng.randint(1, 12)
+        stream.hybrid([("repeat", rng.randrange(model.DICT_ENTRIES), count)], 10, count, dictionary=True)
+    elif kind == "error":
+        stream.malformed(raw_page(5, 8, 4, bytes(4), note="kind 5 behind conflicts"), model.ERR_KIND)
+    else:
+        raise ValueError(f"unknown quick page {kind}")
+
+
+OVERTAKERS = ("plain", "packed", "repeated", "delta_first", "delta", "index", "merged", "error")
+
+
+def rewrite_dictionary(rng, stream, tail, width=64):
+    """A DICTIONARY page that gives every entry the conflicting groups read a
+    new value, then a HYBRID_DICT page that reads the same entries again."""
+    size = max(tail) + 1
+    stream.dictionary_page(random_values(rng, size, width), width)
+    stream.hybrid([("packed", list(tail))], 10, len(tail), dictionary=True, note="entries just rewritten")
+
+
+def case_overtake(rng, stream=None):
+    stream = stream or Stream()
+    stream.dictionary_page(random_values(rng, 1024, 64), 64)
+
+    # Each kind right behind a page that ends in one-bank groups
+    for kind in OVERTAKERS:
+        for tail_groups, partial in ((1, 0), (2, 3), (3, 0), (8, 2), (40, 0)):
+            conflict_tail_page(rng, stream, tail_groups, partial)
+            quick_page(rng, stream, kind)
+
+    # A whole page in one bank, then a single value
+    for bank in range(model.DICT_BANKS):
+        conflict_tail_page(rng, stream, 60, head_groups=0, bank=bank)
+        quick_page(rng, stream, rng.choice(["plain", "delta_first", "repeated"]))
+
+    # Group {0, 4, 8, 12} of 4-bit indices
+    indices = [0, 4, 8, 12] * 10
+    stream.hybrid([("packed", indices)], 4, len(indices), dictionary=True, note="entries 0, 4, 8 and 12")
+    quick_page(rng, stream, "plain")
+
+    # A DICTIONARY page right behind the conflicts, rewriting the entries they read
+    for tail_groups, partial in ((1, 0), (3, 2), (8, 0), (20, 3)):
+        tail = conflict_tail_page(rng, stream, tail_groups, partial, bank=rng.randrange(4))
+        rewrite_dictionary(rng, stream, tail, rng.choice([8, 33, 64]))
+
+    # A DICTIONARY page behind the conflicts, then a page of every other kind
+    for kind in ("plain", "delta", "packed", "error"):
+        tail = conflict_tail_page(rng, stream, rng.randint(2, 8))
+        stream.dictionary_page(random_values(rng, max(tail) + 1, 64), 64)
+        quick_page(rng, stream, kind)
+
+    # Reads of the last entries written, in one bank and across the banks
+    for size in (64, 333, 1024):
+        stream.dictionary_page(random_values(rng, size, 64), 64)
+        top = size - 1
+        indices = [top - 4 * k for k in range(4)] + [top - k for k in range(4)] + [top, top - 8, 0, top]
+        stream.hybrid([("packed", indices)], 10, len(indices), dictionary=True, note="last entries written")
+    return stream
+
+
+# Window moves of two words
+
+def window_jump(last_start_bit, next_start_byte):
+    """Link words between the word that holds a segment's last group and the
+    word where the next segment starts."""
+    return (8 * next_start_byte) // 128 - last_start_bit // 128
+
+
+class JumpCount:
+    """Segment boundaries of a case, sorted by the byte of the word at which
+    the header starts and by the words the window must move."""
+
+    def __init__(self, label):
+        self.label = label
+        self.seen = {}
+
+    def add(self, kind, header_byte, jump):
+        key = (kind, header_byte % 16, jump)
+        self.seen[key] = self.seen.get(key, 0) + 1
+
+    def offsets(self, kind, jump):
+        return sorted({b for (k, b, j) in self.seen if k == kind and j == jump})
+
+    def require(self, kind, jump, offsets):
+        missing = sorted(set(offsets) - set(self.offsets(kind, jump)))
+        if missing:
+            raise RuntimeError(f"{self.label}: no {kind} boundary moves the window by {jump} words"
+                               f" from header byte {missing}")
+
+    def report(self):
+        for kind in sorted({k for k, _, _ in self.seen}):
+            for jump in sorted({j for k, _, j in self.seen if k == kind}):
+                total = sum(n for (k, _, j), n in self.seen.items() if k == kind and j == jump)
+                log(f"{self.label}: {kind} moves of {jump} words: {total},"
+                    f" header bytes {self.offsets(kind, jump)}")
+
+
+def jump_runs(rng, width, targets, count_jumps):
+    """Bit-packed runs of width bits, each ending at the byte of a link word
+    that its target names. A target (end_byte, repeats, header) puts the
+    given repeated runs (header length, value count) and then a bit-packed
+    header of the given length behind the run. The width must be odd, so
+    that the number of 8-value groups sets the end byte."""
+    runs = []
+    position = 0
+    header = 1
+    size = model.group_size(width, ROW_LANES)
+    for end_byte, repeats, next_header in targets:
+        start = position + header
+        groups = next(g for g in range(2, 18) if (start + g * width) % 16 == end_byte)
+        values = random_values(rng, 8 * groups, width)
+        runs.append(("packed", values, header, None))
+        end = start + groups * width
+        last_size = (8 * groups) % size or size
+        last_start_bit = 8 * end - last_size * width
+        gap = 0
+        for repeat_header, repeat_count in repeats:
+            runs.append(("repeat", rng.getrandbits(width), repeat_count, repeat_header))
+            gap += repeat_header + (width + 7) // 8
+        kind = "run header" if not repeats else "repeated run"
+        count_jumps.add(kind, end, window_jump(last_start_bit, end + gap + next_header))
+        position = end + gap
+        header = next_header
+    runs.append(("packed", random_values(rng, 8, width), header, None))
+    return runs
+
+
+def hybrid_jump_targets(rng, width):
+    targets = []
+
+    # A bit-packed header alone, at the last bytes of a word
+    for end_byte in range(10, 16):
+        for header in range(1, 5):
+            targets.append((end_byte, [], header))
+
+    # One or two repeated runs between, from every byte of a word
+    value_bytes = (width + 7) // 8
+    for end_byte in range(16):
+        for _ in range(2):
+            repeats = [(rng.randint(1, 4), rng.randint(1, 30)) for _ in range(rng.choice([1, 1, 2]))]
+            gap = sum(h + value_bytes for h, _ in repeats)
+            # Choose the last header so that the next run starts at a word boundary or one byte past it
+            wanted = 16 * ((end_byte + gap + 15) // 16) + rng.choice([0, 1]) - end_byte - gap
+            targets.append((end_byte, repeats, min(4, max(1, wanted))))
+    rng.shuffle(targets)
+    return targets
+
+
+def design_jump_delta(rng, block_size, miniblocks, blocks, count_jumps, targets, most_blocks=None):
+    """Values and payload of a DELTA page whose block headers start at
+    chosen bytes of a link word with chosen lengths. The last used miniblock
+    of every block is 32, 61, 62 or 63 bits wide, so that its last group is
+    longer than 120 bits and starts in the word before the one in which the
+    miniblock ends. The widths ahead of it set the byte at which the next
+    header starts, and the padded length of each minimum delta sets the
+    header's length. targets holds the (header byte, header length) pairs
+    still to cover, and loses each one that the page covers. With
+    most_blocks the page goes on past blocks while a header that its
+    miniblock count can give is still to cover."""
+    per_miniblock = block_size // miniblocks
+    step = per_miniblock // 8
+    last_widths = (32, 61, 62, 63)
+    total_length = rng.randint(3, 5)
+    first_length = rng.randint(1, 10)
+    first = zigzag_of_length(rng, first_length)
+    position = 2 + 1 + total_length + first_length
+    lengths = range(1, 11)
+    plan_widths = []
+    plan_lengths = []
+    previous = None
+    most_blocks = most_blocks or blocks
+
+    def in_reach():
+        return any(miniblocks < n <= miniblocks + 10 for _, n in targets)
+
+    while len(plan_widths) < blocks or (len(plan_widths) < most_blocks and in_reach()):
+        # Take a header length still to cover from this byte, else one after which a block can end at such a byte
+        header_byte = position % 16
+        goals = {b for b, n in targets if miniblocks < n <= miniblocks + 10}
+
+        def score(n):
+            start = position + n + miniblocks
+            reach = {(start + step * t) % 16 for t in range(16)}
+            return 2 * ((header_byte, n + miniblocks) in targets) + bool(reach & goals)
+
+        best = max(score(n) for n in lengths)
+        minimum_length = rng.choice([n for n in lengths if score(n) == best])
+        targets.discard((header_byte, minimum_length + miniblocks))
+        data_start = position + minimum_length + miniblocks
+        if previous is not None:
+            count_jumps.add("block header", previous[0], window_jump(previous[1], data_start))
+
+        # End the block where a header is still to cover
+        goals = {b for b, n in targets if miniblocks < n <= miniblocks + 10} or set(range(16))
+        for _ in range(40):
+            widths = [rng.randint(1, 8)] + [rng.choice([0, 1, 2, 3, 5, 8]) for _ in range(miniblocks - 1)]
+            body = step * sum(widths[:-1])
+            hits = [w for w in last_widths if (data_start + body + step * w) % 16 in goals]
+            if hits:
+                break
+        widths[-1] = rng.choice(hits or list(last_widths))
+        end = data_start + step * sum(widths)
+        size = model.group_size(widths[-1], ROW_LANES)
+        last_size = per_miniblock % size or size
+        previous = (end, 8 * end - last_size * widths[-1])
+        plan_widths.append(widths)
+        plan_lengths.append(minimum_length)
+        position = end
+
+    # Small minimum deltas fit one byte before they are padded
+    blocks = len(plan_widths)
+    count = 1 + blocks * block_size
+    total_bytes = model.uleb_bytes(count, total_length)
+    minima = iter([rng.randint(-50, 0) for _ in range(blocks)])
+    values = design_delta(rng, count, block_size, miniblocks,
+                          lambda b, m: plan_widths[b][m], lambda top: next(minima), first)
+
+    def pad_minimum(block, data):
+        if data[0] >= 0x80:
+            raise RuntimeError("a planned minimum delta needs more than one byte")
+        minimum = (data[0] >> 1) ^ -(data[0] & 1)
+        return model.zigzag_bytes(minimum, plan_lengths[block]) + data[1:]
+
+    payload = model.encode_delta(values, block_size=block_size, miniblocks=miniblocks,
+                                 header={"total": total_bytes, "first": model.zigzag_bytes(first, first_length)},
+                                 block_hook=pad_minimum)
+    if len(payload) != position:
+        raise RuntimeError(f"planned {position} payload bytes, the encoder wrote {len(payload)}")
+    return values, payload
+
+
+def block_header_targets():
+    """Header byte and length of the block headers to cover: from every byte
+    of a word, headers that end exactly at the word after the window, one
+    byte past it, one byte short of it, at the last byte of that word and
+    at the word after it."""
+    targets = set()
+    for header_byte in range(16):
+        for end in (15, 16, 17, 31, 32):
+            length = end - header_byte
+            if 2 <= length <= 26:
+                targets.add((header_byte, length))
+    return targets
+
+
+def case_window_jump(rng, stream=None):
+    stream = stream or Stream()
+    jumps = JumpCount("window_jump")
+
+    # Run headers behind long bit-packed groups
+    for width in (31, 63):
+        runs = jump_runs(rng, width, hybrid_jump_targets(rng, width), jumps)
+        count = len(run_values(runs)) - rng.randint(0, 7)
+        stream.hybrid(runs, width, count, note=f"run headers at word ends, width {width}")
+
+    # Block headers of every length from every byte of a word
+    targets = block_header_targets()
+    for block_size, miniblocks, blocks in ((128, 4, 16), (256, 8, 16), (512, 16, 16), (128, 2, 8),
+                                           (128, 1, 8), (128, 4, 8), (256, 8, 8), (512, 16, 8)):
+        values, payload = design_jump_delta(rng, block_size, miniblocks, blocks, jumps, targets, 40)
+        stream.add(model.Page(DELTA, 0, len(values), payload,
+                              note=f"block headers at word ends, {miniblocks} miniblocks"), values)
+    jumps.report()
+    if targets:
+        log(f"window_jump: block headers not placed: {sorted(targets)}")
+    jumps.require("run header", 2, range(12, 16))
+    jumps.require("block header", 1, range(14))
+    jumps.require("block header", 2, range(16))
+    jumps.require("block header", 3, range(6, 16))
+    return stream
+
+
 # Cluster cases
 
 def every_kind_pages(rng, stream, total):
@@ -1023,6 +1345,8 @@ PARTITION_CASES = {
     "delta_edges": (case_delta_edges, 106),
     "short_runs": (case_short_runs, 107),
     "rate16": (case_rate16, 108),
+    "overtake": (case_overtake, 109),
+    "window_jump": (case_window_jump, 110),
 }
 
 CLUSTER_CASES = {

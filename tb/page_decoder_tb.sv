@@ -90,12 +90,16 @@ module page_decoder_tb;
   bit page_output [LINK_DEPTH];
   string case_dir = "tests/cases";
   string case_name = "";
+  string run_cases [$];
+  bit run_lags [$];
   string test_name = "";
   int seed = 1;
 
   // Run options
   bit link_gaps = 1'b0;
   bit credit_delays = 1'b0;
+  int credit_lag_low = 0;
+  int credit_lag_high = 12;
   bit enable_toggles = 1'b0;
   bit page_pacing = 1'b0;
   bit stream_live = 1'b0;
@@ -390,7 +394,7 @@ module page_decoder_tb;
     int due;
     due = cycle + 1;
     if (credit_delays) begin
-      due += $urandom_range(0, 12);
+      due += $urandom_range(credit_lag_low, credit_lag_high);
     end
     if (due <= last_credit_due) begin
       due = last_credit_due + 1;
@@ -676,28 +680,48 @@ module page_decoder_tb;
     end else if (test_name == "malformed") begin
       page_pacing = 1'b1;
     end
-    void'($value$plusargs("case=%s", case_name));
+    // Send window_jump a second time with lane credits 20 to 40 cycles late.
+    // The slow issue lets the scanner have the next header ready when a segment ends, so the window moves by two words at once rather than one and then one.
+    if (test_name == "hazards") begin
+      run_cases = '{"overtake", "window_jump", "window_jump"};
+      run_lags = '{1'b0, 1'b0, 1'b1};
+    end else begin
+      run_cases = '{case_name};
+      run_lags = '{1'b0};
+    end
+    if ($value$plusargs("case=%s", case_name)) begin
+      run_cases = '{case_name};
+    end
     $display("%s: row lanes %0d, core_clk period %.3f ns", test_name, ROW_LANES, period_ns);
     $display("FIGURE row_lanes %0d", ROW_LANES);
 
-    // Minimum reset from the first edge
-    start_stream(case_name, MIN_RESET_CYCLES - 1);
+    foreach (run_cases[k]) begin
+      if (run_lags[k]) begin
+        credit_delays = 1'b1;
+        credit_lag_low = 20;
+        credit_lag_high = 40;
+        $display("%s: lane credits returned %0d to %0d cycles late", test_name, credit_lag_low, credit_lag_high);
+      end
 
-    // Reset in mid-traffic, then a fresh stream at once
-    if (test_name == "reset") begin
-      wait (lane_index >= lane_count / 4);
-      @(posedge core_clk);
-      $display("%s: cycle %0d, core_rst_n low for %0d cycles after %0d of %0d link words and %0d lane words",
-               test_name, cycle, MIN_RESET_CYCLES, link_index, link_count, lane_index);
-      start_stream("pairs", MIN_RESET_CYCLES);
-      wait (core_rst_n);
-      $display("%s: cycle %0d, reset ended, %0d lane words seen at its start", test_name, cycle, grace_words);
+      // Minimum reset from the first edge, and between the cases of a run
+      start_stream(run_cases[k], (k == 0) ? MIN_RESET_CYCLES - 1 : MIN_RESET_CYCLES);
+
+      // Reset in mid-traffic, then a fresh stream at once
+      if (test_name == "reset") begin
+        wait (lane_index >= lane_count / 4);
+        @(posedge core_clk);
+        $display("%s: cycle %0d, core_rst_n low for %0d cycles after %0d of %0d link words and %0d lane words",
+                 test_name, cycle, MIN_RESET_CYCLES, link_index, link_count, lane_index);
+        start_stream("pairs", MIN_RESET_CYCLES);
+        wait (core_rst_n);
+        $display("%s: cycle %0d, reset ended, %0d lane words seen at its start", test_name, cycle, grace_words);
+      end
+
+      wait_for_stream();
+      check_totals();
+      $display("%s: %s: %0d lane words and %0d values matched, %0d pages, %0d malformed, last code %0d, %0d enable windows",
+               test_name, case_name, lane_index, values_seen, pages_done, errors_seen, stat_error_code, enable_windows);
     end
-
-    wait_for_stream();
-    check_totals();
-    $display("%s: %0d lane words and %0d values matched, %0d pages, %0d malformed, last code %0d, %0d enable windows",
-             test_name, lane_index, values_seen, pages_done, errors_seen, stat_error_code, enable_windows);
 
     // Figures
     if (test_name == "workload") begin
