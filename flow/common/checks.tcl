@@ -42,3 +42,25 @@ proc require_legal_macros {} {
   }
   puts "macros: [llength $macros] legal"
 }
+
+# Stop on a port whose net meets logic without a buffer
+# A flop, a buffer, an inverter or a hardened block may stand at the pin, and clocks are left to the tree.
+proc require_port_buffers {skipped} {
+  set block [ord::get_db_block]
+  set faults {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $skipped} continue
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [regexp {^(BUF|INV)} [$master getName]]} continue
+      lappend faults "[$bterm getName] meets [[$iterm getInst] getName] ([$master getName])"
+      break
+    }
+  }
+  if {[llength $faults]} {
+    puts [join [lrange $faults 0 19] \n]
+    error "[llength $faults] ports meet logic without a buffer"
+  }
+  puts "ports: every port meets a buffer, a flop or a block"
+}

@@ -25,4 +25,5 @@ if {$violations > 0} {
   error "$violations antenna violations left"
 }
 
+require_port_buffers {core_clk apb_clk}
 write_stage 7_3_antenna

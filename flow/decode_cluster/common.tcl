@@ -1,5 +1,7 @@
 # Cluster top stage helpers
 
+source flow/common/checks.tcl
+
 # Read a hardened block's abstract and its Liberty for each corner
 # Each view was written in a session with its own corner alone
 proc read_block_views {lef folder master corners} {

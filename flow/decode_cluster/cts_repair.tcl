@@ -32,4 +32,5 @@ if {[info commands stage_tool_reports] ne ""} {
   stage_tool_reports $build/reports/6_repair_failing.json
 }
 
+require_port_buffers {core_clk apb_clk}
 write_stage 6_repair

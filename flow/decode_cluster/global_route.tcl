@@ -54,4 +54,5 @@ foreach corner $timing_corners {
   }
 }
 
+require_port_buffers {core_clk apb_clk}
 write_stage 7_1_groute

@@ -149,5 +149,6 @@ close $summary
 puts [read [open $reports/place_regions.txt]]
 puts [read [open $reports/place_summary.rpt]]
 
+require_port_buffers {core_clk apb_clk}
 write_stage 5_2_place
 write_verilog $build/5_2_place.v

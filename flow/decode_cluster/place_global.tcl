@@ -1,6 +1,7 @@
 # Cluster top global placement and scan stitching
 
 source flow/common/platform.tcl
+source flow/common/checks.tcl
 set_thread_count $threads
 read_platform
 read_lef $::env(PARTITION_LEF)
@@ -201,11 +202,13 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
-    -buffer_name port_buffer -net_name port_buffered
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_buffered]
+  set_dont_touch $buffer
   incr port_buffers
 }
-puts "placement: $port_buffers ports given a buffer"
+puts "placement: $port_buffers ports given a buffer, kept from the repairs"
+require_port_buffers {core_clk apb_clk}
 
 # Buffer scan_en and the other wide nets into trees
 estimate_parasitics -placement
