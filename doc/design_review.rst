@@ -126,6 +126,16 @@ Second reading of the plan
      - high
      - A full holding FIFO takes the SRAM port ahead of the aligner, so at most one word a cycle arrives and none is lost; the credits cover the SRAM, the holding FIFO and the read-ahead queue together.
      - Partition bench ``rate16`` and ``backpressure`` (link at one word a cycle), the page buffer's overflow assertion, cluster bench ``mixed``.
+   * - S2
+     - A HYBRID_DICT page whose last groups all fall in one bank (four bank cycles a group) is followed at once by a page of another kind, so the later page's values could reach the lanes ahead of the earlier page's last values, and a DICTIONARY page right after it could overwrite entries that the earlier page still reads.
+     - high
+     - None needed. Every group passes the gather's queue and serializer in issue order (C1), so a later group waits behind the conflicting ones. In the directed case 51 value groups, 48 dictionary write groups and 4 error words entered the gather while a conflicting group was served, and every lane word arrived in order with its value.
+     - Partition bench ``hazards``, case ``overtake`` (passes).
+   * - S5
+     - The last 124-bit group of a 31-bit run starts in word k, and a run header at byte 15 of word k+1 puts the next run in word k+2, so the aligner must move its window by two words at once. DELTA block headers of 2 to 26 bytes at every byte of a word give the same.
+     - medium
+     - None needed. Every such boundary decodes correctly. With late lane credits the window moves by two words at once 102 times and by three words 9 times. At full rate the header is not yet decoded when a short segment ends, and the window then moves one word at a time.
+     - Partition bench ``hazards``, case ``window_jump``, at full rate and with late lane credits (passes). The bench checks lane order and values only, so it does not show by itself that a move of two words took place.
 
 Review of the changes
 ---------------------
