@@ -202,11 +202,27 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
-    -buffer_name port_buffer -net_name port_buffered]
-  set_dont_touch $buffer
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    # Drive an output port from a buffer of its own, because a buffer after the net's driver
+    # would still share its output net with the gates
+    set name "port_buffer_out_$port_buffers"
+    set buffered [odb::dbNet_create $block "port_buffered_out_$port_buffers"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
+    $bterm disconnect
+    $bterm connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch $name
+  } else {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_buffered]
+    set_dont_touch $buffer
+  }
   incr port_buffers
 }
+global_connect
 puts "placement: $port_buffers ports given a buffer, kept from the repairs"
 require_port_buffers {core_clk apb_clk}
 
