@@ -50,6 +50,7 @@ ci-own-checks: $(PD_BUILD)/5_2_place.def
 	$(MAKE) test-revisions
 	$(MAKE) test-test-paths
 	$(MAKE) test-feed-drop
+	$(MAKE) test-handoff-checks
 
 # Constraints and taps of each level before routing
 ci-early: $(PD_BUILD)/5_2_place.def $(DC_SYNTH_NETLIST)
@@ -75,10 +76,12 @@ signoff-decode_cluster:
 	$(MAKE) DC_REVISION=base decode_cluster-gds
 	$(SIGNOFF) run signoff/decode_cluster.toml -j $(SIGNOFF_JOBS)
 
+# The narrow revision is frozen against the base revision's final layout, so both are built
 signoff-decode_cluster-narrow:
 	$(MAKE) page_decoder-final-views page_decoder-gds
+	$(MAKE) DC_REVISION=base decode_cluster-gds
 	$(MAKE) DC_REVISION=narrow decode_cluster-gds
-	$(SIGNOFF) run signoff/decode_cluster.toml -D revision=narrow -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/decode_cluster_narrow.toml -j $(SIGNOFF_JOBS)
 
 flat-checks-narrow:
 	$(MAKE) DC_REVISION=narrow flat-checks

@@ -34,6 +34,7 @@ File                     Contents
 ``NAME_C.spef``          parasitics of the level's own routed nets at corner ``C``
 ``NAME.func.sdc``        sign-off constraints, functional mode
 ``NAME.shift.sdc``       sign-off constraints, scan shift
+``NAME_pins.tsv``        every signal pin with its direction, edge, layer and place (see Pin tables)
 ``MANIFEST.txt``         one line a file: SHA-256, size in bytes, name and the file it was copied from
 =======================  =====================================================================
 
@@ -56,6 +57,50 @@ SDC            the constraint files as signed off, unchanged
 Every Liberty and SPEF file is written in a session that loads that one corner alone, because a second corner in the same session leaks into the model. At the top, the session reads the partition's abstract and its Liberty of the same corner, so the top's model at ``FF`` rests on the partition's model at ``FF``. The top's model is timed on the SPEF that the same session wrote.
 
 The clock ports carry no driving cell while a model is written, because the model would count that driver into every arc. Your own constraints set the driver of the clock.
+
+Pin tables
+----------
+
+``NAME_pins.tsv`` is written by ``scripts/pin_table.py`` from the level's final DEF. It holds one row for each signal pin, grouped by edge and sorted along it from the south or the west. The supplies are listed in comment lines at the end with their shape count on each layer, and you take their shapes from the LEF.
+
+=============  ================================================================================
+Column         Contents
+=============  ================================================================================
+``name``       port name, one bit a row (``dma_tdata[0]``)
+``direction``  ``input`` or ``output``
+``edge``       ``west``, ``north``, ``east`` or ``south`` of the bounding box, or ``notch_east`` and ``notch_south`` for the inner edges of the top's notch
+``layer``      metal layer of the pin shape
+``x_um``       centre of the pin shape, in um from the die's origin
+``y_um``       as above, in the other axis
+=============  ================================================================================
+
+The top's table has 2806 pins in both revisions: 294 on the notch's east edge, 288 on its south edge, 2104 on the south edge and 120 on the east edge. The partition's table has 413 pins: 22 on the west edge, 128 on the north edge and 263 on the south edge. A pin that lies on no edge of the outline fails the generator.
+
+Read-back checks
+----------------
+
+``make handoff`` reads the delivered views back before it finishes, and it fails when one of these checks fails. The reports are written to ``build/handoff/checks/``.
+
+==========================================  ===================================================================
+Target                                      What it compares
+==========================================  ===================================================================
+``check-handoff-ports-page_decoder``        the partition's LEF and its three Liberty files against the ports of its netlist
+``check-handoff-ports-decode_cluster``      the same for the top of the revision that ``DC_REVISION`` names
+``check-handoff-arcs-decode_cluster``       the top's Liberty arcs of 14 sample ports against OpenSTA on the delivered netlist and SPEF, at SS and FF
+==========================================  ===================================================================
+
+The port check requires every port of the netlist in each view, with the same direction and the same bits, and no other port. The supplies ``VDD`` and ``VSS`` are reported apart, because the netlist has no supply pins.
+
+The arc check reads the constraints that the models were written from (``constraints/decode_cluster.func.views.sdc``), sets the clock uncertainty to 0 and removes the derates, because a model leaves both to your own constraints. For each sample port it takes the first point of every setup, hold and clock-to-output table, where the slews are least and the load is the pin's own capacitance, and it times the same point with the port's delay set to 0 against its clock. A setup constraint is compared with the clock period less the setup slack, a hold constraint with the hold slack negated, and a clock-to-output time with the arrival at the port. The early clock-to-output times, which the model holds in the groups with an ``sdf_cond``, are compared with the minimum path. A point passes within 2 ps or 1% of the timer's figure, whichever is larger, and the report lists every point with its difference.
+
+Each check is tested on its own bad inputs by ``make test-handoff-checks``, which CI runs with the other own checks. The arc check's test model is written by OpenSTA from a design of four cells, and the check must match it exactly before the same model with one setup table raised by 50 ps fails on that arc alone.
+
+The narrow revision
+-------------------
+
+The narrow revision is built as a late change on the base revision. Its layout starts from the base revision's netlist as written right after scan stitching (``build/decode_cluster/base/5_1_scan.v``), so it has the same registers on the same chains and ports, and the same lane repeaters, which global placement puts where the base has them. It has no synthesis and no scan stage of its own. The outline, the floorplan, the port buffers, the buffer trees, the clock tree and every repair after placement are its own, and the partitions are the same signed-off blocks. ``make DC_REVISION=narrow decode_cluster-gds`` builds the base revision through global placement first when its netlist is missing or out of date.
+
+The sign-off configuration ``signoff/decode_cluster_narrow.toml`` holds the narrow revision to the base revision's final layout with a ``[frozen]`` table. It keeps the top's ports and logic, in which only sizes, buffers and the clock tree may differ, the edge and order of every pin, and the shapes of every pin off the east edge. The east edge moves west by 30.942 um, so its 120 pins are excepted from the shape comparison, and they still keep their edge and order. The outline goal is 281,400 um2 for the narrow revision's 485.298 x 579.690 um.
 
 Corners
 -------

@@ -63,9 +63,26 @@ $(DC_BUILD)/$(1).odb: $(DC_STAMPS)/$(1).inputs | $(DC_LOGS) $(DC_BUILD)/reports
 	$(LOG_GATE) $(DC_LOGS)/$(1).log
 endef
 
-$(eval $(call dc_stage,2_floorplan,floorplan,$(DC_BUILD)/synth/decode_cluster.v $(DC_FLOW)/pins_base.tcl))
+# The narrow revision is a late change on the base: it starts from the base's netlist with its
+# scan chains stitched, and has no synthesis or scan stage of its own.
+DC_BASE_BUILD := build/decode_cluster/base
+ifeq ($(DC_REVISION),narrow)
+DC_NETLIST := $(DC_BASE_BUILD)/5_1_scan.v
+DC_SCAN_STAGE := 2_floorplan
+.PHONY: dc-base-netlist
+dc-base-netlist:
+	$(MAKE) --no-print-directory DC_REVISION=base $(DC_NETLIST)
+$(DC_NETLIST): dc-base-netlist ;
+else
+DC_NETLIST := $(DC_BUILD)/synth/decode_cluster.v
+DC_SCAN_STAGE := 3_scan
+$(DC_BUILD)/5_1_scan.v: $(DC_BUILD)/5_1_global.odb ;
+endif
+DC_RUN += NETLIST=$(DC_NETLIST)
+
+$(eval $(call dc_stage,2_floorplan,floorplan,$(DC_NETLIST) $(DC_FLOW)/pins_base.tcl))
 $(eval $(call dc_stage,3_scan,scan_swap,$(DC_BUILD)/2_floorplan.odb))
-$(eval $(call dc_stage,4_power,power,$(DC_BUILD)/3_scan.odb))
+$(eval $(call dc_stage,4_power,power,$(DC_BUILD)/$(DC_SCAN_STAGE).odb))
 $(eval $(call dc_stage,5_1_global,place_global,$(DC_BUILD)/4_power.odb))
 $(eval $(call dc_stage,5_2_place,place_detail,$(DC_BUILD)/5_1_global.odb $(DC_LAYOUT_HOOKS)))
 

@@ -8,9 +8,14 @@ HO_CORNERS := $(PD_CORNERS)
 HO_TOP := decode_cluster-$(DC_REVISION)
 
 .PHONY: ho-force handoff handoff-page_decoder handoff-decode_cluster check-sdc-views-decode_cluster \
-  ho-current-page_decoder ho-current-decode_cluster
+  ho-current-page_decoder ho-current-decode_cluster check-handoff-ports-page_decoder check-handoff-ports-decode_cluster \
+  check-handoff-arcs-decode_cluster test-handoff-checks test-handoff-ports-good test-handoff-ports-lef \
+  test-handoff-ports-liberty test-handoff-arcs-good test-handoff-arcs-shifted
 
-$(HO_STAMPS) $(HO_LOGS):
+HO_PINS := $(HO_ROOT)/pins
+HO_CHECKS := $(HO_ROOT)/checks
+
+$(HO_STAMPS) $(HO_LOGS) $(HO_CHECKS):
 	mkdir -p $@
 
 ho-force:
@@ -76,6 +81,18 @@ $(HO_VIEWS)/$(HO_TOP)/done: $(HO_STAMPS)/$(HO_TOP)_views.inputs | $(HO_LOGS)
 	done
 	touch $@
 
+# Pin tables from each level's final DEF
+PIN_TABLE = python3 scripts/pin_table.py
+$(eval $(call ho_inputs,page_decoder_pins,scripts/pin_table.py scripts/check_revisions.py $(PD_BUILD)/final/page_decoder.def,$(PIN_TABLE)))
+$(HO_STAMPS)/page_decoder_pins.inputs: | ho-current-page_decoder
+$(HO_PINS)/page_decoder/page_decoder_pins.tsv: $(HO_STAMPS)/page_decoder_pins.inputs
+	$(PIN_TABLE) --def $(PD_BUILD)/final/page_decoder.def --title page_decoder --out $@ || { rm -f $@; exit 1; }
+
+$(eval $(call ho_inputs,$(HO_TOP)_pins,scripts/pin_table.py scripts/check_revisions.py $(DC_BUILD)/final/decode_cluster.def,$(PIN_TABLE)))
+$(HO_STAMPS)/$(HO_TOP)_pins.inputs: | ho-current-decode_cluster
+$(HO_PINS)/$(HO_TOP)/decode_cluster_pins.tsv: $(HO_STAMPS)/$(HO_TOP)_pins.inputs
+	$(PIN_TABLE) --def $(DC_BUILD)/final/decode_cluster.def --title "decode_cluster, $(DC_REVISION) revision" --out $@ || { rm -f $@; exit 1; }
+
 # Copy a level's files into its folder and list each with its hash, size and source
 # Arguments: folder, target, and pairs of delivered name and source (NAME=SOURCE)
 define ho_deliver
@@ -103,11 +120,13 @@ PD_HANDOFF_FILES := page_decoder.gds=$(PD_BUILD)/final/page_decoder.gds \
   page_decoder.v=$(PD_BUILD)/final/page_decoder.v \
   $(foreach corner,$(HO_CORNERS),page_decoder_$(corner).spef=$(HO_VIEWS)/page_decoder/page_decoder_$(corner).spef) \
   page_decoder.func.sdc=constraints/page_decoder.func.sdc \
-  page_decoder.shift.sdc=constraints/page_decoder.shift.sdc
-$(HO_STAMPS)/page_decoder.inputs: $(HO_VIEWS)/page_decoder/done | ho-current-page_decoder
+  page_decoder.shift.sdc=constraints/page_decoder.shift.sdc \
+  page_decoder_pins.tsv=$(HO_PINS)/page_decoder/page_decoder_pins.tsv
+$(HO_STAMPS)/page_decoder.inputs: $(HO_VIEWS)/page_decoder/done $(HO_PINS)/page_decoder/page_decoder_pins.tsv | ho-current-page_decoder
 $(eval $(call ho_deliver,page_decoder,handoff-page_decoder,$(PD_HANDOFF_FILES)))
 
 handoff-page_decoder: $(HO_ROOT)/page_decoder/MANIFEST.txt
+	$(MAKE) --no-print-directory check-handoff-ports-page_decoder
 
 # Top, of the revision that DC_REVISION names
 DC_HANDOFF_FILES := decode_cluster.gds=$(DC_BUILD)/final/decode_cluster.gds \
@@ -116,11 +135,14 @@ DC_HANDOFF_FILES := decode_cluster.gds=$(DC_BUILD)/final/decode_cluster.gds \
   decode_cluster.v=$(HO_VIEWS)/$(HO_TOP)/decode_cluster.v \
   $(foreach corner,$(HO_CORNERS),decode_cluster_$(corner).spef=$(HO_VIEWS)/$(HO_TOP)/decode_cluster_$(corner).spef) \
   decode_cluster.func.sdc=constraints/decode_cluster.func.sdc \
-  decode_cluster.shift.sdc=constraints/decode_cluster.shift.sdc
-$(HO_STAMPS)/$(HO_TOP).inputs: $(HO_VIEWS)/$(HO_TOP)/done | ho-current-decode_cluster
+  decode_cluster.shift.sdc=constraints/decode_cluster.shift.sdc \
+  decode_cluster_pins.tsv=$(HO_PINS)/$(HO_TOP)/decode_cluster_pins.tsv
+$(HO_STAMPS)/$(HO_TOP).inputs: $(HO_VIEWS)/$(HO_TOP)/done $(HO_PINS)/$(HO_TOP)/decode_cluster_pins.tsv | ho-current-decode_cluster
 $(eval $(call ho_deliver,$(HO_TOP),handoff-decode_cluster DC_REVISION=$(DC_REVISION),$(DC_HANDOFF_FILES)))
 
 handoff-decode_cluster: $(HO_ROOT)/$(HO_TOP)/MANIFEST.txt
+	$(MAKE) --no-print-directory check-handoff-ports-decode_cluster
+	$(MAKE) --no-print-directory check-handoff-arcs-decode_cluster
 
 # Both levels, one after the other, because each top session is large
 handoff: handoff-page_decoder handoff-decode_cluster
@@ -132,3 +154,99 @@ check-sdc-views-decode_cluster: | $(HO_LOGS)
 	@grep -v '^#' $(DC_VIEWS_SDC) > $(HO_LOGS)/decode_cluster_sdc_func.views.txt
 	@diff $(HO_LOGS)/decode_cluster_sdc_func.txt $(HO_LOGS)/decode_cluster_sdc_func.views.txt || { echo "constraints: decode_cluster func views differ"; exit 1; }
 	@echo "constraints: decode_cluster views match"
+
+# Read-back of the delivered views
+# The LEF and every Liberty of a level must have the netlist's ports, directions and widths.
+VIEW_CHECK = python3 scripts/check_views.py
+HO_PD_FOLDER := $(HO_ROOT)/page_decoder
+HO_DC_FOLDER := $(HO_ROOT)/$(HO_TOP)
+
+check-handoff-ports-page_decoder: | $(HO_CHECKS)
+	@set -o pipefail; $(VIEW_CHECK) ports --netlist $(HO_PD_FOLDER)/page_decoder.v --cell page_decoder \
+	  --lef $(HO_PD_FOLDER)/page_decoder.lef $(foreach corner,$(HO_CORNERS),--liberty $(HO_PD_FOLDER)/page_decoder_$(corner).lib) \
+	  | tee $(HO_CHECKS)/page_decoder_ports.txt
+
+check-handoff-ports-decode_cluster: | $(HO_CHECKS)
+	@set -o pipefail; $(VIEW_CHECK) ports --netlist $(HO_DC_FOLDER)/decode_cluster.v --cell decode_cluster \
+	  --lef $(HO_DC_FOLDER)/decode_cluster.lef $(foreach corner,$(HO_CORNERS),--liberty $(HO_DC_FOLDER)/decode_cluster_$(corner).lib) \
+	  | tee $(HO_CHECKS)/$(HO_TOP)_ports.txt
+
+# The top's model arcs of a sample of ports against OpenSTA on the delivered netlist and SPEF
+# Each corner's run reads its SPEF of 140 MB and takes about three minutes.
+HO_ARC_CORNERS ?= SS FF
+HO_ARC_PORTS := dma_tvalid dma_tdata[0] dma_tdest[2] filter_ready[0] filter_ready[7] apb_psel apb_paddr[0] \
+  filter_data[0] filter_data[2047] filter_keep[31] filter_last[3] apb_prdata[0] apb_pready irq
+ARC_CHECK = $(VIEW_CHECK) arcs --platform $(PD_PLATFORM) --cell decode_cluster $(foreach port,$(HO_ARC_PORTS),--port '$(port)')
+
+check-handoff-arcs-decode_cluster: | $(HO_CHECKS)
+	@failed=0; for corner in $(HO_ARC_CORNERS); do \
+	  echo "arcs: $(HO_TOP) $$corner"; \
+	  $(ARC_CHECK) --corner $$corner --liberty $(HO_DC_FOLDER)/decode_cluster_$$corner.lib \
+	    --netlist $(HO_DC_FOLDER)/decode_cluster.v --spef $(HO_DC_FOLDER)/decode_cluster_$$corner.spef \
+	    --sdc $(DC_VIEWS_SDC) --block-liberty $(HO_PD_FOLDER)/page_decoder_$$corner.lib \
+	    --work $(HO_CHECKS)/$(HO_TOP)_arcs --report $(HO_CHECKS)/$(HO_TOP)_arcs_$$corner.tsv || failed=1; \
+	done; exit $$failed
+
+# Each read-back check must pass its good input and fail each bad one for its own reason
+HO_CASES := tests/cases/own_check_views
+HO_TESTS := $(HO_ROOT)/tests
+HO_TEST_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+test-handoff-checks:
+	@passed=0; failed=0; \
+	for test in ports-good ports-lef ports-liberty arcs-good arcs-shifted; do \
+	  echo "handoff tests: $$test"; \
+	  if $(HO_TEST_MAKE) test-handoff-$$test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "handoff tests: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Run a check on a test input, expecting the exit code in $(2), and keep its log as $(1)
+define ho_expect
+	@mkdir -p $(HO_TESTS)
+	@status=0; $(VIEW_CHECK) $(3) > $(HO_TESTS)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL)' $(HO_TESTS)/$(1).log; \
+	if [ $$status -ne $(2) ]; then cat $(HO_TESTS)/$(1).log; echo "handoff tests: $(1) exited with $$status, not $(2)"; exit 1; fi
+endef
+
+test-handoff-ports-good:
+	$(call ho_expect,ports_good,0,ports --netlist $(HO_CASES).v --cell views_sample --lef $(HO_CASES).lef --liberty $(HO_CASES).lib)
+
+# A LEF that lacks one bit of a bus, turns an output into an input and adds a pin
+test-handoff-ports-lef:
+	$(call ho_expect,ports_lef,1,ports --netlist $(HO_CASES).v --cell views_sample --lef $(HO_CASES)_bad.lef --liberty $(HO_CASES).lib)
+	@log=$(HO_TESTS)/ports_lef.log; \
+	grep -qx '    data_in is input \[3:0\] in the netlist and input with 3 bits from 0 to 3 in the view' $$log && \
+	grep -qx '    ready is output in the netlist and input in the view' $$log && \
+	grep -qx '    spare (input) is not a port of the netlist' $$log && \
+	grep -q '^view ports: pass Liberty ' $$log && \
+	echo "handoff tests: the LEF failed on its three faults alone, as expected"
+
+# A Liberty whose bus type is one bit narrower than the netlist's bus
+test-handoff-ports-liberty:
+	$(call ho_expect,ports_liberty,1,ports --netlist $(HO_CASES).v --cell views_sample --lef $(HO_CASES).lef --liberty $(HO_CASES)_narrow_bus.lib)
+	@log=$(HO_TESTS)/ports_liberty.log; \
+	grep -qx '    data_out is output \[1:0\] in the netlist and output \[0:0\] in the view' $$log && \
+	grep -q '^view ports: pass LEF ' $$log && \
+	echo "handoff tests: the Liberty failed on the narrow bus alone, as expected"
+
+# Arcs of a small registered design: OpenSTA's own model of it passes, and the same model with
+# one setup table raised by 50 ps fails on that arc alone
+HO_ARC_TEST = arcs --platform $(PD_PLATFORM) --cell views_arcs --corner SS --netlist $(HO_CASES)_arcs.v \
+  --sdc $(HO_CASES)_arcs.sdc --port data_in --port data_out --work $(HO_TESTS)/arcs
+
+$(HO_TESTS)/views_arcs_SS.lib: $(HO_CASES)_arcs.v $(HO_CASES)_arcs.sdc scripts/check_views.py
+	@mkdir -p $(HO_TESTS)
+	$(VIEW_CHECK) model --platform $(PD_PLATFORM) --cell views_arcs --corner SS --netlist $(HO_CASES)_arcs.v \
+	  --sdc $(HO_CASES)_arcs.sdc --work $(HO_TESTS)/arcs --out $@
+
+test-handoff-arcs-good: $(HO_TESTS)/views_arcs_SS.lib
+	$(call ho_expect,arcs_good,0,$(HO_ARC_TEST) --liberty $(HO_TESTS)/views_arcs_SS.lib --report $(HO_TESTS)/arcs_good.tsv)
+
+test-handoff-arcs-shifted: $(HO_TESTS)/views_arcs_SS.lib
+	@patch -s -o - $(HO_TESTS)/views_arcs_SS.lib $(HO_CASES)_arcs_shifted.patch > $(HO_TESTS)/views_arcs_shifted_SS.lib
+	$(call ho_expect,arcs_shifted,1,$(HO_ARC_TEST) --liberty $(HO_TESTS)/views_arcs_shifted_SS.lib --report $(HO_TESTS)/arcs_shifted.tsv)
+	@log=$(HO_TESTS)/arcs_shifted.log; \
+	grep -q '^arcs: FAIL data_in clk setup_rising rise ' $$log && \
+	grep -q '^FAIL arcs: 1 of ' $$log && \
+	echo "handoff tests: the raised setup table failed that arc alone, as expected"

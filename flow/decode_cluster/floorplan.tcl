@@ -6,7 +6,7 @@ set_thread_count $threads
 read_platform
 read_lef $::env(PARTITION_LEF)
 read_liberty $::env(PARTITION_LIB)
-read_verilog $build/synth/decode_cluster.v
+read_verilog [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build/synth/decode_cluster.v"}]
 link_design decode_cluster
 read_constraints $::env(TOP_SDC)
 require_clean_setup

@@ -31,8 +31,27 @@ set site_dbu [expr {round($site_width * $dbu)}]
 set row_dbu [expr {round($site_height * $dbu)}]
 set halo_dbu [expr {round($partition_halo * $dbu)}]
 
-proc repeat_lanes {decoder first_row step cell} {
-  global block dbu site_dbu site_height lane_repeater_rows
+# Follow a lane pin's net through its repeaters
+proc repeater_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isOutputSignal] || ![string match lane_repeater* [$inst getName]]} continue
+      lappend chain $inst
+      set next [[$inst findITerm Y] getNet]
+    }
+    set net $next
+  }
+  return $chain
+}
+
+# The narrow revision keeps the base revision's repeaters and their nets, and stands each one where
+# the base inserted it, counted back from the last repeater of its chain (from_end).
+proc repeat_lanes {decoder first_row step cell {from_end 0}} {
+  global block dbu site_dbu site_height lane_repeater_rows revision
   set pins {}
   foreach iterm [[$block findInst "u_decoder_$decoder"] getITerms] {
     if {![$iterm isOutputSignal] || ![string match lane_* [[$iterm getMTerm] getName]]} continue
@@ -44,8 +63,18 @@ proc repeat_lanes {decoder first_row step cell} {
     lassign $entry x iterm
     set column [expr {round(double($x) / $site_dbu) * $site_dbu / double($dbu)}]
     set row [expr {$first_row + $step * ($index % $lane_repeater_rows) * $site_height}]
-    set repeater [insert_buffer -net [[$iterm getNet] getName] -buffer_cell $cell \
-      -location [list $column $row] -buffer_name lane_repeater -net_name lane_repeated]
+    if {$revision eq "narrow"} {
+      set repeater [lindex [repeater_chain $iterm] end-$from_end]
+      if {$repeater eq "" || [[$repeater getMaster] getName] ne $cell} {
+        error "no $cell repeater $from_end from the end of the chain at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      $repeater setLocation [expr {round($column * $dbu)}] [expr {round($row * $dbu)}]
+      $repeater setPlacementStatus PLACED
+      set repeater [get_cells [$repeater getName]]
+    } else {
+      set repeater [insert_buffer -net [[$iterm getNet] getName] -buffer_cell $cell \
+        -location [list $column $row] -buffer_name lane_repeater -net_name lane_repeated]
+    }
     set_dont_touch $repeater
     incr index
   }
@@ -68,7 +97,7 @@ dict for {decoder place} $decoder_places {
 }
 dict for {decoder place} $decoder_places {
   if {[lindex $place 0] == 0} {
-    incr repeaters [repeat_lanes $decoder $channel_floor 1 $lane_repeater_long]
+    incr repeaters [repeat_lanes $decoder $channel_floor 1 $lane_repeater_long 1]
   }
 }
 dict for {decoder place} $decoder_places {
@@ -76,7 +105,7 @@ dict for {decoder place} $decoder_places {
   set bottom [[[$block findInst "u_decoder_$decoder"] getBBox] yMin]
   set first_row [expr {(($bottom - $halo_dbu) / $row_dbu - 1) * $row_dbu / double($dbu)}]
   set cell [expr {[lindex $place 0] == 1 ? $lane_repeater_long : $lane_repeater}]
-  incr repeaters [repeat_lanes $decoder $first_row -1 $cell]
+  incr repeaters [repeat_lanes $decoder $first_row -1 $cell [expr {2 - [lindex $place 0]}]]
 }
 puts "placement: $repeaters lane repeaters in the channels"
 
@@ -173,15 +202,20 @@ proc stitch {chain members} {
 }
 
 # Cut the core flops into equal chains and give the APB flops one of their own
-set members [dict get $flops core_clk]
-set count [llength $members]
-set chains [llength $core_chains]
-for {set i 0} {$i < $chains} {incr i} {
-  set first [expr {$i * $count / $chains}]
-  set last [expr {($i + 1) * $count / $chains - 1}]
-  stitch [lindex $core_chains $i] [lrange $members $first $last]
+# The narrow revision keeps the chains that came with the base revision's netlist. The base
+# writes that netlist here, ahead of the port buffers and the buffer trees.
+if {$revision ne "narrow"} {
+  set members [dict get $flops core_clk]
+  set count [llength $members]
+  set chains [llength $core_chains]
+  for {set i 0} {$i < $chains} {incr i} {
+    set first [expr {$i * $count / $chains}]
+    set last [expr {($i + 1) * $count / $chains - 1}]
+    stitch [lindex $core_chains $i] [lrange $members $first $last]
+  }
+  stitch $apb_chain [dict get $flops apb_clk]
+  write_verilog $build/5_1_scan.v
 }
-stitch $apb_chain [dict get $flops apb_clk]
 
 # Buffer each port that meets a gate at its pin
 # A port may reach a flop, a buffer, an inverter or a partition without one, but a gate behind

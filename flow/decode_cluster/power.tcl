@@ -5,7 +5,9 @@ set_thread_count $threads
 read_platform
 read_lef $::env(PARTITION_LEF)
 read_liberty $::env(PARTITION_LIB)
-read_stage 3_scan
+
+# The narrow revision has no scan stage, because its flops come stitched from the base revision
+read_stage [expr {$revision eq "narrow" ? "2_floorplan" : "3_scan"}]
 
 set block [ord::get_db_block]
 
