@@ -87,7 +87,7 @@ Caveats
 
 - The SRAMs (``fakeram_256x64``, ``fakeram_256x128``) have a typical Liberty view only. Each corner's model of the partition, and so of the top, uses that view with the 10% derate of the constraints, so every arc through an SRAM is an estimate at ``SS`` and ``FF``.
 - The top is L-shaped, with a notch of 129.06 x 144.99 um cut from its north-west corner (base revision). The LEF can only give a rectangle, so its ``SIZE`` is the whole bounding box (516.24 x 579.69 um in base, 485.298 x 579.69 um in narrow), and its blockages cover every layer over that box, the notch included. The 582 ``dma_*`` pins lie on the notch's inner edges, on M4 and M5 (for example ``dma_tdata[0]`` at x = 129.06 um, y = 440.4 um). The DMA tile meets them in the notch, so remove the blockages over the notch from the abstract before you place the tile there or route to those pins. The GDS has the true outline.
-- The timing model leaves out path exceptions given with ``-to``. The top's functional constraints drop the reset synchronizer's release to ``dma_tready`` and ``filter_valid[*]`` and every path to ``scan_out[*]``. The top's Liberty still holds these paths, so ``dma_tready`` and each ``filter_valid`` bit have a second, slower arc from ``core_clk`` (``filter_valid[0]`` at the least slew and load is 803 ps on the first arc and 1174 ps on the reset arc at ``SS``). Judge these ports by the first arc or by the top's own timing reports.
+- The timing model leaves out path exceptions given with ``-to``, such as the top's exception on every path to ``scan_out[*]``. Both resets are synchronous, and ``dma_tready`` and each ``filter_valid`` bit come straight from a flop, so each of these ports has a single arc in the top's model, from ``core_clk`` through its own flop, and none from ``core_rst_n``.
 - The top's SPEF holds the top's nets alone. The partitions are blocks in it. For flat timing read the partition's SPEF once for each instance, with that instance as its path.
 - The netlists have no supply connections. Take the supplies from the LEF and the GDS.
 - Some outputs in the top's Liberty carry two attributes that the format does not define (``behind_joint_inputs``, ``ways_through``). The open-source timer reads the files without a warning.

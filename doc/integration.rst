@@ -78,12 +78,12 @@ When a decoder finds a malformed page it delivers the values ahead of the fault 
 Registers
 ---------
 
-The register map is given in the interface specification, section APB registers. Every access completes without a wait state, and an access to an unlisted address completes with ``apb_pslverr`` high.
+The register map is given in the interface specification, section APB registers. Outside reset every access completes without a wait state, and an access to an unlisted address completes with ``apb_pslverr`` high. Around an APB reset ``apb_pready`` is low, and an access that meets it waits and completes after the reset.
 
 Enable
 ~~~~~~
 
-CTRL bits [7:0] enable the eight decoders and reset to 0xFF, so every decoder runs from reset without any write. A decoder whose bit is cleared finishes the page it has started and starts no new one. A write to CTRL reaches the decoders within 10 ``apb_clk`` cycles, and STATUS bit 9 reads 1 until it has arrived.
+CTRL bits [7:0] enable the eight decoders and reset to 0xFF, so every decoder runs after reset without any write. After a core reset the decoders start no page until the cluster has sent CTRL to them again by itself, which takes at most 10 ``apb_clk`` cycles from the release. Beats that you send in that time wait in the page buffers. A decoder whose bit is cleared finishes the page it has started and starts no new one. A write to CTRL reaches the decoders within 10 ``apb_clk`` cycles, and STATUS bit 9 reads 1 until it has arrived.
 
 To drain a decoder, stop the DMA's pages for it, leave its enable bit set and wait until its STATUS busy bit reads 0.
 
@@ -111,7 +111,7 @@ Interrupt
 Resets
 ------
 
-Each domain has its own reset, active low. It is asserted asynchronously and released through a two-stage synchronizer of its own clock, and it may rise and fall at any time relative to either clock. Hold each reset low for at least the length below. The length is counted in cycles of both clocks, and both clocks must run while a reset is held.
+Each domain has its own reset, active low, and both are synchronous. Each pin is sampled by a two-stage synchronizer of its own clock, and it may rise and fall at any time relative to either clock. Hold each reset low for at least the length below. The length counts running cycles of both clocks, so both clocks must run while a reset is held. A reset pin held low while its clock is stopped holds nothing low.
 
 ==============  ===============================================
 Reset           Minimum length low
@@ -120,12 +120,14 @@ core_rst_n      8 ``core_clk`` cycles and 4 ``apb_clk`` cycles
 apb_rst_n       4 ``apb_clk`` cycles and 8 ``core_clk`` cycles
 ==============  ===============================================
 
-``dma_tready`` and ``filter_valid`` are low from the moment ``core_rst_n`` falls. The core domain leaves reset 5 ``core_clk`` edges after ``core_rst_n`` rises, and the first DMA beat can be taken on the edge after that. ``apb_pready`` is low while the APB domain is in reset.
+The ports follow a reset on clock edges, and each changes only on an edge of its own clock. ``dma_tready`` and ``filter_valid`` fall after the fifth ``core_clk`` edge after ``core_rst_n`` falls, so a beat or word can still move on the first five edges. The beats are then lost with the rest of the core state, and the words are genuine. ``dma_tready`` rises after the sixth edge after ``core_rst_n`` rises, and the first beat can be taken on the seventh. ``apb_pready`` falls after the third ``apb_clk`` edge after ``apb_rst_n`` falls and rises after the fourth edge after it rises. The interface specification, section Resets, gives every latency.
+
+At power-up the ports are not held by the reset until it has passed the synchronizers. ``dma_tready`` and ``filter_valid`` may hold any value on ``core_clk`` edges 1 to 5, ``apb_pready`` on ``apb_clk`` edges 1 to 3 and ``irq`` on edges 1 to 4, counted from the first edges with the pins low. Keep the DMA, the filter cluster and the interrupt controller in reset for those windows, or have them ignore these ports until then.
 
 A reset of one domain leaves the other working.
 
-* After a core reset alone, the page buffers, beat buffers and staging FIFOs are empty and the pages in progress are lost. The DMA must restart each decoder's stream at a page header. A filter link can stop in the middle of a page without a word that carries ``filter_last``, so discard what the filter cluster holds of that page. The dictionaries count as unwritten after the reset, so send a DICTIONARY page again before any HYBRID_DICT page. APB accesses go on, STATUS bit 8 reads 1 during the reset, a snapshot completes at once with every count at 0, and a CTRL write is held and delivered when the core domain leaves reset.
-* After an APB reset alone, the registers take their reset values and ``irq`` falls. Decoding goes on. The decoders keep their enables until the APB side sends CTRL's reset value once the reset has ended. An error that occurred before the end of the APB reset sets no bit in IRQ_STATUS.
+* After a core reset alone, the page buffers, beat buffers and staging FIFOs are empty and the pages in progress are lost. The DMA must restart each decoder's stream at a page header. A filter link can stop in the middle of a page without a word that carries ``filter_last``, so discard what the filter cluster holds of that page. The dictionaries count as unwritten after the reset, so send a DICTIONARY page again before any HYBRID_DICT page. APB accesses go on, STATUS bit 8 reads 1 during the reset, a snapshot completes at once with every count at 0, and a CTRL write is held and delivered when the core domain leaves reset. The reset sets no bit in IRQ_STATUS, and an error reported just before it may be lost.
+* After an APB reset alone, the registers take their reset values and ``irq`` falls. Decoding goes on. The decoders keep their enables until the APB side sends CTRL's reset value once the reset has ended. An error that occurred before the end of the APB reset sets no bit in IRQ_STATUS, except one in about its last two ``apb_clk`` cycles.
 
 Test mode and scan
 ------------------

@@ -161,8 +161,8 @@ Port            Dir  Bits   Clock       Description
 ==============  ===  =====  ==========  ======================================================
 core_clk        in   1                  decode clock, 1.0 GHz
 apb_clk         in   1                  register clock, 100 MHz, asynchronous to core_clk
-core_rst_n      in   1                  core domain reset, active low, asynchronous assertion
-apb_rst_n       in   1                  APB domain reset, active low, asynchronous assertion
+core_rst_n      in   1                  core domain reset, active low, synchronized to core_clk
+apb_rst_n       in   1                  APB domain reset, active low, synchronized to apb_clk
 scan_en         in   1                  scan shift enable
 test_mode       in   1                  test mode, bypasses the reset synchronizers
 scan_in         in   16                 scan chain inputs
@@ -194,7 +194,7 @@ DMA link
 
 A beat is taken on a rising edge of ``core_clk`` with ``dma_tvalid`` and ``dma_tready`` high. Every beat of a page carries the page's decoder number in ``dma_tdest``, and ``dma_tlast`` marks the page's last beat. A page's words are sent in order, four to a beat, word 0 first. Beats for different decoders may be interleaved in any way, and pages for one decoder are decoded in the order in which their beats arrive. In a beat without ``dma_tlast`` every keep bit must be set. In the last beat of a page, a word whose 16 keep bits are all 0 is dropped and every other word is sent whole.
 
-``dma_tready`` comes from a flop. It is low while the cluster is in reset, and it falls when the beat buffer of any decoder stays full, so a filter link that is held not ready for long stops the whole DMA link once its decoder's buffers fill.
+``dma_tready`` comes straight from a flop. It is low from the edge before the core domain enters reset until the edge on which it leaves reset (Resets), and it falls when the beat buffer of any decoder stays full, so a filter link that is held not ready for long stops the whole DMA link once its decoder's buffers fill.
 
 Filter links
 ~~~~~~~~~~~~
@@ -204,7 +204,9 @@ Filter link ``i`` carries the lane words of decoder ``i`` unchanged. A word move
 APB registers
 ~~~~~~~~~~~~~
 
-Every access completes with no wait state, and ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from flops. An access to an address that is not listed completes with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored without an error.
+Outside reset every access completes with no wait state, and ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from flops. An access to an address that is not listed completes with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored without an error.
+
+Around an APB reset ``apb_pready`` is held low (Resets), and an access whose access phase meets it low waits. ``apb_prdata`` and ``apb_pslverr`` are loaded again on every edge of an access phase in which ``apb_pready`` is low. An access that waited into or through a reset therefore completes after it, a read returns what the registers hold after the reset, and a write takes effect after the reset.
 
 =======================  ==========  ======  ====================================================
 Address                  Name        Access  Contents
@@ -224,28 +226,77 @@ Address                  Name        Access  Contents
 
 The counters are kept on ``core_clk`` and cleared by the core reset. PAGES counts ``stat_page_done`` pulses (DICTIONARY pages too), VALUES counts the set ``lane_keep`` bits of the lane words sent, and ERRORS counts ``stat_error`` pulses. A snapshot copies all counters and ``stat_error_code`` on one ``core_clk`` edge, and a count that changes on that edge is taken with its old value. The copies become readable on the APB side when SNAPSHOT bit 0 reads 0. While the core domain is in reset, a snapshot completes without waiting and every copy reads 0.
 
-A write to CTRL is carried to the decoders by a handshake between the clocks and reaches them within 10 ``apb_clk`` cycles. After either reset ends, the APB side sends CTRL again, so the decoders always follow the register.
+A write to CTRL is carried to the decoders by a handshake between the clocks and reaches them within 10 ``apb_clk`` cycles. After either reset ends, the APB side sends CTRL again without a write. The core copy of CTRL (``cfg_enable``) is cleared by the core reset, so after a core reset no decoder starts a page until that first transfer has arrived. It arrives within 10 ``apb_clk`` cycles of the edge on which the core domain leaves reset, or of the edge on which the APB register file leaves reset if that comes later. Beats that the DMA sends in that time wait in the page buffers. An APB reset alone does not touch the core copy, so the decoders keep their enables until CTRL's reset value arrives.
 
 Resets
 ------
 
-=============  =====================================================================  ==================================
-Reset          Minimum length (low)                                                   Clears
-=============  =====================================================================  ==================================
-core_rst_n     8 ``core_clk`` cycles and 4 ``apb_clk`` cycles                         every core_clk register
-apb_rst_n      4 ``apb_clk`` cycles and 8 ``core_clk`` cycles                         every apb_clk register
-=============  =====================================================================  ==================================
+Both resets are synchronous. Each reset pin is sampled by a two-stage synchronizer of its own clock, so a reset is asserted and released on clock edges, and no reset pin reaches any register in another way. Both clocks must run while either reset is held, and the minimum lengths below count running cycles. A reset pin held low while its clock is stopped clears nothing. A register is in reset on every edge on which it samples its reset low, and it leaves reset on the first edge on which it samples it high again.
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer of its own clock. Every register of the core domain, in the top and in all eight decoders, leaves reset on the same ``core_clk`` edge, 5 edges after ``core_rst_n`` rises (2 synchronizer stages and 3 pipeline stages).
+Every register of the core domain, in the top and in all eight decoders, enters and leaves reset on the same ``core_clk`` edge. ``dma_tready`` and ``filter_valid`` come straight from flops that are cleared one edge earlier and are held low until the core domain has left reset. In the same way ``apb_pready`` falls one ``apb_clk`` edge before the APB register file enters reset and rises on the edge on which it leaves reset. Each of these flops is clocked on every edge of its clock, so no clock gate can skip the edge that clears it. No port therefore accepts a transfer on an edge on which the logic behind it is in reset.
 
-No port accepts a transfer while the logic behind it is in reset. ``dma_tready`` and ``filter_valid`` are low from the moment ``core_rst_n`` falls until the first edge on which the core domain has left reset, and ``apb_pready`` is low while the APB domain is in reset. The first DMA beat can be taken on the edge after the one on which the core domain leaves reset.
+The table counts edges of the reset's own clock. Edge 1 is the first edge after the pin changes that meets the synchronizer's setup time, and a pin change close to an edge can take one edge more.
+
+================  =========  ===========================================================================
+Pin change        Edge       Effect
+================  =========  ===========================================================================
+core_rst_n falls  1 to 5     DMA beats and filter words move as usual, and are then lost with the rest of the core state
+core_rst_n falls  after 5    ``dma_tready`` and ``filter_valid`` low
+core_rst_n falls  6          every core register enters reset
+core_rst_n rises  6          every core register leaves reset
+core_rst_n rises  after 6    ``dma_tready`` high
+core_rst_n rises  7          first DMA beat taken, at the earliest
+apb_rst_n falls   1 to 3     accesses complete as usual, and the reset then clears what they wrote
+apb_rst_n falls   after 3    ``apb_pready`` low
+apb_rst_n falls   4          APB register file enters reset, and ``irq`` is low after this edge
+apb_rst_n rises   4          APB register file leaves reset, and ``apb_pready`` is high after this edge
+apb_rst_n rises   5          first access completes, at the earliest
+================  =========  ===========================================================================
+
+After a core reset ``filter_valid`` rises only once its decoder has sent a lane word.
+
+At power-up the synchronizers and the pipelines hold unknown values until the reset has passed through them. With a reset pin low as the clocks start, the ports may therefore hold any value in these windows, and the neighbours must stay in reset or ignore them until the window has passed.
+
+================================  ==========================
+Port                              Undefined at power-up
+================================  ==========================
+``dma_tready``, ``filter_valid``  ``core_clk`` edges 1 to 5
+``apb_pready``                    ``apb_clk`` edges 1 to 3
+``irq``                           ``apb_clk`` edges 1 to 4
+================================  ==========================
+
+=============  ==============================================  ======================================
+Reset          Minimum length (low)                            Clears
+=============  ==============================================  ======================================
+core_rst_n     8 ``core_clk`` cycles and 4 ``apb_clk`` cycles  every core_clk register but those below
+apb_rst_n      4 ``apb_clk`` cycles and 8 ``core_clk`` cycles  every apb_clk register but those below
+=============  ==============================================  ======================================
+
+No reset clears the registers in the next table. None of them reaches an output before it has been loaded, and the four-state run from power-up, with both resets at their minimum length, shows no unknown control output from the fifth ``core_clk`` edge and the third ``apb_clk`` edge after the release on. That run does not watch the data outputs (``apb_prdata``, ``filter_data``), which are qualified by ``apb_pready`` and ``filter_valid``.
+
+=================================================  ========  ===========================================================
+Registers                                          Clock     Loaded
+=================================================  ========  ===========================================================
+reset synchronizer stages and reset pipelines      both      from the reset pin on every edge
+CTRL hold word                                     apb_clk   when a CTRL transfer starts, and read only by that transfer
+level synchronizers (busy bits, STATUS bit 8)      apb_clk   from the core domain on every edge
+error toggle synchronizers and their copies        apb_clk   from the error toggles on every edge
+acknowledge synchronizers                          apb_clk   from the core domain on every edge
+``apb_prdata``, ``apb_pslverr``                    apb_clk   on every edge
+snapshot words (counts and error codes)            core_clk  on a snapshot capture, and read only through the APB copies
+beat, staging and link data words                  both      before the valid flag that qualifies them is set
+=================================================  ========  ===========================================================
+
+The ``apb_clk`` term of a core reset lets the APB side see the reset and drop its requests before the core side leaves reset. The ``apb_clk`` term of an APB reset lets the core side see those requests fall and the APB side see the acknowledges fall before the register file can start a new transfer. The derivation is given in the design plan, section Clocks, resets and modes.
 
 A reset of one domain leaves the other working.
 
-- Core reset alone: the decoders' buffers, the beat buffers and the staging FIFOs are cleared, and pages in progress are lost, so the DMA restarts each decoder's stream at a page header. APB accesses go on. SNAPSHOT completes at once with every copy at 0, STATUS bit 8 reads 1, and a CTRL write is held and sent when the core domain leaves reset.
-- APB reset alone: the APB registers take their reset values, and ``irq`` falls on the first ``apb_clk`` edge after ``apb_rst_n`` falls. Decoding goes on, with the decoders keeping their enables until the APB side sends CTRL's reset value after the reset ends. No error that happened before the APB reset ended sets an IRQ_STATUS bit.
+- Core reset alone: the decoders' buffers, the beat buffers and the staging FIFOs are cleared, and pages in progress are lost, so the DMA restarts each decoder's stream at a page header. APB accesses go on. SNAPSHOT completes at once with every copy at 0, STATUS bit 8 reads 1, and a CTRL write is held and sent when the core domain leaves reset. A snapshot taken before the reset keeps its values until the next one. A core reset sets no IRQ_STATUS bit. An error that a decoder reports in the last 26 ``core_clk`` cycles before the core domain enters reset may be lost.
+- APB reset alone: the APB registers take their reset values, and ``irq`` falls as the table gives. Decoding goes on, with the decoders keeping their enables until the APB side sends CTRL's reset value after the reset ends. An error reported 22 ns or more before the edge on which the APB register file leaves reset sets no IRQ_STATUS bit, and one reported later may set its bit.
+
+STATUS bit 8 follows the core domain through a two-stage synchronizer on ``apb_clk``. It rises at least 6 ns and at most 3 ``apb_clk`` cycles after the edge on which the core domain enters reset, and falls in the same way after the edge on which it leaves reset. A snapshot requested while bit 8 still reads 1 after the release completes at once with every copy at 0, which is what the counters hold, because no decoder starts a page before the first CTRL transfer.
 
 Test mode
 ---------
 
-In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. ``test_mode`` bypasses both reset synchronizers, so the tester drives the resets directly. Every register is on a scan chain except the reset synchronizer stages. No chain mixes the two clocks. ASAP7's scan flops have only an inverted output, so a chain may invert between its input and output. ``scan_en`` opens every clock gate.
+In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. ``test_mode`` replaces each synchronizer's output by its reset pin, so the tester drives the resets directly and every latency in the reset table is two edges shorter. ``test_mode`` must be 0 in functional operation. Every register is on a scan chain except the two stages of each reset synchronizer. No chain mixes the two clocks. ASAP7's scan flops have only an inverted output, so a chain may invert between its input and output. ``scan_en`` opens every clock gate.

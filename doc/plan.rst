@@ -53,8 +53,8 @@ reset                two synchronizers at the east edge and the core reset pipel
 
 The lane credit loop has five registers: the ``lane_`` port flop, the staging entry, the top's credit flop, the partition's ``lane_credit`` flop and the decoder's credit counter. Six staging entries therefore sustain one word a cycle with one cycle of margin. Lane and credit wires carry no pipeline flop, and the longest, from the north row of partitions to the south strip on M7, must be repeated to fit one cycle.
 
-Clocks and resets
------------------
+Clocks, resets and modes
+------------------------
 
 ==========  ========  ========================================================================
 Clock       Period    Registers
@@ -63,11 +63,80 @@ core_clk    1.0 ns    the decoders, the dispatcher, the filter links and the cor
 apb_clk     10 ns     the APB register file only; asynchronous to core_clk
 ==========  ========  ========================================================================
 
-Control crosses from apb_clk to core_clk by a four-phase request and acknowledge handshake that holds its word stable, and the counter snapshot returns the same way. The busy bits cross through two-stage synchronizers and error events through a toggle and a synchronizer. Every crossing is bounded by a maximum delay of one core_clk period.
+Control crosses from apb_clk to core_clk by a four-phase request and acknowledge handshake, and the counter snapshot returns the same way. The busy bits cross through two-stage synchronizers and error events through a toggle and a synchronizer. Every crossing is bounded by a maximum delay of one core_clk period, in scan shift as well as in functional mode.
 
-Each reset is asserted asynchronously and released by a two-stage synchronizer of its own clock at the east edge. The released core reset passes two pipeline stages in the top and a third inside each partition, and the top's own core registers take a third stage of their own, so every core register leaves reset on the same edge. ``dma_tready`` and ``filter_valid`` are held low by the synchronizer's output, which falls at once with the reset. In scan shift ``test_mode`` bypasses the synchronizers.
+A crossing word (the CTRL word, the snapshot counts and error codes) is held from the request that carries it until its sender has seen the acknowledge fall, so it never changes while the other side may take it. Of the crossing logic only the strobes are reset: the requests, the acknowledges, the core's error toggles and the core side's request synchronizers. The CTRL hold word keeps its value through an APB reset, and the snapshot registers keep theirs through a core reset, because their clock gates open only on a capture. The APB side's synchronizers (the busy and core reset levels, the error toggles with their edge-detect copies, and the acknowledges) are not reset either, so that they follow the core domain through an APB reset. The core copy of CTRL, which drives ``cfg_enable``, is not a crossing word. It resets to 0x00 with the core domain, and after either reset ends the APB side sends CTRL again, so the decoders follow the register.
 
-Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper, which opens while its domain's reset is asserted, because every register takes a synchronous reset and a closed gate would keep its old value through reset. Its test enable is ``scan_en``.
+Resets
+~~~~~~
+
+Each reset pin is sampled by a two-stage synchronizer of its own clock at the east edge. Neither stage has an asynchronous clear, so a reset is asserted and released on clock edges. The pin's only asynchronous path ends at the first stage's D pin, where it is bounded by a maximum delay of 1 ns with its hold check dropped. The two stages of each synchronizer are the only flops kept off the scan chains. The synchronizer's output is tap 0 of its domain's reset, and each pipeline stage after it adds one tap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - Tap
+     - Core domain
+     - APB domain
+   * - 0
+     - synchronizer output, also read by the APB side as STATUS bit 8 and to ignore the error toggles
+     - synchronizer output, clears ``apb_pready`` together with tap 1
+   * - 1
+     - first pipeline stage in the top
+     - the register file
+   * - 2
+     - clears ``dma_tready`` and ``filter_valid``, feeds the partitions
+     -
+   * - 3
+     - every core register, through a third top stage or the partition's input flop
+     -
+
+The core pipeline has the same depth to every core register. The top runs a pipeline of its own to each region (the dispatcher, the status counters, and each decoder and filter link), and each reaches tap 3 after three stages, of which the decoder's third is the partition's input flop. The ``dma_tready`` flop (the dispatcher's ``ready``) and each ``filter_valid`` flop (the filter link's ``out_valid``) are cleared from tap 2 of their own pipeline and held low while tap 3 is low, and no gate follows either flop. Each port therefore falls on the edge before the logic behind it enters reset, so a beat or word that moves on that edge still meets live logic, and ``ready`` rises on the edge on which that logic leaves reset. ``out_valid`` can rise only once there is data, which needs the decoder out of reset. In the APB domain a registered ``apb_pready`` is cleared while tap 0 or tap 1 is low, and the register file samples tap 1, so ``apb_pready`` falls one ``apb_clk`` edge before the register file enters reset and rises on the edge on which it leaves reset. The response registers load in the setup phase and again on every access-phase edge on which ``apb_pready`` is low, so an access held by a reset returns what the register file holds after it. These three port flops sit on the ungated clock of their domain, and synthesis inserts no clock gate of its own, so each takes the edge that clears it whatever its enables.
+
+With edge 1 as the first edge that samples a pin change, tap ``n`` follows the pin after edge ``n + 2``, and a register that samples tap ``n`` changes on edge ``n + 3``. In the core domain the ports fall after edge 5, the registers enter or leave reset on edge 6 and the first beat is taken on edge 7. In the APB domain ``apb_pready`` falls after edge 3, the register file enters or leaves reset on edge 4 and the first access completes on edge 5. These are the latencies of the interface specification, section Resets.
+
+Each reset's minimum length follows from what it must clear. The synchronizer and the pipeline pass the pin's level on unchanged in length, less at most one edge at each end where the pin changes close to an edge. Every clock gate opens while its domain's reset tap is low, so one edge in reset clears every register of a domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Reset, clock
+     - Derivation
+     - Minimum
+   * - core_rst_n, core_clk
+     - One edge that the synchronizer can lose, and one edge on which every core register samples tap 3 low.
+     - 2 cycles, 8 kept for margin
+   * - core_rst_n, apb_clk
+     - The APB side's level synchronizer shows tap 0 low within 3 edges, one of them lost to metastability, and the register file drops the CTRL and snapshot requests on the next edge. The core side's request synchronizers leave reset 4 core_clk cycles after tap 0 rises, and the requests must be low by then.
+     - 4 apb_clk cycles less 4 core_clk cycles, 4 apb_clk cycles kept
+   * - apb_rst_n, apb_clk
+     - The requests fall on the register file's first edge in reset. The core side sees them fall within 3 edges and drops its acknowledges on the next, and the APB side's acknowledge synchronizers, which no reset clears, show them low within 3 edges. The register file can start a new transfer on the edge on which it leaves reset.
+     - 4 core_clk and 3 apb_clk cycles (34 ns), 4 apb_clk cycles kept
+   * - apb_rst_n, core_clk
+     - The 4 core_clk cycles in which the core side drops its acknowledges.
+     - 4 cycles, 8 kept for margin
+
+A core reset too short for its ``apb_clk`` term could leave a snapshot request high when the core side leaves reset, so the core side would capture again while the APB side may be copying the words. An APB reset too short for its term could let the APB side start a new CTRL transfer, and change the CTRL word, while the core side still takes the old one.
+
+Error events and enables around a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the error toggles on edge 6, and a cleared toggle is itself a toggle edge. The APB side therefore ignores toggle changes while it sees the core domain in reset, and it takes that indication from core tap 0 through a two-stage synchronizer, the same depth as the toggles'. Tap 0 falls four ``core_clk`` edges before the toggles are cleared, so its synchronizer's first stage takes the reset on the same ``apb_clk`` edge as the cleared toggle or earlier, and the edge detector, one stage behind the toggles, always sees the mask first. Tap 1 would lead by three edges and serve as well. An error is lost when its toggle reaches the APB side after the mask has begun. The mask can begin within two ``apb_clk`` cycles of tap 0 falling, one of them lost to metastability, and tap 0 falls four edges before the core domain enters reset. With the two status flops ahead of the toggle, an error that a decoder reports in the last 26 ``core_clk`` cycles before the reset may therefore be lost.
+
+After the release no error can fall inside the mask. The core copy of CTRL resets to 0x00, so no decoder starts a page before the first CTRL transfer, and the APB side starts that transfer only on the edge after it has seen the core out of reset, when the mask has already ended.
+
+An APB reset does not touch the toggle synchronizers or their copies, so through the reset they follow the toggles. A toggle that reaches the first stage on one of the last two edges in reset still shows an edge at the copy, on the edge on which the register file leaves reset or on the next one. IRQ_STATUS setting is therefore held off on those two edges. With metastability an error must be reported 22 ns before the register file leaves reset to be certain of being dropped.
+
+The first CTRL transfer after a core reset starts once the APB side sees tap 0 high. Tap 0 rises 4 ns before the core domain leaves reset. The synchronizer takes up to 30 ns (two stages and one edge lost to metastability), the request is raised on the next ``apb_clk`` edge, 10 ns later, and the crossing (1 ns), the core side's request synchronizer and the enable register take about 5 ns more. The enables therefore follow CTRL at most 41 ns after the core domain leaves reset, within the specification's 10 ``apb_clk`` cycles. When the APB domain is also in reset, the transfer starts on the edge after the register file leaves reset, and the same count runs from there.
+
+Clock gates and test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``. The gate opens while its domain's reset is asserted, because every register takes a synchronous reset and a closed gate would keep its old value through reset. The gates of the snapshot registers are the exception, because those registers have no reset and must not change in one.
+
+In test mode a 2:1 mux replaces each synchronizer's output by its reset pin, so that the tester drives the resets directly. The mux is a module of its own (``reset_bypass``) inside the synchronizer, so that synthesis cannot merge it with the logic that the reset drives. In functional mode ``test_mode`` is 0 by case analysis, and the pin's path through the mux is not timed. In scan shift every reset latency is two edges shorter than above.
 
 Floorplan
 ---------
@@ -114,15 +183,16 @@ The top's grid is on M8 and M9, and M7 straps bring it down to the partitions' M
 Timing budgets
 --------------
 
-=====================  ==========================================================
+=====================  ==========================================================================
 Boundary               Budget
-=====================  ==========================================================
+=====================  ==========================================================================
 DMA ports              350 ps outside the cluster
 filter ports           450 ps outside the cluster
 APB ports and irq      4 ns outside the cluster, against apb_clk
 partition ports        650 ps of each cycle left to the top, inputs and outputs
-crossings              one core_clk period, set as a maximum delay
-=====================  ==========================================================
+crossings              one core_clk period in both modes, set as a maximum delay
+reset pins             1 ns to the synchronizer's first stage in both modes, hold not checked
+=====================  ==========================================================================
 
 Port budgets count from the mean clock arrival at the port registers, so each level's clock tree balances those registers. Setup uncertainty is 30 ps and hold uncertainty 8 ps. Cells and nets carry a 5% derate, and the SRAMs 10% because their Liberty is typical only, so every figure that rests on them is an estimate. SLVT cells are kept to at most 28% of each level's cells.
 

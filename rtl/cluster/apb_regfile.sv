@@ -4,7 +4,7 @@ module apb_regfile
   import pdc_pkg::*;
 (
   input  logic                      clk,
-  input  logic                      rst_n,
+  input  logic                      rst_n_sync,
   input  logic                      scan_en,
 
   // APB
@@ -46,9 +46,12 @@ module apb_regfile
   localparam logic [11:0] ADDR_ERROR_CODE = 12'h014;
   localparam logic [4:0]  COUNTER_PAGE = 5'b00010;
 
-  // Error events are ignored for this many edges after reset
-  localparam int SETTLE_EDGES = 3;
+  // The toggle synchronizers follow the core through an APB reset, so only a
+  // toggle that reached them in the last reset cycle can still show an edge.
+  // Ignore error events for this many edges after reset to drop it.
+  localparam int SETTLE_EDGES = 2;
 
+  logic                      rst_n;
   logic                      write_access;
   logic                      load_response;
   logic                      mapped;
@@ -81,6 +84,24 @@ module apb_regfile
   logic [DECODERS-1:0][31:0] copy_values;
   logic [DECODERS-1:0][31:0] copy_errors;
   logic [DECODERS-1:0][3:0]  copy_error_code;
+
+  // Last reset stage, one behind the ready flop
+  reset_pipe #(.STAGES(1)) u_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n_sync),
+    .rst_n_out (rst_n)
+  );
+
+  // Clear ready from the synchronizer, so that it falls one edge before the
+  // registers enter reset, and hold it low until they have left it. Keep it
+  // on the ungated clock, so that no enable can skip the clearing edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      pready <= 1'b0;
+    end else begin
+      pready <= rst_n;
+    end
+  end
 
   // Level synchronizers, not reset, so that they follow the core domain through an APB reset
   sync_2ff #(.WIDTH(1)) u_core_reset_sync (
@@ -118,8 +139,7 @@ module apb_regfile
     .q     (snapshot_acknowledge_sync)
   );
 
-  // Access decode, ready exactly while the domain is out of reset
-  assign pready = rst_n;
+  // Access decode
   assign write_access = psel & penable & pwrite & pready;
   assign load_response = psel & (~penable | ~pready);
   assign counter_decoder = paddr[6:4];
@@ -159,9 +179,9 @@ module apb_regfile
     endcase
   end
 
-  // Response registers, loaded in the setup phase and while a reset holds the access.
-  // They load in reset too, from the reset values, so that an access whose setup
-  // phase ends on the release edge completes without a wait state.
+  // Response registers, loaded in the setup phase and on every edge of an
+  // access phase that a reset holds, so that an access that waited into or
+  // through a reset returns what the registers hold after it
   always_ff @(posedge clk) begin
     prdata <= (load_response && !pwrite) ? read_data : '0;
     pslverr <= load_response & ~mapped;
@@ -201,20 +221,24 @@ module apb_regfile
     toggle_seen <= toggle_sync;
   end
 
-  // CTRL handshake, sent again after either reset
+  // CTRL handshake, sent again after either reset. Only the request is
+  // reset, because the core side may still be taking the word when this
+  // domain's reset starts.
   assign ctrl_start = ctrl_pending & ~ctrl_request & ~ctrl_acknowledge_sync & ~core_in_reset;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_pending <= 1'b1;
       ctrl_request <= 1'b0;
-      ctrl_word <= '1;
     end else begin
       ctrl_pending <= core_in_reset | (write_access && paddr == ADDR_CTRL) | (ctrl_pending & ~ctrl_start);
       ctrl_request <= ~core_in_reset & (ctrl_start | (ctrl_request & ~ctrl_acknowledge_sync));
-      if (ctrl_start) begin
-        ctrl_word <= ctrl;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && ctrl_start) begin
+      ctrl_word <= ctrl;
     end
   end
 
@@ -256,5 +280,40 @@ module apb_regfile
       copy_error_code <= snapshot_error_code;
     end
   end
+
+  // Invariants
+  logic checking;
+
+  check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
+  // Ready low while either reset stage is low, high once both are high
+  assert property (@(posedge clk) (checking && !rst_n) |-> !pready);
+  assert property (@(posedge clk) (checking && !$past(rst_n)) |-> !pready);
+  assert property (@(posedge clk) (checking && (!rst_n_sync || !rst_n)) |=> !pready);
+  assert property (@(posedge clk) (checking && rst_n_sync && rst_n) |=> pready);
+
+  // Held access reloads its response on every edge
+  assert property (@(posedge clk) (checking && psel && penable && !pready)
+                   |=> (prdata == ($past(pwrite) ? '0 : $past(read_data)) && pslverr == !$past(mapped)));
+  assert property (@(posedge clk) (checking && psel && !penable)
+                   |=> (prdata == ($past(pwrite) ? '0 : $past(read_data)) && pslverr == !$past(mapped)));
+
+  // No write lands while the register file is in reset
+  assert property (@(posedge clk) (checking && !rst_n) |-> !write_access);
+
+  // No interrupt bit set in the two edges after reset or while the core is seen in reset
+  assert property (@(posedge clk) (checking && !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)))
+                   |-> ((irq_status & ~$past(irq_status)) == '0));
+  assert property (@(posedge clk) (checking && $past(core_in_reset)) |-> ((irq_status & ~$past(irq_status)) == '0));
+
+  // Toggle synchronizers and their copies follow the core through an APB reset
+  assert property (@(posedge clk) (checking && !rst_n) |=> (toggle_seen == $past(toggle_sync)));
+
+  // Word held while the core side may take it
+  assert property (@(posedge clk) (checking && (ctrl_request || ctrl_acknowledge_sync)) |=> (ctrl_word === $past(ctrl_word)));
 
 endmodule

@@ -94,7 +94,9 @@ module core_status
     );
   end
 
-  // CTRL handshake, word held stable while the request is high
+  // CTRL handshake, word held stable while the request is high. The enables
+  // reset to 0, so that no decoder starts a page on a stale enable before the
+  // APB side has sent CTRL again.
   sync_2ff u_ctrl_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -105,7 +107,7 @@ module core_status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_acknowledge <= 1'b0;
-      cfg_enable <= '1;
+      cfg_enable <= '0;
     end else begin
       ctrl_acknowledge <= ctrl_request_sync;
       if (ctrl_request_sync) begin
@@ -132,10 +134,10 @@ module core_status
     end
   end
 
-  // Error code copy, on the counters' edge
+  // Error code copy, on the counters' edge and closed through a reset like them
   clock_gate u_snapshot_gate (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (1'b1),
     .enable    (capture),
     .scan_en   (scan_en),
     .gated_clk (snapshot_clk)
@@ -144,5 +146,24 @@ module core_status
   always_ff @(posedge snapshot_clk) begin
     snapshot_error_code <= error_code;
   end
+
+  // Invariants
+  logic checking;
+
+  check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checking)
+  );
+
+  // Enables cleared by the reset and changed only by a transfer
+  assert property (@(posedge clk) (checking && !$past(rst_n)) |-> (cfg_enable == '0));
+  assert property (@(posedge clk) (checking && $past(rst_n) && !$past(ctrl_request_sync)) |-> (cfg_enable == $past(cfg_enable)));
+
+  // Snapshot words change only on a capture, through a reset too
+  assert property (@(posedge clk) (checking && !capture) |=> (snapshot_pages === $past(snapshot_pages)
+                                                             && snapshot_values === $past(snapshot_values)
+                                                             && snapshot_errors === $past(snapshot_errors)
+                                                             && snapshot_error_code === $past(snapshot_error_code)));
 
 endmodule

@@ -51,6 +51,7 @@ module decode_cluster
   logic                                dispatch_reset_early_n;
   logic                                dispatch_reset_n;
   logic                                status_reset_n;
+  logic [DECODERS-1:0]                 filter_reset_early_n;
   logic [DECODERS-1:0]                 filter_reset_n;
   logic [DECODERS-1:0]                 decoder_reset_n;
 
@@ -134,9 +135,15 @@ module decode_cluster
       .rst_n_out (decoder_reset_n[i])
     );
 
-    reset_pipe #(.STAGES(RESET_PIPE_STAGES)) u_filter_reset (
+    reset_pipe #(.STAGES(RESET_PIPE_STAGES - 1)) u_filter_reset_early (
       .clk       (core_clk),
       .rst_n_in  (core_reset_n),
+      .rst_n_out (filter_reset_early_n[i])
+    );
+
+    reset_pipe #(.STAGES(1)) u_filter_reset (
+      .clk       (core_clk),
+      .rst_n_in  (filter_reset_early_n[i]),
       .rst_n_out (filter_reset_n[i])
     );
   end
@@ -146,7 +153,6 @@ module decode_cluster
     .clk           (core_clk),
     .rst_n         (dispatch_reset_n),
     .rst_n_early   (dispatch_reset_early_n),
-    .reset_async_n (core_reset_n),
     .scan_en       (scan_en),
     .dma_tvalid    (dma_tvalid),
     .dma_tready    (dma_tready),
@@ -178,7 +184,7 @@ module decode_cluster
     filter_link u_filter_link (
       .clk           (core_clk),
       .rst_n         (filter_reset_n[i]),
-      .reset_async_n (core_reset_n),
+      .rst_n_early   (filter_reset_early_n[i]),
       .scan_en       (scan_en),
       .lane_valid    (lane_valid[i]),
       .lane_data     (lane_data[i]),
@@ -228,7 +234,7 @@ module decode_cluster
   // Register file
   apb_regfile u_regfile (
     .clk                  (apb_clk),
-    .rst_n                (apb_reset_n),
+    .rst_n_sync           (apb_reset_n),
     .scan_en              (scan_en),
     .psel                 (apb_psel),
     .penable              (apb_penable),
@@ -432,6 +438,7 @@ module decode_cluster
 
   // Invariants
   logic checking;
+  logic apb_checking;
 
   check_enable u_check_enable (
     .clk    (core_clk),
@@ -439,7 +446,23 @@ module decode_cluster
     .enable (checking)
   );
 
-  assert property (@(posedge core_clk) (checking && !dispatch_reset_n) |-> !dma_tready);
-  assert property (@(posedge core_clk) (checking && !core_reset_n) |-> (!dma_tready && filter_valid == '0));
+  check_enable u_apb_check_enable (
+    .clk    (apb_clk),
+    .rst_n  (apb_reset_n),
+    .enable (apb_checking)
+  );
+
+  // Port latencies from the pins in functional mode, counted from the first edge that samples the change
+  assert property (@(posedge core_clk) (checking && !test_mode && !($past(core_rst_n, 5) && $past(core_rst_n, 6)))
+                   |-> (!dma_tready && filter_valid == '0));
+  assert property (@(posedge apb_clk) (apb_checking && !test_mode) |-> (apb_pready == ($past(apb_rst_n, 3) && $past(apb_rst_n, 4))));
+  assert property (@(posedge apb_clk) (apb_checking && !test_mode && !$past(apb_rst_n, 4)) |-> !irq);
+
+  // The APB side watches tap 0 through a synchronizer as deep as the toggles',
+  // so tap 0 must change four edges before the toggles are cleared or released
+  assert property (@(posedge core_clk) (checking && !test_mode && !status_reset_n && $past(status_reset_n))
+                   |-> !(core_reset_n || $past(core_reset_n, 1) || $past(core_reset_n, 2) || $past(core_reset_n, 3)));
+  assert property (@(posedge core_clk) (checking && !test_mode && status_reset_n && !$past(status_reset_n))
+                   |-> (core_reset_n && $past(core_reset_n, 1) && $past(core_reset_n, 2) && $past(core_reset_n, 3)));
 
 endmodule

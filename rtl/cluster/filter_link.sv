@@ -5,7 +5,7 @@ module filter_link
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  reset_async_n,
+  input  logic                  rst_n_early,
   input  logic                  scan_en,
 
   // Lane words from the decoder
@@ -68,13 +68,8 @@ module filter_link
 
   assign lane_word = {lane_last, lane_keep, lane_data};
 
-  // Transfer only while out of reset
-  assign filter_valid = out_valid & reset_async_n;
-
-  // Move the queue by the output flop alone, so that the synchronizer's far
-  // output reaches only the port. Between the reset's assertion and its
-  // arrival through the pipeline a word can leave unseen, but the pipeline
-  // then clears this queue and its decoder on the same edge.
+  // Drive the port straight from the valid flop
+  assign filter_valid = out_valid;
   assign take = out_valid & filter_ready;
 
   // Fill the output register from the queue, or straight from the lane
@@ -109,7 +104,6 @@ module filter_link
   // Queue state, credit and value count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
       write_select <= QUEUE_ENTRIES'(1);
       read_select <= {SLICES{QUEUE_ENTRIES'(1)}};
       queue_count <= '0;
@@ -119,7 +113,6 @@ module filter_link
       lane_credit <= 1'b0;
       value_count <= '0;
     end else begin
-      out_valid <= out_load | (out_valid & ~take);
       if (queue_write) begin
         write_select <= {write_select[QUEUE_ENTRIES-2:0], write_select[QUEUE_ENTRIES-1]};
       end
@@ -133,6 +126,18 @@ module filter_link
       slice_empty <= {SLICES{queue_empty_next}};
       lane_credit <= take;
       value_count <= lane_valid ? keep_count : '0;
+    end
+  end
+
+  // Clear the valid flop from the stage ahead, so that it falls one edge
+  // before the queue and its decoder enter reset, and hold it low until they
+  // have left it. Keep it on the ungated clock and out of the output word's
+  // gate, which opens only on the later stage.
+  always_ff @(posedge clk) begin
+    if (!rst_n_early) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= rst_n & (out_load | (out_valid & ~take));
     end
   end
 
@@ -208,16 +213,13 @@ module filter_link
   assert property (@(posedge clk) (checking && rst_n) |-> (queue_count <= COUNT_BITS'(QUEUE_ENTRIES)));
   assert property (@(posedge clk) (checking && rst_n && queue_write && !queue_read) |-> (queue_count < COUNT_BITS'(QUEUE_ENTRIES)));
   assert property (@(posedge clk) (checking && rst_n) |-> (int'(queue_count) + int'(out_valid) <= STAGE_ENTRIES));
-  assert property (@(posedge clk) (checking && !rst_n) |-> !filter_valid);
   assert property (@(posedge clk) (checking && rst_n) |-> (queue_empty == (queue_count == '0)));
   assert property (@(posedge clk) (checking && rst_n) |-> (slice_empty == {SLICES{queue_empty}}));
   assert property (@(posedge clk) (checking && rst_n) |-> (read_select == {SLICES{read_select[0]}}));
 
-  // Check that out_valid is low on the edge where the synchronizer's output is
-  // first seen high and on the two after it. The layout constraints rely on
-  // this to drop the synchronizer's release from filter_valid.
-  assert property (@(posedge clk) (checking && reset_async_n && !$past(reset_async_n, 1)) |-> !out_valid);
-  assert property (@(posedge clk) (checking && $past(reset_async_n, 1) && !$past(reset_async_n, 2)) |-> !out_valid);
-  assert property (@(posedge clk) (checking && $past(reset_async_n, 2) && !$past(reset_async_n, 3)) |-> !out_valid);
+  // Port quiet from the edge before the reset to the edge that ends it
+  assert property (@(posedge clk) (checking && !rst_n) |-> !filter_valid);
+  assert property (@(posedge clk) (checking && !$past(rst_n)) |-> !filter_valid);
+  assert property (@(posedge clk) (checking && !rst_n_early) |=> !filter_valid);
 
 endmodule

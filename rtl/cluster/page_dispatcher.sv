@@ -6,7 +6,6 @@ module page_dispatcher
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               rst_n_early,
-  input  logic                               reset_async_n,
   input  logic                               scan_en,
 
   // DMA link
@@ -67,14 +66,8 @@ module page_dispatcher
   logic [1:0][1:0][1:0]     step_count;
   logic [1:0][1:0][DECODERS-1:0] step_request;
 
-  // Take a beat only while ready and out of reset
-  assign dma_tready = ready & reset_async_n;
-
-  // Fill the entries by the ready flop alone, so that the synchronizer's far
-  // output reaches only the port. Between the reset's assertion and its
-  // arrival through the pipeline a beat that the DMA did not hand over can
-  // enter, but the pipeline then clears the entries, the adapters and the
-  // decoders on the same edge.
+  // Drive the port straight from the ready flop
+  assign dma_tready = ready;
   assign accept = dma_tvalid & ready;
 
   // Mark the words of a last beat that carry data, and decode the target
@@ -162,15 +155,23 @@ module page_dispatcher
       read_pointer <= 1'b0;
       slice_pointer <= '0;
       request <= '0;
-      // Follow the stage ahead so that ready rises on the edge that ends the reset
-      ready <= rst_n_early;
     end else begin
       count <= count_next;
       write_pointer <= write_pointer ^ accept;
       read_pointer <= read_pointer ^ pop;
       slice_pointer <= slice_pointer ^ {SLICES{pop}};
       request <= request_next;
-      ready <= (count_next != 2'(ENTRIES));
+    end
+  end
+
+  // Clear ready from the stage ahead, so that it falls one edge before the
+  // entries and adapters enter reset, and hold it low until they have left it.
+  // Keep it on the ungated clock, so that no enable can skip the clearing edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n_early) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= rst_n & (count_next != 2'(ENTRIES));
     end
   end
 
@@ -202,18 +203,15 @@ module page_dispatcher
   );
 
   assert property (@(posedge clk) (checking && rst_n && accept) |-> (count < 2'(ENTRIES)));
-  assert property (@(posedge clk) (checking && reset_async_n) |-> (accept == (dma_tvalid && dma_tready)));
-  assert property (@(posedge clk) (checking && rst_n) |-> (ready == (count < 2'(ENTRIES))));
+  assert property (@(posedge clk) checking |-> (accept == (dma_tvalid && dma_tready)));
+  assert property (@(posedge clk) (checking && rst_n && $past(rst_n)) |-> (ready == (count < 2'(ENTRIES))));
   assert property (@(posedge clk) (checking && rst_n) |-> (count <= 2'(ENTRIES)));
-  assert property (@(posedge clk) (checking && !rst_n) |-> !dma_tready);
   assert property (@(posedge clk) (checking && rst_n) |-> (slice_pointer == {SLICES{read_pointer}}));
   assert property (@(posedge clk) (checking && rst_n) |-> (request == (head_valid ? head_target : '0)));
 
-  // Check that ready is low on the edge where the synchronizer's output is
-  // first seen high and on the two after it. The layout constraints rely on
-  // this to drop the synchronizer's release from dma_tready.
-  assert property (@(posedge clk) (checking && reset_async_n && !$past(reset_async_n, 1)) |-> !ready);
-  assert property (@(posedge clk) (checking && $past(reset_async_n, 1) && !$past(reset_async_n, 2)) |-> !ready);
-  assert property (@(posedge clk) (checking && $past(reset_async_n, 2) && !$past(reset_async_n, 3)) |-> !ready);
+  // Port quiet from the edge before the reset to the edge that ends it
+  assert property (@(posedge clk) (checking && !rst_n) |-> !dma_tready);
+  assert property (@(posedge clk) (checking && !$past(rst_n)) |-> !dma_tready);
+  assert property (@(posedge clk) (checking && !rst_n_early) |=> !dma_tready);
 
 endmodule

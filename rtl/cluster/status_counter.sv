@@ -23,10 +23,11 @@ module status_counter #(
     end
   end
 
-  // Snapshot copy
+  // Snapshot copy. Its gate stays closed through a reset, so that the
+  // copy changes only on a capture and never while the APB side reads it.
   clock_gate u_snapshot_gate (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (1'b1),
     .enable    (capture),
     .scan_en   (scan_en),
     .gated_clk (snapshot_clk)

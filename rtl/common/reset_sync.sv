@@ -10,18 +10,18 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  // Assert at once, release on the second edge
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Sample the pin on every edge, in assertion and release alike
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
   // Let the tester drive reset directly in test mode
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  reset_bypass u_bypass (
+    .test_mode  (test_mode),
+    .rst_n_sync (stage2),
+    .rst_n_pin  (rst_n_in),
+    .rst_n_out  (rst_n_out)
+  );
 
 endmodule
