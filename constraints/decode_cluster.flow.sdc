@@ -84,25 +84,16 @@ set_multicycle_path -setup 10 -to $core_outputs
 set_multicycle_path -hold 9 -to $core_outputs
 
 # Resets
-# Bound the asynchronous resets into their synchronizers to one core_clk period, and drop
-# their hold, because they are asserted at any time and released through two stages.
-# The bound ends at the clear pins, because the test-mode bypass is a shift path here.
+# Bound each reset pin into its synchronizer's first stage to one core_clk period, and drop that hold,
+# because the pins change at any time in functional mode. With test_mode free here the bypass also
+# passes them into the first stage of each reset pipeline, a path that only scan shift uses, so it is
+# bound by the shift period like the test controls.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
-set_false_path -hold -from $resets -to [all_registers -async_pins]
-
-# Drop the core reset synchronizer's release from the ports that it gates. It rises at least three
-# edges before the ready flop and the filter output flops can, as assertions in the dispatcher and
-# in each filter link check, so its late arrival never changes those ports.
-set_false_path -from [get_cells {u_core_reset_sync.stage2*}] -to [get_ports {dma_tready filter_valid[*]}]
-
-# Bound the core reset's assertion at dma_tready and filter_valid to one core_clk period, because
-# both ports must fall as the reset does. The timer does not trace the synchronizer's clear arc, but
-# it reaches the ports through a redundant term of the test-mode bypass gate, which drives the same
-# wires, so the bound holds the reset's spread to those ports.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {dma_tready filter_valid[*]}]
-set_false_path -hold -from [get_ports core_rst_n] -to [get_ports {dma_tready filter_valid[*]}]
+set synchronizer_inputs [get_pins {u_core_reset_sync.stage1*/D u_apb_reset_sync.stage1*/D}]
+set_max_delay 10000 -from $resets
+set_max_delay 1000 -ignore_clock_latency -from $resets -to $synchronizer_inputs
+set_false_path -hold -from $resets -to $synchronizer_inputs
 
 # Bound the test controls by the shift period, because they change only while the clocks run at 10 ns
 set_max_delay 10000 -from [get_ports {scan_en test_mode}]

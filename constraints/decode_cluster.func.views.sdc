@@ -77,30 +77,12 @@ set_output_delay {*}$apb_outside -max 4000 $apb_test_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_test_outputs
 
 # Resets
-# Bound the asynchronous resets into their synchronizers' clear pins to one core_clk period, and
-# drop their hold, because they are asserted at any time and released through two stages
+# Bound each reset pin into its synchronizer's first stage to one core_clk period, and drop its hold,
+# because the pins change at any time and the second stage resolves them
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
+set_max_delay 1000 -ignore_clock_latency -from $resets -to [get_pins {u_core_reset_sync.stage1*/D u_apb_reset_sync.stage1*/D}]
 set_false_path -hold -from $resets
-
-# Bound the core reset's assertion at dma_tready and filter_valid to one core_clk period, because
-# both ports must fall as the reset does. The timer does not trace the synchronizer's clear arc, but
-# it reaches the ports through a redundant term of the test-mode bypass gate, which drives the same
-# wires, so the bound holds the reset's spread to those ports.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {dma_tready filter_valid[*]}]
-
-# Bound the core reset's assertion at the other registers to half its shortest length of 8
-# core_clk cycles, so that every register is clocked in reset before it ends, and the APB
-# reset's at its registers and at apb_pready to one apb_clk period of its 4. The timer reaches
-# them through the bypass gate's redundant term, as above.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
-
-# Drop the core reset synchronizer's release from the ports that it gates. It rises at least three
-# edges before the ready flop and the filter output flops can, as assertions in the dispatcher and
-# in each filter link check, so its late arrival never changes those ports.
-set_false_path -from [get_cells {u_core_reset_sync.stage2*}] -to [get_ports {dma_tready filter_valid[*]}]
 
 # Time the core chains' ports by the shift clock, 10 cycles for setup and 9 for hold. With scan_en
 # held at 0, scan_in reaches only the scan flops' SI pins and the partitions' scan inputs, none of

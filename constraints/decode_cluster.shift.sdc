@@ -6,11 +6,12 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk apb_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
 
-# Bound every crossing between the asynchronous clocks to one core_clk period, because the
-# synchronizers and the qualified words assume the data settles within a cycle. In scan shift
-# that period is 10 ns.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# Bound every crossing between the asynchronous clocks to one functional core_clk period, as in the
+# functional mode. With scan_en at 1 the chains carry no crossing, so only the synchronizers' first
+# stages capture from the other clock. The bound starts at registers, because a test input keeps its own
+# budget against the shift clock.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks apb_clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock apb_clk] -to [get_clocks core_clk]
 # Drop hold across the crossings, because the clocks have no phase relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
@@ -28,7 +29,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # Port electrical
-# Scan chain 15 holds the apb_clk flops, and the other chains core_clk flops
+# Scan chain 15 holds the apb_clk flops, and the other chains core_clk flops. The resets are test
+# inputs of their own clocks here, because the tester drives them in step with the shift clocks.
 set core_inputs [get_ports {core_rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] dma_tvalid dma_tdata[*] dma_tkeep[*] dma_tlast dma_tdest[*] filter_ready[*]}]
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] dma_tready filter_valid[*] filter_data[*] filter_keep[*] filter_last[*]}]
 set apb_inputs [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[15]}]
@@ -50,9 +52,3 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# Resets
-# Bound the resets into the synchronizers' clear pins by the shift period, and drop their removal
-# check, because the tester holds both resets off through shift and capture
-set resets [get_ports {core_rst_n apb_rst_n}]
-set_max_delay 10000 -ignore_clock_latency -from $resets -to [all_registers -async_pins]
-set_false_path -hold -from $resets -to [all_registers -async_pins]

@@ -758,6 +758,10 @@ def gate_outcome(design, instance, cone):
     return True, legs, "independent of reset"
 
 
+SYNCHRONIZER_FIRST_STAGES = {"core_rst_n": "u_core_reset_sync.stage1", "apb_rst_n": "u_apb_reset_sync.stage1"}
+HANDSHAKE_PORTS = ("dma_tready", "filter_valid", "apb_pready")
+
+
 def check_resets(design):
     module = design.module
     failures = []
@@ -766,18 +770,26 @@ def check_resets(design):
         if required not in module.direction:
             raise CheckError("top has no port %s" % required)
 
+    # Each reset pin may reach its synchronizer's first stage and gates that ignore it with test_mode at 0
     for port in ("core_rst_n", "apb_rst_n"):
         endpoints, cone = design.forward(port)
-        asynchronous = {}
+        stages = 0
         gates = 0
         problems = []
         gate_pins = {}
         for instance, pin, net, parity in endpoints:
             cell = design.cells.get(instance.master) if instance != PORT else None
-            if cell is not None and pin in cell.asynchronous_pins():
-                asynchronous[pin] = asynchronous.get(pin, 0) + 1
+            if cell is not None and not cell.combinational():
+                first_stage = plain(instance.name).startswith(SYNCHRONIZER_FIRST_STAGES[port])
+                if first_stage and pin == "D" and pin not in cell.asynchronous_pins():
+                    stages += 1
+                    say("reset ports: %s -> %s %s pin D: first synchronizer stage: pass" % (
+                        port, instance.master, plain(instance.name)))
+                    continue
+                problems.append("reaches %s" % describe((instance, pin)))
+                say("reset ports: %s -> %s: fail" % (port, describe((instance, pin))))
                 continue
-            if cell is None or not cell.combinational():
+            if cell is None:
                 problems.append("reaches %s" % describe((instance, pin)))
                 say("reset ports: %s -> %s: fail" % (port, describe((instance, pin))))
                 continue
@@ -794,15 +806,34 @@ def check_resets(design):
                 " ".join(legs), outcome, "pass" if good else "fail"))
             if not good:
                 problems.append("%s %s %s" % (instance.master, plain(instance.name), outcome))
-        pins = ", ".join("%d %s" % (count, pin) for pin, count in sorted(asynchronous.items()))
-        say("reset ports: %s -> %s asynchronous pins (%s), %d gate%s" % (
-            port, sum(asynchronous.values()), pins or "none", gates, "" if gates == 1 else "s"))
-        if not endpoints:
-            problems.append("reaches nothing")
+        if stages != 1:
+            problems.append("reaches %d first synchronizer stages, not 1" % stages)
+        say("reset ports: %s -> %d first synchronizer stage%s, %d gate%s" % (
+            port, stages, "" if stages == 1 else "s", gates, "" if gates == 1 else "s"))
         if problems:
             failures.append("%s: %s" % (port, "; ".join(problems)))
-        summary.append("%s %d asynchronous pins and %d gate%s" % (
-            port, sum(asynchronous.values()), gates, "" if gates == 1 else "s"))
+        summary.append("%s %d first stage%s and %d gate%s" % (
+            port, stages, "" if stages == 1 else "s", gates, "" if gates == 1 else "s"))
+
+    # Each handshake port must come from a flop, through buffers and inverters at most
+    ports = 0
+    for name in HANDSHAKE_PORTS:
+        bits = module.bits(name) if module.direction.get(name) == "output" else []
+        if not bits:
+            failures.append("%s: no such output" % name)
+            say("handshake ports: %s: no such output: fail" % name)
+            continue
+        for bit in bits:
+            driver, parity = design.backward(bit)
+            cell = None
+            if driver is not None and driver[0] not in (PORT, "constant"):
+                cell = design.cells.get(driver[0].master)
+            good = cell is not None and not cell.combinational()
+            ports += 1
+            say("handshake ports: %s <- %s: %s" % (plain(bit), describe(driver), "pass" if good else "fail"))
+            if not good:
+                failures.append("%s comes from %s" % (plain(bit), describe(driver)))
+    summary.append("%d handshake port bits from flops" % ports)
 
     if failures:
         say("FAIL reset ports: %s" % " | ".join(failures))

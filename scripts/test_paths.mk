@@ -12,7 +12,7 @@ TEST_PATHS_MACROS := $(foreach macro,fakeram_256x64 fakeram_256x128,--macro-libe
 TEST_PATHS = python3 scripts/check_test_paths.py --platform $(TEST_PATHS_PLATFORM) $(TEST_PATHS_MACROS)
 
 .PHONY: check-test-paths-page_decoder check-test-paths-decode_cluster test-test-paths \
-  test-test-paths-scan-nand test-test-paths-free-bypass test-test-paths-unparsed test-test-paths-unknown-cell
+  test-test-paths-scan-nand test-test-paths-free-bypass test-test-paths-async-port test-test-paths-unparsed test-test-paths-unknown-cell
 
 # Scan ports of the partition
 check-test-paths-page_decoder:
@@ -31,7 +31,7 @@ TEST_PATHS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 test-test-paths:
 	@passed=0; failed=0; \
-	for test in scan-nand free-bypass unparsed unknown-cell; do \
+	for test in scan-nand free-bypass async-port unparsed unknown-cell; do \
 	  echo "test paths: $$test"; \
 	  if $(TEST_PATHS_MAKE) test-test-paths-$$test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
@@ -59,9 +59,18 @@ test-test-paths-free-bypass:
 	$(call test_paths_expect,bad_free_bypass,1,--level decode_cluster --netlist tests/cases/own_check_test_paths_free_bypass.v)
 	@log=$(TEST_PATHS_BUILD)/bad_free_bypass.log; \
 	grep -qx 'PASS scan ports: 4 ports' $$log && \
-	grep -q '^reset ports: core_rst_n -> AO222x2_ASAP7_75t_R u_core_bypass .*: independent of reset: pass$$' $$log && \
-	grep -q '^FAIL reset ports: apb_rst_n: AO222x2_ASAP7_75t_R u_apb_bypass Y follows reset at A1=1' $$log && \
+	grep -q '^reset ports: core_rst_n -> AO22x2_ASAP7_75t_R u_core_bypass .*: independent of reset: pass$$' $$log && \
+	grep -q '^handshake ports: apb_pready <- .*: pass$$' $$log && \
+	grep -qx 'FAIL reset ports: apb_rst_n: AO22x2_ASAP7_75t_R u_apb_bypass Y follows reset at A1=1, B2=0' $$log && \
 	echo "test paths: the free select of the APB bypass failed the reset ports alone, as expected"
+
+# Synchronizer cleared by the reset pin, and dma_tready gated after its flop
+test-test-paths-async-port:
+	$(call test_paths_expect,bad_async_port,1,--level decode_cluster --netlist tests/cases/own_check_test_paths_async_port.v)
+	@log=$(TEST_PATHS_BUILD)/bad_async_port.log; \
+	grep -q '^reset ports: apb_rst_n -> AO22x2_ASAP7_75t_R u_apb_bypass .*: independent of reset: pass$$' $$log && \
+	grep -qx 'FAIL reset ports: core_rst_n: reaches DFFASRHQNx1_ASAP7_75t_R u_core_reset_sync.stage1$$_DFF_PN0_/RESETN | dma_tready comes from AND2x2_ASAP7_75t_R ready_port_gate/Y' $$log && \
+	echo "test paths: the asynchronous clear and the gated dma_tready failed the reset ports alone, as expected"
 
 # Statement that the reader does not know, added to a copy of a good netlist
 test-test-paths-unparsed:
