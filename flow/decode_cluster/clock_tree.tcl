@@ -46,6 +46,23 @@ foreach net [$block getNets] {
 }
 puts "clock tree: $mended clock nets given a buffer"
 
+# Clock the filter links' output flops one buffer later
+# The partitions' registers, which flat timing counts in the mean arrival, are clocked up to 70 ps
+# after these flops at FF, so the filter outputs read 7 ps less hold there than the top alone. A
+# buffer ahead of each output gate corrects that without hold buffers at the south pins.
+set delayed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^gen_link\\?\[[0-9]+\\?\]\.u_filter_link\.u_out_gate\.u_icg$} [$inst getName]]} continue
+  set clock_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+  insert_buffer -load_pins $clock_pin -buffer_cell $output_clock_delay \
+    -buffer_name output_clock_delay -net_name output_clock_delayed
+  incr delayed
+}
+if {$delayed != 8} {
+  error "clock tree: found $delayed filter output gates, not 8"
+}
+puts "clock tree: $delayed filter output gates clocked one $output_clock_delay later"
+
 # Legalize the tree buffers
 detailed_placement
 check_placement -verbose

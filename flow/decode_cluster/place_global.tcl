@@ -239,8 +239,10 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "OUTPUT"} {
     # Drive an output port from a buffer of its own, because a buffer after the net's driver
     # would still share its output net with the gates
+    # Keep the port's name on the net at the pin, where the checks look for it
     set name "port_buffer_out_$port_buffers"
-    set buffered [odb::dbNet_create $block "port_buffered_out_$port_buffers"]
+    $net rename "port_buffered_out_$port_buffers"
+    set buffered [odb::dbNet_create $block [$bterm getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
     $bterm disconnect
     $bterm connect $buffered

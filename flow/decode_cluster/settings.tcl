@@ -133,6 +133,7 @@ set timing_corners {SS FF}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40
+set output_clock_delay BUFx2_ASAP7_75t_L
 
 # Repair
 # The hold margin covers the few ps that flat timing reads worse than the
@@ -152,10 +153,11 @@ set route_hold_floor -5
 set route_time_limit 2400
 
 # Congested places that detailed routing may start with
-# About 40 to 65 places of one or two tracks over stay in the channel east of
-# the crossing at the dispatcher's corner, where the links to the east
-# columns pass. The detailed router's own report then decides.
-set route_overflow_limit 80
+# About 50 to 80 places of one or two tracks over stay in the channel east of the crossing at the
+# dispatcher's corner, where the links to the east columns pass, and up to 50 more in the south
+# strip after the hold repair. From 103 such places the detailed router finished clean (run T9),
+# so its own report decides from there.
+set route_overflow_limit 120
 
 # Fill
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
