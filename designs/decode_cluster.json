@@ -13,7 +13,7 @@
     "files": ["tb/decode_cluster_tb.sv"],
     "inc": [],
     "data": ["tests/cases/*.hex"],
-    "seconds": 35,
+    "seconds": 37,
     "plusargs": [
       "+test=workload",
       "+test=mixed",
@@ -22,7 +22,10 @@
       "+test=apb_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+3",
       "+test=apb",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=reset_edges +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_status +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_ctrl +verilator+rand+reset+2 +verilator+seed+6"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,6 +7,7 @@ import random
 import sys
 from pathlib import Path
 
+import cluster_reset
 import pdc_model as model
 from pdc_model import PLAIN, DICTIONARY, HYBRID, HYBRID_DICT, DELTA
 
@@ -1012,6 +1013,33 @@ def case_cluster_lookahead(rng, pages=4):
     return streams, model.interleave_round_robin(queues)
 
 
+def case_cluster_reset(rng):
+    """A few short pages on every decoder, one of them malformed, so that a
+    stream completes within about a hundred cycles and leaves every counter
+    and error code nonzero."""
+    faults = [
+        (lambda: raw_page(5, 8, 4, bytes(4), note="kind 5"), model.ERR_KIND),
+        (lambda: raw_page(PLAIN, 65, 4, bytes(40), note="PLAIN width 65"), model.ERR_WIDTH),
+        (lambda: raw_page(PLAIN, 8, 0, bytes(4), note="PLAIN count 0"), model.ERR_COUNT),
+    ]
+    streams = []
+    queues = []
+    for d in range(DECODERS):
+        stream = Stream()
+        width = rng.randint(8, 24)
+        stream.plain(random_values(rng, rng.randint(20, 60), width), width)
+        width = rng.randint(8, 16)
+        count = rng.randint(20, 40)
+        stream.hybrid(mixed_runs(rng, count, width), width, count)
+        build, code = faults[d % len(faults)]
+        stream.malformed(build(), code)
+        width = rng.randint(8, 24)
+        stream.plain(random_values(rng, rng.randint(5, 30), width), width)
+        streams.append(stream)
+        queues.append([b for page in stream.pages for b in model.page_beats(page.link_words(), d)])
+    return streams, model.interleave_round_robin(queues)
+
+
 # Main
 
 PARTITION_CASES = {
@@ -1031,6 +1059,7 @@ CLUSTER_CASES = {
     "cluster_short": (case_cluster_short, 203),
     "cluster_paced": (case_cluster_paced, 204),
     "cluster_lookahead": (case_cluster_lookahead, 205),
+    "cluster_reset": (case_cluster_reset, 206),
 }
 
 
@@ -1042,6 +1071,8 @@ def write_case(out, name):
         build, seed = CLUSTER_CASES[name]
         streams, beats = build(random.Random(seed))
         write_cluster(out, name, streams, beats)
+        if name == "cluster_reset":
+            write_hex(out / f"{name}.timing.hex", cluster_reset.timing_words(), 8)
 
 
 def main():

@@ -6,6 +6,7 @@ import random
 import sys
 from pathlib import Path
 
+import cluster_reset
 import pdc_model as model
 import gen_cases
 from pdc_model import PLAIN, DICTIONARY, HYBRID, HYBRID_DICT, DELTA
@@ -196,6 +197,25 @@ def check_dispatcher(checker, rng):
     checker.expect(all(b.keep == (1 << 64) - 1 for b in beats if not b.last), "full keep before the last beat")
 
 
+# Reset latencies of the interface specification's table, written out rather than computed
+RESET_TABLE = {
+    "core": {"port_low_after": 5, "enter": 6, "leave": 6, "port_high_after": 6},
+    "apb": {"port_low_after": 3, "enter": 4, "leave": 4, "port_high_after": 4},
+}
+
+
+def check_reset_timing(checker):
+    checker.expect(cluster_reset.latencies(cluster_reset.CORE_TAPS) == RESET_TABLE["core"], "core reset latencies")
+    checker.expect(cluster_reset.latencies(cluster_reset.APB_TAPS) == RESET_TABLE["apb"], "APB reset latencies")
+
+    # A pulse of the minimum length holds the registers in reset for as many edges
+    pins = [1] * 10 + [0] * cluster_reset.CORE_MIN["core_clk"] + [1] * 10
+    in_reset = [r for r, _port in cluster_reset.trace(cluster_reset.CORE_TAPS, pins)]
+    checker.expect(sum(in_reset) == cluster_reset.CORE_MIN["core_clk"], "core reset pulse length kept")
+    ports = [p for _r, p in cluster_reset.trace(cluster_reset.CORE_TAPS, pins)]
+    checker.expect(all(not p for r, p in zip(in_reset, ports) if r), "port low on every edge in reset")
+
+
 def run_all(seed=7):
     checker = Checker()
     rng = random.Random(seed)
@@ -204,6 +224,7 @@ def run_all(seed=7):
     check_delta_widths(checker, rng)
     check_malformed(checker)
     check_dispatcher(checker, rng)
+    check_reset_timing(checker)
     return checker
 
 
@@ -279,6 +300,13 @@ def check_case_files(checker):
 # Break one helper at a time and require the checks to notice, so that the
 # encoder and decoder cannot hide a shared mistake.
 
+def broken_reset_edge(domain, pin):
+    in_reset = not domain.path.tap(domain.taps)
+    domain.port = int(domain.path.tap(domain.taps))
+    domain.path.edge(pin)
+    return in_reset, domain.port
+
+
 def seeded_bugs():
     def msb_first_put(self, value, width):
         for k in reversed(range(width)):
@@ -312,6 +340,8 @@ def seeded_bugs():
          lambda value, length=None: original_uleb((abs(model.to_signed(value)) << 1), length)),
         ("group size from 64 bits", model, "group_size",
          lambda width, row_lanes: original_group_size(width, row_lanes) if width < 33 else 1 + 64 // width),
+        ("reset port cleared from the registers' own tap", cluster_reset.Domain, "edge",
+         lambda self, pin: broken_reset_edge(self, pin)),
     ]
 
 

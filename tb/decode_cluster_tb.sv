@@ -21,10 +21,29 @@ module decode_cluster_tb;
   localparam real PACED_SHARE = 0.99;
   localparam int SNAPSHOT_SKEW = 2;
   localparam real APB_PERIOD_NS = 10.0;
+  // Drive APB a little after the edge, because the simulator makes a task's nonblocking writes at once
+  // and a flop that reads the inputs straight could take the new values on the same edge
+  localparam real APB_DRIVE_SKEW_NS = 0.2;
 
-  // Core reset releases on edge 5 after the rise, so the first beat moves on edge 6
-  localparam int CORE_LEAVE_EDGE = 2 + RESET_PIPE_STAGES;
-  localparam int FIRST_TAKE_EDGE = CORE_LEAVE_EDGE + 1;
+  // Reset latencies and minimum lengths
+  // Edges count from the first that samples the pin's change. The values are read from the model's timing file before the first edge.
+  localparam int PIN_HISTORY = 12;
+  localparam int TIMING_LINES = 14;
+  int CORE_PORTS_LOW_AFTER = 5;
+  int CORE_ENTER_EDGE = 6;
+  int CORE_LEAVE_EDGE = 6;
+  int CORE_PORTS_HIGH_AFTER = 6;
+  int FIRST_TAKE_EDGE = 7;
+  int APB_READY_LOW_AFTER = 3;
+  int APB_ENTER_EDGE = 4;
+  int APB_LEAVE_EDGE = 4;
+  int APB_READY_HIGH_AFTER = 4;
+  int APB_FIRST_DONE_EDGE = 5;
+  int CORE_MIN_CORE_CYCLES = 8;
+  int CORE_MIN_APB_CYCLES = 4;
+  int APB_MIN_APB_CYCLES = 4;
+  int APB_MIN_CORE_CYCLES = 8;
+  logic [31:0] timing_words [TIMING_LINES + 1];
 
   // Register map
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -132,6 +151,8 @@ module decode_cluster_tb;
   string case_dir = "tests/cases";
   string case_name = "";
   string test_name = "";
+  string start_order = "both";
+  logic [31:0] start_data;
   int seed = 1;
 
   // DMA sender
@@ -162,11 +183,20 @@ module decode_cluster_tb;
   logic [DECODERS-1:0] ready_held_low = '0;
   int held = 3;
 
-  // Core reset tracking
+  // Reset pins as each domain's own edges sampled them, newest first
+  bit core_pin_history [PIN_HISTORY];
+  bit apb_pin_history [PIN_HISTORY];
+  int core_samples = 0;
+  int apb_samples = 0;
+  bit core_reset_seen = 1'b0;
+  bit apb_reset_seen = 1'b0;
   int core_edges = 0;
-  bit core_quiet_grace = 1'b1;
+  int apb_edges = 0;
   bit first_take_pending = 1'b0;
   int first_takes = 0;
+  int lost_beats = 0;
+  realtime core_edge_time = -1.0;
+  realtime apb_edge_time = -1.0;
 
   // Run state
   int cycle = 0;
@@ -238,6 +268,44 @@ module decode_cluster_tb;
     if (lines != words + 1) begin
       fail_check($sformatf("%s has %0d lines, expected %0d words and the end line", path, lines, words));
     end
+  endtask
+
+  // Read the reset latencies and minimum lengths
+  task automatic load_timing();
+    string path;
+    path = {case_dir, "/cluster_reset.timing.hex"};
+    for (int i = 0; i <= TIMING_LINES; i++) begin
+      timing_words[i] = '0;
+    end
+    $readmemh(path, timing_words);
+    if (timing_words[TIMING_LINES] != 32'h8000_0000) begin
+      $display("ERROR %s: %s is missing or has no end line", test_name, path);
+      failures++;
+      end_run();
+    end
+    check_format(path, 8, TIMING_LINES);
+    for (int i = 0; i < TIMING_LINES; i++) begin
+      if (timing_words[i] == 0 || (i < 10 && timing_words[i] >= PIN_HISTORY)) begin
+        fail_check($sformatf("%s line %0d holds %0d", path, i + 1, timing_words[i]));
+      end
+    end
+    CORE_PORTS_LOW_AFTER = int'(timing_words[0]);
+    CORE_ENTER_EDGE = int'(timing_words[1]);
+    CORE_LEAVE_EDGE = int'(timing_words[2]);
+    CORE_PORTS_HIGH_AFTER = int'(timing_words[3]);
+    FIRST_TAKE_EDGE = int'(timing_words[4]);
+    APB_READY_LOW_AFTER = int'(timing_words[5]);
+    APB_ENTER_EDGE = int'(timing_words[6]);
+    APB_LEAVE_EDGE = int'(timing_words[7]);
+    APB_READY_HIGH_AFTER = int'(timing_words[8]);
+    APB_FIRST_DONE_EDGE = int'(timing_words[9]);
+    CORE_MIN_CORE_CYCLES = int'(timing_words[10]);
+    CORE_MIN_APB_CYCLES = int'(timing_words[11]);
+    APB_MIN_APB_CYCLES = int'(timing_words[12]);
+    APB_MIN_CORE_CYCLES = int'(timing_words[13]);
+    $display("%s: core ports low after edge %0d, core domain in reset from edge %0d to edge %0d, first beat on edge %0d; apb_pready low after edge %0d, register file in reset from edge %0d to edge %0d, first access on edge %0d",
+             test_name, CORE_PORTS_LOW_AFTER, CORE_ENTER_EDGE, CORE_LEAVE_EDGE, FIRST_TAKE_EDGE,
+             APB_READY_LOW_AFTER, APB_ENTER_EDGE, APB_LEAVE_EDGE, APB_FIRST_DONE_EDGE);
   endtask
 
   // Read one case and sort the filter words by link
@@ -471,6 +539,90 @@ module decode_cluster_tb;
     return words;
   endfunction
 
+  // Low pin sample within a span of past edges
+  function automatic bit core_low_within(input int newest, input int oldest);
+    bit low;
+    low = 1'b0;
+    for (int n = newest; n <= oldest; n++) begin
+      if (!core_pin_history[n]) low = 1'b1;
+    end
+    return low;
+  endfunction
+
+  function automatic bit apb_low_within(input int newest, input int oldest);
+    bit low;
+    low = 1'b0;
+    for (int n = newest; n <= oldest; n++) begin
+      if (!apb_pin_history[n]) low = 1'b1;
+    end
+    return low;
+  endfunction
+
+  // Levels due at this edge, as the previous edge set them
+  function automatic bit core_ports_held_low();
+    return core_low_within(CORE_PORTS_LOW_AFTER, CORE_PORTS_HIGH_AFTER);
+  endfunction
+
+  function automatic bit core_in_reset();
+    return core_low_within(CORE_ENTER_EDGE - 1, CORE_LEAVE_EDGE - 1);
+  endfunction
+
+  function automatic bit apb_ready_held_low();
+    return apb_low_within(APB_READY_LOW_AFTER, APB_READY_HIGH_AFTER);
+  endfunction
+
+  function automatic bit apb_in_reset();
+    return apb_low_within(APB_ENTER_EDGE - 1, APB_LEAVE_EDGE - 1);
+  endfunction
+
+  function automatic bit apb_was_in_reset();
+    return apb_low_within(APB_ENTER_EDGE, APB_LEAVE_EDGE);
+  endfunction
+
+  // Last edge of each clock
+  always @(posedge core_clk) core_edge_time = $realtime;
+  always @(posedge apb_clk) apb_edge_time = $realtime;
+
+  // Outputs move only on their own clock's edges
+  always @(dma_tready or filter_valid or filter_last or filter_keep) begin
+    if ($realtime > 0.0 && $realtime != core_edge_time) begin
+      fail_check($sformatf("core_clk output changed %.3f ns after the last core_clk edge (dma_tready %0b, filter_valid %02h)",
+                           $realtime - core_edge_time, dma_tready, filter_valid));
+    end
+  end
+
+  always @(apb_pready or apb_pslverr or apb_prdata or irq) begin
+    if ($realtime > 0.0 && $realtime != apb_edge_time) begin
+      fail_check($sformatf("apb_clk output changed %.3f ns after the last apb_clk edge (apb_pready %0b, irq %0b)",
+                           $realtime - apb_edge_time, apb_pready, irq));
+    end
+  end
+
+  // APB side of the reset checks
+  always @(posedge apb_clk) begin
+    if (!finished) begin
+      for (int n = PIN_HISTORY - 1; n > 0; n--) begin
+        apb_pin_history[n] = apb_pin_history[n - 1];
+      end
+      apb_pin_history[0] = apb_rst_n;
+      if (apb_samples < 1000) apb_samples++;
+      apb_edges = apb_rst_n ? (apb_edges < 1000 ? apb_edges + 1 : apb_edges) : 0;
+      if (apb_samples >= APB_ENTER_EDGE && apb_in_reset()) begin
+        apb_reset_seen = 1'b1;
+      end
+      if (apb_reset_seen) begin
+        if (apb_pready == apb_ready_held_low()) begin
+          fail_check($sformatf("apb_pready %0b at APB edge %0d after the reset pin's last change, expected %0b",
+                               apb_pready, apb_edges, !apb_ready_held_low()));
+        end
+        if (apb_in_reset() && apb_psel && apb_penable && apb_pready) begin
+          fail_check("APB access completed while the register file is in reset");
+        end
+        if (apb_was_in_reset() && irq) fail_check("irq high after an edge on which the register file was in reset");
+      end
+    end
+  end
+
   // Core clock loop
   always @(posedge core_clk) begin
     int beat;
@@ -478,18 +630,26 @@ module decode_cluster_tb;
     if (!finished) begin
       cycle++;
 
-      // Count edges since the core reset rose
+      // Sample the reset pin and count edges since it rose
+      for (int n = PIN_HISTORY - 1; n > 0; n--) begin
+        core_pin_history[n] = core_pin_history[n - 1];
+      end
+      core_pin_history[0] = core_rst_n;
+      if (core_samples < 1000) core_samples++;
       if (!core_rst_n) begin
         core_edges = 0;
       end else if (core_edges < 1000) begin
         core_edges++;
       end
+      if (core_samples >= CORE_ENTER_EDGE && core_in_reset()) begin
+        core_reset_seen = 1'b1;
+      end
 
-      // Quiet ports until the core domain has left reset
-      // A reset that is low from time zero acts only on the first edge, so the first two edges are not judged.
-      if ((!core_rst_n || core_edges <= CORE_LEAVE_EDGE) && !(core_quiet_grace && cycle <= 2)) begin
-        if (dma_tready) fail_check($sformatf("dma_tready high in core reset (edge %0d after the rise)", core_edges));
-        if (filter_valid != '0) fail_check($sformatf("filter_valid %02h in core reset (edge %0d after the rise)", filter_valid, core_edges));
+      // Ports held low by a core reset
+      if (core_reset_seen && core_ports_held_low()) begin
+        if (dma_tready) fail_check($sformatf("dma_tready high while the core reset holds it low (edge %0d after the rise)", core_edges));
+        if (filter_valid != '0) fail_check($sformatf("filter_valid %02h while the core reset holds it low (edge %0d after the rise)", filter_valid, core_edges));
+        if (core_in_reset() && dma_tvalid && dma_tready) fail_check("DMA beat taken while the core domain is in reset");
       end
 
       // First beat after a core reset
@@ -505,6 +665,7 @@ module decode_cluster_tb;
           $display("%s: cycle %0d, first beat after the core reset taken on edge %0d after the rise", test_name, cycle, core_edges);
         end
       end
+      if (!core_reset_seen) taken = 1'b0;
 
       // Beats taken
       if (taken) begin
@@ -530,7 +691,7 @@ module decode_cluster_tb;
       // Filter words
       cycle_base_values = total_values;
       for (int i = 0; i < DECODERS; i++) begin
-        if (filter_valid[i] && filter_ready[i]) begin
+        if (core_reset_seen && filter_valid[i] && filter_ready[i]) begin
           check_filter_word(i);
           progress_cycle = cycle;
         end
@@ -578,23 +739,16 @@ module decode_cluster_tb;
     end
   end
 
-  // Ports go quiet as soon as the core reset falls
-  always @(negedge core_rst_n) begin
-    #(0.1);
-    if (dma_tready) fail_check("dma_tready high just after core_rst_n fell");
-    if (filter_valid != '0) fail_check("filter_valid high just after core_rst_n fell");
-  end
-
-  // APB transfer
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
-                            output logic [31:0] read_data, output bit error, output int waits);
-    @(posedge apb_clk);
+  // APB transfer whose setup phase starts now
+  task automatic apb_access_here(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                 output logic [31:0] read_data, output bit error, output int waits);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
     apb_paddr <= address;
     apb_pwdata <= write_data;
     @(posedge apb_clk);
+    #(APB_DRIVE_SKEW_NS);
     apb_penable <= 1'b1;
     waits = 0;
     read_data = '0;
@@ -612,9 +766,17 @@ module decode_cluster_tb;
         break;
       end
     end
+    #(APB_DRIVE_SKEW_NS);
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     apb_pwrite <= 1'b0;
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, output int waits);
+    @(posedge apb_clk);
+    #(APB_DRIVE_SKEW_NS);
+    apb_access_here(write, address, write_data, read_data, error, waits);
   endtask
 
   // Register write that expects no wait state and no error
@@ -730,10 +892,14 @@ module decode_cluster_tb;
 
   // Wait for the end of a stream and its trailing words
   task automatic wait_for_stream(input string what);
+    wait_for_stream_tail(what, 200);
+  endtask
+
+  task automatic wait_for_stream_tail(input string what, input int tail);
     while (!stream_done()) begin
       @(posedge core_clk);
     end
-    repeat (200) @(posedge core_clk);
+    repeat (tail) @(posedge core_clk);
     if (filter_valid != '0) fail_check($sformatf("%s: filter_valid %02h after the last word", what, filter_valid));
     if (!stream_counted) begin
       for (int i = 0; i < DECODERS; i++) begin
@@ -786,31 +952,56 @@ module decode_cluster_tb;
     if (dma_position >= dma_count) fail_check("every beat taken before the middle of the traffic");
   endtask
 
-  // Core reset pulse, asserted and released between core edges
-  task automatic core_reset(input int low_cycles, input bit resume);
+  // Move off any clock edge before a reset pin changes
+  // A pin that changes in the same time step as an edge would race the synchronizer's first stage.
+  task automatic clear_of_edges();
+    real core_phase;
+    real apb_phase;
+    for (int tries = 0; tries < 4; tries++) begin
+      core_phase = $realtime - period_ns / 2.0;
+      core_phase = core_phase - period_ns * $floor(core_phase / period_ns);
+      apb_phase = $realtime - (0.35 + APB_PERIOD_NS / 2.0);
+      apb_phase = apb_phase - APB_PERIOD_NS * $floor(apb_phase / APB_PERIOD_NS);
+      if (core_phase > 0.02 && core_phase < period_ns - 0.02 && apb_phase > 0.02 && apb_phase < APB_PERIOD_NS - 0.02) break;
+      #(0.05);
+    end
+  endtask
+
+  // Core reset pulse whose fall and rise lie at fractions of a cycle after an edge
+  task automatic core_reset_at(input int low_cycles, input bit resume, input real fall_phase, input real rise_phase);
     @(posedge core_clk);
-    #(0.3 * period_ns);
+    #(fall_phase * period_ns);
+    clear_of_edges();
     core_rst_n = 1'b0;
-    dma_live = 1'b0;
     clear_due_counts();
     stream_counted = 1'b1;
-    repeat (low_cycles - 1) @(posedge core_clk);
-    #(0.8 * period_ns);
+
+    // Beats keep moving until dma_tready falls, and are lost with the rest of the state
+    repeat (CORE_PORTS_LOW_AFTER) @(posedge core_clk);
+    #(0.1 * period_ns);
+    dma_live = 1'b0;
+
+    // Hold the pin low for the whole length
+    repeat (low_cycles - CORE_PORTS_LOW_AFTER + (rise_phase < fall_phase ? 1 : 0)) @(posedge core_clk);
+    #(rise_phase * period_ns);
+    clear_of_edges();
     if (resume) begin
       begin_stream('1);
       dma_live = 1'b1;
       first_take_pending = 1'b1;
     end
-    @(posedge core_clk);
-    #(0.3 * period_ns);
     core_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset(input int low_cycles, input bit resume);
+    core_reset_at(low_cycles, resume, 0.3, 0.3);
   endtask
 
   // Minimum core reset, in whole core cycles
   function automatic int core_min_cycles();
     int cycles;
-    cycles = 8;
-    while (real'(cycles) * period_ns < 4.0 * APB_PERIOD_NS) begin
+    cycles = CORE_MIN_CORE_CYCLES;
+    while (real'(cycles) * period_ns < real'(CORE_MIN_APB_CYCLES) * APB_PERIOD_NS) begin
       cycles++;
     end
     return cycles;
@@ -819,28 +1010,43 @@ module decode_cluster_tb;
   // Minimum APB reset, in nanoseconds
   function automatic real apb_min_ns();
     real length;
-    length = 4.0 * APB_PERIOD_NS;
-    if (8.0 * period_ns > length) begin
-      length = 8.0 * period_ns;
+    length = real'(APB_MIN_APB_CYCLES) * APB_PERIOD_NS;
+    if (real'(APB_MIN_CORE_CYCLES) * period_ns > length) begin
+      length = real'(APB_MIN_CORE_CYCLES) * period_ns;
     end
     return length + 0.2;
   endfunction
 
-  // APB reset pulse, asserted and released between APB edges
-  task automatic apb_reset();
+  // APB reset pulse that falls some nanoseconds after an APB edge
+  task automatic apb_reset_at(input real fall_ns, input real length_ns);
     realtime fall;
+    logic irq_before;
     @(posedge apb_clk);
-    #(3.0);
+    #(fall_ns);
+    clear_of_edges();
+    irq_before = irq;
     apb_rst_n = 1'b0;
     fall = $realtime;
-    @(posedge apb_clk);
-    #(0.1);
-    if (irq) fail_check("irq high after the first APB edge in reset");
-    #(fall + apb_min_ns() - $realtime);
+
+    // irq keeps its level until the register file enters reset
+    for (int edge_number = 1; edge_number <= APB_ENTER_EDGE; edge_number++) begin
+      @(posedge apb_clk);
+      #(0.01);
+      if (apb_reset_seen && edge_number < APB_ENTER_EDGE && irq != irq_before) begin
+        fail_check($sformatf("irq changed to %0b after APB edge %0d of the reset", irq, edge_number));
+      end
+      if (edge_number == APB_ENTER_EDGE && irq) fail_check($sformatf("irq high after APB edge %0d of the reset", edge_number));
+    end
+    if ($realtime < fall + length_ns) #(fall + length_ns - $realtime);
+    clear_of_edges();
     apb_rst_n = 1'b1;
 
-    // Let the synchronizer release the APB domain
-    repeat (3) @(posedge apb_clk);
+    // Return after the edge on which the register file leaves reset
+    repeat (APB_LEAVE_EDGE) @(posedge apb_clk);
+  endtask
+
+  task automatic apb_reset();
+    apb_reset_at(3.0, apb_min_ns());
   endtask
 
   // Stream with some decoders disabled, then enabled
@@ -1135,33 +1341,51 @@ module decode_cluster_tb;
     beats_before = dma_position;
     $display("apb_reset: cycle %0d, APB reset of %.1f ns under a read", cycle, apb_min_ns());
 
-    // Reset under an access in progress
+    // Reset under an access in progress, which completes before the reset reaches the register file
     @(posedge apb_clk);
+    #(APB_DRIVE_SKEW_NS);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= 1'b0;
     apb_paddr <= ADDR_CTRL;
     #(3.0);
+    clear_of_edges();
     apb_rst_n = 1'b0;
     reset_start = $realtime;
     @(posedge apb_clk);
+    #(APB_DRIVE_SKEW_NS);
     apb_penable <= 1'b1;
+    @(posedge apb_clk);
+    if (!apb_pready || apb_prdata[7:0] != 8'hFF) begin
+      fail_check($sformatf("read on APB edge 2 of the reset: pready %0b, data %08h", apb_pready, apb_prdata));
+    end
+
+    // Offer another read, which must wait while the register file is in reset
+    #(APB_DRIVE_SKEW_NS);
+    apb_penable <= 1'b0;
+    @(posedge apb_clk);
+    #(APB_DRIVE_SKEW_NS);
+    apb_penable <= 1'b1;
+    waits = 0;
     while ($realtime < reset_start + apb_min_ns() - APB_PERIOD_NS) begin
       @(posedge apb_clk);
-      if (apb_pready) fail_check("apb_pready high in APB reset");
-      if (irq) fail_check("irq high in APB reset");
+      if (apb_pready) fail_check($sformatf("read in the APB reset completed on APB edge %0d", waits + 4));
+      waits++;
     end
 
     // Drop the access, release, and start another in the first cycle after
+    #(APB_DRIVE_SKEW_NS);
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     #(reset_start + apb_min_ns() - $realtime);
+    clear_of_edges();
     apb_rst_n = 1'b1;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
     apb_paddr = ADDR_IRQ_ENABLE;
     @(posedge apb_clk);
+    #(APB_DRIVE_SKEW_NS);
     apb_penable <= 1'b1;
     waits = 0;
     forever begin
@@ -1173,8 +1397,13 @@ module decode_cluster_tb;
         break;
       end
     end
+    if (waits != APB_FIRST_DONE_EDGE - 2) begin
+      fail_check($sformatf("access offered at the APB reset's release completed on APB edge %0d, expected %0d",
+                           waits + 2, APB_FIRST_DONE_EDGE));
+    end
     data = apb_prdata;
     error = apb_pslverr;
+    #(APB_DRIVE_SKEW_NS);
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     $display("apb_reset: cycle %0d, access after the reset completed with %0d wait states, data %08h", cycle, waits, data);
@@ -1305,6 +1534,8 @@ module decode_cluster_tb;
     logic [31:0] ctrl_value;
     int polls;
     int step;
+    int span;
+    realtime start;
     string reset_names [3];
     string transfer_names [2];
     reset_names = '{"core reset", "APB reset", "both resets"};
@@ -1335,12 +1566,20 @@ module decode_cluster_tb;
       check_counters("reset_min");
     end
 
-    // Reset in each cycle of a CTRL transfer and of a snapshot
-    step = 3;
+    // Reset falling in each cycle of a CTRL transfer and of a snapshot
     for (int reset_kind = 0; reset_kind < 2; reset_kind++) begin
       for (int transfer = 0; transfer < 2; transfer++) begin
+        start = $realtime;
+        if (transfer == 0) begin
+          apb_write(ADDR_CTRL, 32'hFF);
+        end else begin
+          apb_write(ADDR_SNAPSHOT, 32'h1);
+        end
+        wait_transfers_idle("reset_min");
+        span = int'(($realtime - start) / period_ns) + CORE_ENTER_EDGE;
+        step = reset_kind == 0 ? 1 : int'($ceil(APB_PERIOD_NS / period_ns));
         ctrl_value = 32'hFF;
-        for (int offset = 0; offset <= 130; offset += step) begin
+        for (int offset = 0; offset <= span; offset += step) begin
           if (transfer == 0) begin
             ctrl_value = (offset / step) % 2 ? 32'h3C : 32'hC3;
             apb_write(ADDR_CTRL, ctrl_value);
@@ -1354,12 +1593,13 @@ module decode_cluster_tb;
             apb_reset();
             ctrl_value = 32'hFF;
           end
-          wait_transfers_idle($sformatf("%s %0d ns into a %s transfer", reset_names[reset_kind], offset, transfer_names[transfer]));
+          wait_transfers_idle($sformatf("%s %0d core cycles into a %s transfer", reset_names[reset_kind], offset, transfer_names[transfer]));
           apb_expect(ADDR_CTRL, 32'h0000_00FF, ctrl_value, "CTRL after a reset in a transfer");
           apb_expect(ADDR_SNAPSHOT, 32'h0000_0001, 32'h0, "SNAPSHOT after a reset in a transfer");
           snapshot("snapshot after a reset in a transfer", polls);
         end
-        $display("reset_min: cycle %0d, %s at every %0d ns of a %s transfer", cycle, reset_names[reset_kind], step, transfer_names[transfer]);
+        $display("reset_min: cycle %0d, %s falling in each of %0d cycles of a %s transfer", cycle, reset_names[reset_kind],
+                 span / step + 1, transfer_names[transfer]);
 
         // Decoders follow the register after the last reset
         if (transfer == 0) begin
@@ -1369,6 +1609,282 @@ module decode_cluster_tb;
         end
       end
     end
+  endtask
+
+  // Release the APB reset with an access offered at once, which completes on the stated edge
+  task automatic apb_release_with_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                         output logic [31:0] read_data, input string what);
+    bit error;
+    int waits;
+    clear_of_edges();
+    apb_rst_n = 1'b1;
+    apb_access_here(write, address, write_data, read_data, error, waits);
+    if (error || waits != APB_FIRST_DONE_EDGE - 2) begin
+      fail_check($sformatf("%s: %s of %03h offered at the release completed on APB edge %0d (pslverr %0b), expected edge %0d",
+                           what, write ? "write" : "read", address, waits + 2, error, APB_FIRST_DONE_EDGE));
+    end
+  endtask
+
+  // Levels of dma_tready and the waiting filter words over the edges after core_rst_n falls
+  task automatic check_fall_levels(input logic [7:0] waiting, input string what);
+    @(negedge core_rst_n);
+    for (int edge_number = 1; edge_number <= CORE_PORTS_LOW_AFTER + 1; edge_number++) begin
+      @(posedge core_clk);
+      if (edge_number <= CORE_PORTS_LOW_AFTER) begin
+        if (!dma_tready || filter_valid != waiting) begin
+          fail_check($sformatf("%s: after edge %0d of the fall dma_tready %0b and filter_valid %02h, expected 1 and %02h",
+                               what, edge_number - 1, dma_tready, filter_valid, waiting));
+        end
+      end else if (dma_tready || filter_valid != '0) begin
+        fail_check($sformatf("%s: after edge %0d of the fall dma_tready %0b and filter_valid %02h, expected both low",
+                             what, edge_number - 1, dma_tready, filter_valid));
+      end
+    end
+  endtask
+
+  // Resets at many phases of both clocks, with the ports checked on every edge around them
+  task automatic run_reset_edges();
+    real phases [10];
+    real apb_offsets [10];
+    logic [31:0] data;
+    logic [7:0] waiting;
+    int beats_before;
+    for (int i = 0; i < 10; i++) begin
+      phases[i] = 0.05 + 0.1 * i;
+      apb_offsets[i] = 0.45 + 0.95 * i;
+    end
+
+    // Clear IRQ_STATUS unread after the first stream, because it ran across the APB reset, which forgets the errors before its end
+    wait_for_stream("reset_edges");
+    apb_write(ADDR_IRQ_STATUS, 32'hFF);
+    check_idle("reset_edges", 8'h00);
+    check_counters("reset_edges");
+
+    // Idle DMA link and a word waiting on every filter link, then a core reset
+    for (int i = 0; i < 10; i++) begin
+      ready_held_low = '1;
+      stall_allowed = 1'b1;
+      begin_stream('1);
+      dma_live = 1'b1;
+      while (dma_position < dma_count) @(posedge core_clk);
+      repeat (60) @(posedge core_clk);
+      waiting = filter_valid;
+      if (waiting != '1) fail_check($sformatf("reset_edges: filter_valid %02h with every link held", waiting));
+      fork
+        core_reset_at(core_min_cycles(), 1'b1, phases[i], phases[9 - i]);
+        check_fall_levels(waiting, $sformatf("reset_edges fall at %.2f of a cycle", phases[i]));
+      join
+      ready_held_low = '0;
+      stall_allowed = 1'b0;
+      progress_cycle = cycle;
+      wait_for_stream_tail("reset_edges", 20);
+    end
+    $display("reset_edges: cycle %0d, core resets falling and rising at 10 phases of core_clk, ports held to the fifth edge", cycle);
+
+    // APB resets at ten offsets under traffic, each released with an access
+    ready_random = 1'b1;
+    dma_gaps = 1'b1;
+    begin_stream('1);
+    dma_live = 1'b1;
+    for (int j = 0; j < 10; j++) begin
+      beats_before = dma_position;
+      @(posedge apb_clk);
+      #(apb_offsets[j]);
+      clear_of_edges();
+      apb_rst_n = 1'b0;
+      #(apb_min_ns() + 0.37 * j);
+      if (j % 2 == 0) begin
+        apb_release_with_access(1'b1, ADDR_IRQ_ENABLE, 32'(8'h11 * (j + 1)), data, "reset_edges");
+        apb_expect(ADDR_IRQ_ENABLE, 32'h0000_00FF, 32'(8'h11 * (j + 1)), "IRQ_ENABLE written at an APB reset's release");
+        apb_write(ADDR_IRQ_ENABLE, 32'h0);
+      end else begin
+        apb_release_with_access(1'b0, ADDR_CTRL, 32'h0, data, "reset_edges");
+        if (data[7:0] != 8'hFF) fail_check($sformatf("reset_edges: CTRL reads %02h at an APB reset's release", data[7:0]));
+      end
+      if (dma_position == beats_before && dma_position < dma_count) fail_check("reset_edges: no beat taken across an APB reset");
+      if (dma_position >= dma_count) begin
+        wait_for_stream_tail("reset_edges", 20);
+        begin_stream('1);
+        dma_live = 1'b1;
+      end
+    end
+    wait_for_stream_tail("reset_edges", 20);
+    $display("reset_edges: cycle %0d, APB resets at 10 offsets released under an access", cycle);
+
+    // Core resets in mid-traffic, with an APB read on the edge on which the core domain leaves reset
+    for (int i = 0; i < 10; i++) begin
+      begin_stream('1);
+      dma_live = 1'b1;
+      repeat (15 + 3 * i) @(posedge core_clk);
+      core_reset_at(core_min_cycles(), 1'b1, phases[(i + 3) % 10], phases[i]);
+      wait (core_edges == CORE_LEAVE_EDGE);
+      apb_read(ADDR_STATUS, data);
+      wait_for_stream_tail("reset_edges", 20);
+    end
+    ready_random = 1'b0;
+    dma_gaps = 1'b0;
+    wait_for_stream("reset_edges");
+    check_idle("reset_edges", error_mask());
+    check_counters("reset_edges");
+  endtask
+
+  // Core reset against the capture of the snapshot words
+  // Every copy of one snapshot comes from one core edge, so with the counters at rest the copies read after a
+  // reset near the capture must all hold the old counts or all read 0.
+  task automatic run_reset_status();
+    logic [31:0] old_codes;
+    logic [31:0] data;
+    logic [31:0] expected [4];
+    logic [31:0] got [4];
+    int polls;
+    int span;
+    int decoder;
+    int old_reads;
+    int zero_reads;
+    realtime start;
+    event snapshot_written;
+    wait_for_stream("reset_status");
+    check_idle("reset_status", error_mask());
+    check_counters("reset_status");
+    apb_read(ADDR_ERROR_CODE, old_codes);
+    if (old_codes == '0) fail_check("reset_status: the case leaves ERROR_CODE at 0");
+
+    // Length of a snapshot transfer in core cycles
+    start = $realtime;
+    snapshot("reset_status", polls);
+    span = int'(($realtime - start) / period_ns);
+    $display("reset_status: cycle %0d, snapshot transfer done within %0d core cycles, sweeping a core reset from %0d cycles before it",
+             cycle, span, CORE_ENTER_EDGE + 4);
+
+    old_reads = 0;
+    zero_reads = 0;
+    for (int offset = -(CORE_ENTER_EDGE + 4); offset <= span; offset++) begin
+      decoder = (offset + 64) % DECODERS;
+      begin_stream('1);
+      dma_live = 1'b1;
+      wait_for_stream_tail("reset_status", 20);
+      expected[0] = 32'(due_pages[decoder]);
+      expected[1] = 32'(due_values[decoder]);
+      expected[2] = 32'(due_errors[decoder]);
+      expected[3] = old_codes;
+      fork
+        begin
+          if (offset >= 0) begin
+            @(snapshot_written);
+            repeat (offset) @(posedge core_clk);
+          end
+          core_reset_at(core_min_cycles(), 1'b0, 0.1 + 0.08 * ((offset + 64) % 10), 0.5);
+        end
+        begin
+          if (offset < 0) repeat (-offset) @(posedge core_clk);
+          apb_write(ADDR_SNAPSHOT, 32'h1);
+          -> snapshot_written;
+          polls = 0;
+          apb_read(ADDR_SNAPSHOT, data);
+          while (data[0] && polls < POLL_LIMIT) begin
+            apb_read(ADDR_SNAPSHOT, data);
+            polls++;
+          end
+          if (data[0]) fail_check($sformatf("reset_status: snapshot not taken with a core reset %0d cycles after it", offset));
+          for (int k = 0; k < 3; k++) begin
+            apb_read(ADDR_COUNTERS + 12'(16 * decoder + 4 * k), got[k]);
+          end
+          apb_read(ADDR_ERROR_CODE, got[3]);
+        end
+      join
+      if (got[0] == expected[0] && got[1] == expected[1] && got[2] == expected[2] && got[3] == expected[3]) begin
+        old_reads++;
+      end else if (got[0] == '0 && got[1] == '0 && got[2] == '0 && got[3] == '0) begin
+        zero_reads++;
+      end else begin
+        fail_check($sformatf("reset_status: core reset %0d cycles after the snapshot, decoder %0d reads PAGES %0d VALUES %0d ERRORS %0d ERROR_CODE %08h, expected %0d %0d %0d %08h or all 0",
+                             offset, decoder, got[0], got[1], got[2], got[3], expected[0], expected[1], expected[2], expected[3]));
+      end
+
+      // Copy kept until the next snapshot
+      wait (core_edges > CORE_LEAVE_EDGE);
+      apb_expect(ADDR_COUNTERS + 12'(16 * decoder + 4), 32'hFFFF_FFFF, got[1], "reset_status: VALUES copy after the reset");
+      wait_transfers_idle("reset_status");
+    end
+    $display("reset_status: cycle %0d, %0d snapshots read the old counts and %0d read 0", cycle, old_reads, zero_reads);
+    if (old_reads == 0 || zero_reads == 0) fail_check("reset_status: the sweep did not reach both outcomes");
+    check_counters_zero("reset_status", POLL_LIMIT);
+    begin_stream('1);
+    dma_live = 1'b1;
+    wait_for_stream("reset_status");
+    check_idle("reset_status", error_mask());
+    check_counters("reset_status");
+  endtask
+
+  // Decoders follow CTRL within 10 APB cycles of the edge on which the reset's domain leaves reset
+  task automatic run_reset_ctrl();
+    logic [31:0] data;
+    logic [7:0] enabled;
+    int words;
+    wait_for_stream("reset_ctrl");
+    check_idle("reset_ctrl", error_mask());
+    check_counters("reset_ctrl");
+
+    // Core reset alone
+    enabled = 8'h5A;
+    apb_write(ADDR_CTRL, {24'h0, enabled});
+    wait_transfers_idle("reset_ctrl");
+    $display("reset_ctrl: cycle %0d, core reset with CTRL %02h", cycle, enabled);
+    core_reset(core_min_cycles(), 1'b0);
+    wait (core_edges == CORE_LEAVE_EDGE);
+    repeat (10) @(posedge apb_clk);
+    apb_expect(ADDR_CTRL, 32'h0000_00FF, {24'h0, enabled}, "reset_ctrl: CTRL after a core reset");
+    check_enables(enabled, "reset_ctrl");
+    check_idle("reset_ctrl", error_mask());
+    check_counters("reset_ctrl");
+
+    // APB reset alone, decoders keeping their enables
+    enabled = 8'h0F;
+    apb_write(ADDR_CTRL, {24'h0, enabled});
+    wait_transfers_idle("reset_ctrl");
+    $display("reset_ctrl: cycle %0d, APB reset with CTRL %02h and the other decoders holding pages", cycle, enabled);
+    dma_live = 1'b0;
+    @(posedge core_clk);
+    begin_stream(enabled);
+    dma_live = 1'b1;
+    stall_allowed = 1'b1;
+    while (!(words_on(enabled) >= expect_words_on(enabled) && (dma_position >= dma_count || cycle - progress_cycle > 400))) begin
+      @(posedge core_clk);
+    end
+    repeat (100) @(posedge core_clk);
+    apb_read(ADDR_STATUS, data);
+    if (data[7:0] != ~enabled) fail_check($sformatf("reset_ctrl: STATUS busy %02h with decoders %02h enabled", data[7:0], enabled));
+    fork
+      apb_reset();
+      begin
+        wait (!apb_rst_n);
+        wait (apb_rst_n);
+        wait (apb_edges == APB_LEAVE_EDGE);
+        words = words_on(~enabled);
+        if (words != 0) fail_check($sformatf("reset_ctrl: %0d words on disabled links before the APB domain left reset", words));
+      end
+    join
+    apb_expect(ADDR_CTRL, 32'h0000_00FF, 32'hFF, "reset_ctrl: CTRL after an APB reset");
+    stall_allowed = 1'b0;
+    progress_cycle = cycle;
+    wait_for_stream("reset_ctrl");
+    check_idle("reset_ctrl", error_mask() & ~enabled);
+    check_counters("reset_ctrl");
+
+    // Both resets at their minimum length with CTRL written just before
+    apb_write(ADDR_CTRL, 32'h33);
+    fork
+      core_reset(core_min_cycles(), 1'b0);
+      apb_reset();
+    join
+    wait (core_edges > CORE_LEAVE_EDGE);
+    repeat (10) @(posedge apb_clk);
+    apb_expect(ADDR_CTRL, 32'h0000_00FF, 32'hFF, "reset_ctrl: CTRL after both resets");
+    begin_stream('1);
+    dma_live = 1'b1;
+    wait_for_stream("reset_ctrl");
+    check_idle("reset_ctrl", error_mask());
+    check_counters("reset_ctrl");
   endtask
 
   // Runs
@@ -1394,8 +1910,22 @@ module decode_cluster_tb;
       case_name = "cluster_mixed";
     end else if (test_name == "reset_min") begin
       case_name = "cluster_short";
+    end else if (test_name == "reset_edges" || test_name == "reset_status" || test_name == "reset_ctrl") begin
+      case_name = "cluster_reset";
     end
     void'($value$plusargs("case=%s", case_name));
+    load_timing();
+    start_order = "both";
+    if (test_name == "reset_edges") begin
+      start_order = "core";
+    end else if (test_name == "reset_status") begin
+      start_order = "apb";
+    end
+    void'($value$plusargs("start=%s", start_order));
+    for (int n = 0; n < PIN_HISTORY; n++) begin
+      core_pin_history[n] = 1'b1;
+      apb_pin_history[n] = 1'b1;
+    end
     if (test_name == "mixed") begin
       dma_gaps = 1'b1;
       ready_random = 1'b1;
@@ -1415,17 +1945,32 @@ module decode_cluster_tb;
     $display("FIGURE row_lanes %0d", DECODERS * ROW_LANES);
     load_case(case_name);
 
-    // Both resets from the start, the first beat offered at once
+    // Resets from the start, together or one after the other
+    // The domain whose pin starts high runs from its random state until its own reset, so its outputs are not judged before then.
     begin_stream('1);
-    dma_live = test_name != "apb";
+    if (start_order == "apb") core_rst_n = 1'b1;
+    if (start_order == "core") apb_rst_n = 1'b1;
+    dma_live = test_name != "apb" && start_order != "apb";
     first_take_pending = dma_live;
     #(apb_min_ns());
     @(posedge core_clk);
     #(0.3 * period_ns);
-    core_rst_n = 1'b1;
-    apb_rst_n = 1'b1;
-    core_quiet_grace = 1'b0;
-    repeat (4) @(posedge apb_clk);
+    if (start_order == "apb") begin
+      apb_release_with_access(1'b0, ADDR_CTRL, 32'h0, start_data, "APB reset from the start");
+      if (start_data[7:0] != 8'hFF) fail_check($sformatf("CTRL reads %02h after the first APB reset", start_data[7:0]));
+      $display("%s: cycle %0d, APB reset alone from the power-up state, then a core reset alone", test_name, cycle);
+      core_reset(core_min_cycles(), 1'b1);
+      wait (core_edges > FIRST_TAKE_EDGE);
+    end else if (start_order == "core") begin
+      core_rst_n = 1'b1;
+      wait (core_edges > FIRST_TAKE_EDGE);
+      $display("%s: cycle %0d, core reset alone from the power-up state, then an APB reset alone", test_name, cycle);
+      apb_reset();
+    end else begin
+      core_rst_n = 1'b1;
+      apb_rst_n = 1'b1;
+      repeat (APB_LEAVE_EDGE) @(posedge apb_clk);
+    end
 
     if (test_name == "workload") begin
       run_workload();
@@ -1441,6 +1986,12 @@ module decode_cluster_tb;
       run_reset_min();
     end else if (test_name == "apb") begin
       run_apb();
+    end else if (test_name == "reset_edges") begin
+      run_reset_edges();
+    end else if (test_name == "reset_status") begin
+      run_reset_status();
+    end else if (test_name == "reset_ctrl") begin
+      run_reset_ctrl();
     end else begin
       fail_check($sformatf("unknown test %s", test_name));
     end
