@@ -154,10 +154,10 @@ set route_time_limit 2400
 
 # Congested places that detailed routing may start with
 # About 50 to 80 places of one or two tracks over stay in the channel east of the crossing at the
-# dispatcher's corner, where the links to the east columns pass, and up to 50 more in the south
-# strip after the hold repair. From 103 such places the detailed router finished clean (run T9),
-# so its own report decides from there.
-set route_overflow_limit 120
+# dispatcher's corner, where the links to the east columns pass, and 50 to 70 more in the south
+# strip after the hold repair on the global routes. From 103 such places the detailed router
+# finished clean (run T9), so its own report decides from there.
+set route_overflow_limit 150
 
 # Fill
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
