@@ -131,11 +131,26 @@ Second reading of the plan
      - high
      - None needed. Every group passes the gather's queue and serializer in issue order (C1), so a later group waits behind the conflicting ones. In the directed case 51 value groups, 48 dictionary write groups and 4 error words entered the gather while a conflicting group was served, and every lane word arrived in order with its value.
      - Partition bench ``hazards``, case ``overtake`` (passes).
+   * - S3
+     - ``core_rst_n`` falling at an arbitrary time drove ``dma_tready`` and ``filter_valid`` low through the synchronizer's clear and a gate after their flops, so both ports changed between clock edges, inside the neighbours' setup window.
+     - high
+     - Reset assertion is synchronized as well as release (H1 to H9 below): both ports come straight from flops, cleared from the core reset pipeline's second tap.
+     - Cluster bench ``reset_edges``: the ports and the APB outputs may change only at their clock's edges, with the reset pins driven at many phases (passes). Test-path check: the ports come from flops.
+   * - S4
+     - A core reset falling while the APB side copies a status word: the snapshot registers' gates opened in reset, so the copies changed within the APB flops' setup window, one edge before the APB side saw the core in reset.
+     - high
+     - The snapshot words and the APB-side CTRL word are held, not reset, and their gates open only on a capture. Only the strobes are reset.
+     - Cluster bench ``reset_status``: a core reset at every offset of a snapshot transfer reads all old counts or all zeros (both seen, passes). RTL assertion: the snapshot words change only on a capture.
    * - S5
      - The last 124-bit group of a 31-bit run starts in word k, and a run header at byte 15 of word k+1 puts the next run in word k+2, so the aligner must move its window by two words at once. DELTA block headers of 2 to 26 bytes at every byte of a word give the same.
      - medium
      - None needed. Every such boundary decodes correctly. With late lane credits the window moves by two words at once 102 times and by three words 9 times. At full rate the header is not yet decoded when a short segment ends, and the window then moves one word at a time.
      - Partition bench ``hazards``, case ``window_jump``, at full rate and with late lane credits (passes). The bench checks lane order and values only, so it does not show by itself that a move of two words took place.
+   * - S6
+     - An APB reset while the CTRL request is up forced the CTRL word to its reset value while the core side still sampled it; after a core reset the decoders ran on enables of 0xFF until the CTRL word was sent again.
+     - medium
+     - The CTRL word has no reset and loads only when a transfer starts; the decoders' enables reset to 0 and follow the first transfer after a core reset, within 10 ``apb_clk`` cycles.
+     - Cluster bench ``reset_ctrl`` (passes); RTL assertions on the CTRL word and the enables.
 
 Review of the changes
 ---------------------
@@ -232,12 +247,12 @@ The changes that the first sign-off run of the routed top called for (run record
      - ``dma_tready`` and ``filter_valid`` are the ready and valid flops gated by the synchronized core reset, so ``core_rst_n`` reaches them through the synchronizer's clear. With a 10 ns bound on the reset's other paths, a delay of 8 to 9.65 ns passes, and ``dma_tready`` could stay high through a whole reset of the shortest length.
      - high
      - ``core_rst_n`` keeps a 1 ns bound to both port groups, in the flow's constraints too. The timer does not trace the clear arc, so the bound holds the bypass gate's term, which drives the same wires.
-     - Open: the T8 sign-off run reads -0.61 ns on this bound (base), and the bounds of 4 and 10 ns on the other reset paths break the specification's 1 ns limit on ``set_max_delay``.
+     - Superseded by the synchronous resets (S3): no reset pin reaches a port, and every bound is 1 ns. The T8 sign-off run had read -0.61 ns on this bound (base).
    * - G2
      - The test-path check stops at the clear pins and takes the synchronizer's output as a free input, so it passes a netlist in which ``dma_tready`` follows ``core_rst_n`` within 166 ps.
      - high
      - No exception rests on that half of the check any more: the reset bounds follow the reset lengths of the interface specification. The check's reset half shows only that the bypass gate does not depend on the reset while ``test_mode`` is 0. It does not follow the cleared flops' outputs, and this weakness is not mended.
-     - Listed as a weakness.
+     - Superseded by the synchronous resets (S3): the check now proves that each reset pin reaches only its synchronizer's first stage and gates that ignore it with ``test_mode`` at 0, and that the handshake ports come from flops.
    * - G3
      - The bump rows rest on an alignment that the integration notes did not ask for. A grid 20 um further north puts the VSS row 50 um from the south edge, farther than in T7, which failed.
      - medium
@@ -246,3 +261,64 @@ The changes that the first sign-off run of the routed top called for (run record
 
 The review found sound: the shift-clock multicycles on the scan ports put the hold check back on the launch edge, no scan output shares a net with a functional output, and the scan inputs reach only scan inputs of flops and partitions; the shift mode's 10 ns crossing bound and its dropped removal check on the synchronizers' clears; the M8 and M9 straps keep 1.1 um between rails against 1.0 um of wide-metal spacing; every bump lies inside the narrow outline and off the notch; the port buffers keep every pin in place and come from the same netlist in both revisions. It also noted that the feed-drop check's figures on T6 were over the top's share on VSS, and that it assumes the partition's own analysis covers its M6 pins from the top's M7 connections down.
 
+Review of the change to synchronous reset assertion
+---------------------------------------------------
+
+The change that synchronizes each reset for its assertion as well as its release (S3) was reviewed in the same way, by one reviewer who had the requirements, the plan with its interface specification, and the change. The review counted each reset's edges through the synchronizers and pipelines, the CTRL and snapshot handshakes in every phase, and the port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 30 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - An APB read whose setup phase meets the edge on which the register file leaves reset completes with data loaded in reset.
+     - high
+     - ``apb_pready`` is low while either APB tap is low, and ``apb_prdata`` and ``apb_pslverr`` are loaded on every access-phase edge while it is low.
+     - Cluster bench ``apb_reset`` and ``reset_edges`` (accesses offered at the release complete on edge 5); RTL assertions.
+   * - H2
+     - Clearing an error toggle in a core reset, or holding its synchronizer in an APB reset, sets a false IRQ_STATUS bit.
+     - high
+     - The toggle synchronizers are not reset; toggle changes are ignored while the APB side sees the core domain in reset, and for two edges after the register file leaves reset.
+     - RTL assertions; cluster bench ``apb_reset``, ``core_reset`` and ``reset_min`` check IRQ_STATUS after each reset.
+   * - H3
+     - ``dma_tready`` cleared from tap 2 alone rises one edge before the stated edge 6 of the release.
+     - medium
+     - ``ready`` is cleared while tap 2 or tap 3 is low, so the first beat is taken on edge 7 as stated.
+     - Cluster bench: the first beat after each core reset on edge 7.
+   * - H4
+     - A port flop behind a clock gate that opens one tap later misses its clear, so a transfer completes in reset.
+     - medium
+     - ``ready``, each ``out_valid`` and ``apb_pready`` are on the ungated clock; the synthesis infers no clock gate.
+     - Cluster bench ``reset_edges``.
+   * - H5
+     - With synchronous assertion nothing holds the ports low at power-up or with a stopped clock.
+     - medium
+     - The interface specification states both resets as synchronous with running clocks and gives the windows after power-up in which the ports are undefined; the integration notes ask the neighbours to stay in reset or ignore the ports then.
+     - Interface specification, Resets; integration notes, Resets.
+   * - H6
+     - After a core reset the decoders start pages on enables of 0xFF before the CTRL word arrives.
+     - medium
+     - As S6.
+     - As S6.
+   * - H7
+     - STATUS bits read through level synchronizers lag either reset by up to two ``apb_clk`` cycles.
+     - low
+     - The level synchronizers are not reset, and the specification gives the lag of STATUS bit 8.
+     - Interface specification, Resets.
+   * - H8
+     - In scan shift the bypass path from each reset pin has no stated bound.
+     - low
+     - Scan shift times both reset pins as test inputs of their own clocks; the flow bounds the bypass by the shift period.
+     - Sign-off ``sdc`` and ``constrained`` in the shift mode.
+   * - H9
+     - Registers that no reset clears are not listed, against the Resets table.
+     - low
+     - The Resets table lists them, and the four-state check shows no unknown control output after reset.
+     - Four-state check (passes at both levels).
+
+The review found sound: the assertion and release counts of both resets, the paths of 1 ns or less from each pin to its synchronizer, the CTRL and snapshot handshakes met by either reset in any phase, both resets together at their minimum lengths from a random state, and the port budgets, which keep 620 ps for ``dma_tready`` and 520 ps for ``filter_valid`` from their flops. It did not check hold on the crossings or any wire delay.
