@@ -41,7 +41,7 @@ estimate_parasitics -placement
 if {[info commands place_tool_settings] ne ""} {
   place_tool_settings
 }
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$repair_logic
 
 # Repair slew and load again, then timing once more
 # Timing repair rebuilds logic and leaves the new nets unbuffered, with
@@ -50,7 +50,7 @@ repair_timing -setup -repair_tns 100
 # electrical repair follows the last pass, because its splitting of long
 # wires put slow chains of small buffers on the lane wires.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$repair_logic
 detailed_placement
 optimize_mirroring
 check_placement -verbose

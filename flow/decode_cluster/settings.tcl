@@ -136,6 +136,9 @@ set clock_max_skew 40
 set output_clock_delay BUFx2_ASAP7_75t_L
 
 # Repair
+# The narrow revision is a late change on the base revision's logic, so its repairs size and buffer
+# cells only, and rebuild, copy or swap no logic.
+set repair_logic [expr {$revision eq "narrow" ? {-skip_pin_swap -skip_gate_cloning -skip_remap -copy_registers off} : {}}]
 # The hold margin covers the few ps that flat timing reads worse than the
 # top with the partitions' views. On the global routes the fast corner read
 # about 13 ps less hold than on placement, and restoring the whole margin
