@@ -627,6 +627,7 @@ module decode_cluster_tb;
   always @(posedge core_clk) begin
     int beat;
     bit taken;
+    bit gap_allowed;
     if (!finished) begin
       cycle++;
 
@@ -698,8 +699,11 @@ module decode_cluster_tb;
       end
 
       // Offer the next beat once the last one is taken
+      // No gap is drawn on the edge before the first take after a core reset. Six gaps in a row
+      // from the rise would otherwise leave no beat on offer for that check, about once in 1,400 resets.
+      gap_allowed = dma_gaps && !(first_take_pending && core_edges == FIRST_TAKE_EDGE - 1);
       if (!(dma_live && dma_tvalid && !taken)) begin
-        if (dma_live && dma_position < dma_count && !(dma_gaps && $urandom_range(0, 99) < 30)) begin
+        if (dma_live && dma_position < dma_count && !(gap_allowed && $urandom_range(0, 99) < 30)) begin
           beat = dma_order[dma_position];
           dma_tvalid <= 1'b1;
           dma_tdata <= dma_words[beat][511:0];
