@@ -66,7 +66,7 @@ The causes, as far as they are known:
 - sdc. The bounds of 4 and 10 ns on the resets and of 10 ns on the shift-mode crossings are over the specification's 1 ns. The exceptions, constrained and clocks checks passed with them.
 - gatesim. The routed netlist passes the apb test and is proved equal to the synthesized one, but the synthesized netlist reads ``pslverr`` 0 on unmapped addresses. The cause is not found.
 
-A trial on the branch ``next-reset-bypass`` replaces each reset bypass gate by the same function without its redundant term, puts every bound back at 1 ns, and keeps the port buffers from the repairs. An early run on its placed base layout passes sdc, constrained and exceptions, but its global route left 94 congested places against the limit of 80, so it is not taken.
+A trial replaced each reset bypass gate by the same function without its redundant term, put every bound back at 1 ns, and kept the port buffers from the repairs. An early run on its placed base layout passed sdc, constrained and exceptions, but its global route left 94 congested places against the limit of 80, so it was not kept, and its files were not committed. T9 takes the resets further instead, by synchronizing their assertion (record ``t9_closure.rst``).
 
 Own checks on T8
 ----------------

@@ -712,8 +712,8 @@ def check_scan(design, level, partition):
 
 # Reset ports
 
-def gate_outcome(design, instance, cone):
-    # Decide whether a gate's outputs ignore its reset inputs once test_mode is 0
+def gate_outcome(design, instance, cone, test_value=0, label="reset"):
+    # Decide whether a gate's outputs ignore the inputs from the cone once test_mode has the given value
     cell = design.cells[instance.master]
     fixed = {}
     reset = []
@@ -725,12 +725,12 @@ def gate_outcome(design, instance, cone):
             raise CheckError("%s %s has %s unconnected" % (instance.master, plain(instance.name), pin))
         if net in cone:
             reset.append(pin)
-            legs.append("%s=reset" % pin)
+            legs.append("%s=%s" % (pin, label))
             continue
         driver, parity = design.backward(net)
         if driver is not None and driver[0] == PORT and driver[1] == "test_mode":
-            fixed[pin] = parity
-            legs.append("%s=%d (test_mode)" % (pin, parity))
+            fixed[pin] = parity ^ test_value
+            legs.append("%s=%d (test_mode)" % (pin, parity ^ test_value))
             continue
 
         # Give inputs from one driver one variable, since they can never differ
@@ -754,8 +754,8 @@ def gate_outcome(design, instance, cone):
             if len(results) > 1:
                 example = ", ".join("%s=%d" % (group[0][0], value ^ group[0][1])
                                     for group, value in zip(groups, free_values))
-                return False, legs, "%s follows reset at %s" % (output, example or "every input")
-    return True, legs, "independent of reset"
+                return False, legs, "%s follows %s at %s" % (output, label, example or "every input")
+    return True, legs, "independent of %s" % label
 
 
 SYNCHRONIZER_FIRST_STAGES = {"core_rst_n": "u_core_reset_sync.stage1", "apb_rst_n": "u_apb_reset_sync.stage1"}
@@ -808,6 +808,24 @@ def check_resets(design):
                 problems.append("%s %s %s" % (instance.master, plain(instance.name), outcome))
         if stages != 1:
             problems.append("reaches %d first synchronizer stages, not 1" % stages)
+
+        # In test mode the bypass gates must ignore the synchronizer, whose first stage then takes the pin untimed
+        second = SYNCHRONIZER_FIRST_STAGES[port].replace("stage1", "stage2")
+        flops = [instance for instance in design.module.instances if plain(instance.name).startswith(second)]
+        if len(flops) != 1:
+            problems.append("has %d second synchronizer stages, not 1" % len(flops))
+        else:
+            outputs = list(design.outputs[flops[0]].values())
+            stage_cone = set()
+            for output in outputs:
+                stage_cone |= design.forward(output)[1]
+            for instance in gate_pins:
+                good, legs, outcome = gate_outcome(design, instance, stage_cone, 1, "synchronizer")
+                say("reset ports: %s bypass %s %s with test_mode 1, %s: %s: %s" % (
+                    port, instance.master, plain(instance.name), " ".join(legs),
+                    outcome, "pass" if good else "fail"))
+                if not good:
+                    problems.append("%s %s follows the synchronizer in test mode" % (instance.master, plain(instance.name)))
         say("reset ports: %s -> %d first synchronizer stage%s, %d gate%s" % (
             port, stages, "" if stages == 1 else "s", gates, "" if gates == 1 else "s"))
         if problems:

@@ -12,7 +12,7 @@ TEST_PATHS_MACROS := $(foreach macro,fakeram_256x64 fakeram_256x128,--macro-libe
 TEST_PATHS = python3 scripts/check_test_paths.py --platform $(TEST_PATHS_PLATFORM) $(TEST_PATHS_MACROS)
 
 .PHONY: check-test-paths-page_decoder check-test-paths-decode_cluster test-test-paths \
-  test-test-paths-scan-nand test-test-paths-free-bypass test-test-paths-async-port test-test-paths-unparsed test-test-paths-unknown-cell
+  test-test-paths-scan-nand test-test-paths-free-bypass test-test-paths-async-port test-test-paths-test-sync test-test-paths-unparsed test-test-paths-unknown-cell
 
 # Scan ports of the partition
 check-test-paths-page_decoder:
@@ -31,7 +31,7 @@ TEST_PATHS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 test-test-paths:
 	@passed=0; failed=0; \
-	for test in scan-nand free-bypass async-port unparsed unknown-cell; do \
+	for test in scan-nand free-bypass async-port test-sync unparsed unknown-cell; do \
 	  echo "test paths: $$test"; \
 	  if $(TEST_PATHS_MAKE) test-test-paths-$$test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
@@ -71,6 +71,18 @@ test-test-paths-async-port:
 	grep -q '^reset ports: apb_rst_n -> AO22x2_ASAP7_75t_R u_apb_bypass .*: independent of reset: pass$$' $$log && \
 	grep -qx 'FAIL reset ports: core_rst_n: reaches DFFASRHQNx1_ASAP7_75t_R u_core_reset_sync.stage1$$_DFF_PN0_/RESETN | dma_tready comes from AND2x2_ASAP7_75t_R ready_port_gate/Y' $$log && \
 	echo "test paths: the asynchronous clear and the gated dma_tready failed the reset ports alone, as expected"
+
+# Core bypass that ORs the synchronizer in with test_mode at 1, in a copy of the free-select input
+test-test-paths-test-sync:
+	@mkdir -p $(TEST_PATHS_BUILD)
+	@sed -e 's/.A1(bypass_select),/.A1(test_mode_buffered),/' \
+	  -e '/u_core_bypass/,/core_rst_n_out/s/.B1(test_mode_low),/.B1(test_mode_buffered),/' \
+	  tests/cases/own_check_test_paths_free_bypass.v > $(TEST_PATHS_BUILD)/test_sync.v
+	$(call test_paths_expect,bad_test_sync,1,--level decode_cluster --netlist $(TEST_PATHS_BUILD)/test_sync.v)
+	@log=$(TEST_PATHS_BUILD)/bad_test_sync.log; \
+	grep -q '^reset ports: core_rst_n -> AO22x2_ASAP7_75t_R u_core_bypass .*: independent of reset: pass$$' $$log && \
+	grep -qx 'FAIL reset ports: core_rst_n: AO22x2_ASAP7_75t_R u_core_bypass follows the synchronizer in test mode' $$log && \
+	echo "test paths: the bypass that follows the synchronizer in test mode failed the reset ports alone, as expected"
 
 # Statement that the reader does not know, added to a copy of a good netlist
 test-test-paths-unparsed:

@@ -44,7 +44,8 @@ proc require_legal_macros {} {
 }
 
 # Stop on a port whose net meets logic without a buffer
-# A flop, a buffer, an inverter or a hardened block may stand at the pin, and clocks are left to the tree.
+# A flop, a buffer or a hardened block may stand at the pin, and clocks are left to the tree. An
+# inverter counts as logic, as it does for the sign-off command.
 proc require_port_buffers {skipped} {
   set block [ord::get_db_block]
   set faults {}
@@ -53,7 +54,7 @@ proc require_port_buffers {skipped} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $skipped} continue
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [regexp {^(BUF|INV)} [$master getName]]} continue
+      if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [regexp {^BUF} [$master getName]]} continue
       lappend faults "[$bterm getName] meets [[$iterm getInst] getName] ([$master getName])"
       break
     }

@@ -219,7 +219,7 @@ if {$revision ne "narrow"} {
 }
 
 # Buffer each port that meets a gate at its pin
-# A port may reach a flop, a buffer, an inverter or a partition without one, but a gate behind
+# A port may reach a flop, a buffer or a partition without one, but a gate or an inverter behind
 # it would take the outside slew and load.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -229,7 +229,7 @@ foreach bterm [$block getBTerms] {
   set gate 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [regexp {^(BUF|INV)} [$master getName]]} continue
+    if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [regexp {^BUF} [$master getName]]} continue
     set gate 1
   }
   if {!$gate} continue
