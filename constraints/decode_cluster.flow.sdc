@@ -84,16 +84,15 @@ set_multicycle_path -setup 10 -to $core_outputs
 set_multicycle_path -hold 9 -to $core_outputs
 
 # Resets
-# Bound each reset pin into its synchronizer's first stage to one core_clk period, and drop that hold,
-# because the pins change at any time in functional mode. With test_mode free here the bypass also
-# passes them into the first stage of each reset pipeline, a path that only scan shift uses, so it is
-# bound by the shift period like the test controls.
+# Bound each reset pin into its synchronizer's first stage to one core_clk period. With test_mode free
+# here the bypass also passes the pins into the first stage of each reset pipeline, a path that only
+# scan shift uses, so it is bound by the shift period like the test controls. The hold of both stays,
+# because scan shift times the pins as test inputs.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 set synchronizer_inputs [get_pins {u_core_reset_sync.stage1*/D u_apb_reset_sync.stage1*/D}]
 set_max_delay 10000 -from $resets
 set_max_delay 1000 -ignore_clock_latency -from $resets -to $synchronizer_inputs
-set_false_path -hold -from $resets -to $synchronizer_inputs
 
 # Bound the test controls by the shift period, because they change only while the clocks run at 10 ns
 set_max_delay 10000 -from [get_ports {scan_en test_mode}]

@@ -82,7 +82,7 @@ set_output_delay {*}$apb_outside -min 0 $apb_test_outputs
 # bypass does not pass the pins, so no other path starts at them, as the test-path check proves.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from $resets -to [get_pins {u_core_reset_sync.stage1*/D u_apb_reset_sync.stage1*/D}]
+set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Time the core chains' ports by the shift clock, 10 cycles for setup and 9 for hold. With scan_en
