@@ -83,6 +83,17 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - +2.5 (FF)
      - 0
      - 0
+   * - P8
+     - page_decoder
+     - 0d80733
+     - sign-off, PASS (the layout of P7, with the hazards bench run)
+     - 53,762 placed
+     - 9,018 cells on 149.7 x 172.5 die
+     - +21.9
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 (sign-off DRC passes)
    * - T1
      - decode_cluster base
      - b4bf614
@@ -193,3 +204,36 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - +3.4 (sign-off)
      - 53 places before detailed routing
      - 0 (sign-off DRC passes)
+   * - T9a
+     - decode_cluster base
+     - 2e86790 (first round of the reset RTL)
+     - GDS
+     - 80,197 routed
+     - 516.2 x 579.7 die, 74%
+     - +282.4 in the flow
+     - not recorded
+     - +15.5 (FF, flow)
+     - 103 places before detailed routing
+     - 0 (router)
+   * - T9
+     - decode_cluster base
+     - 3fab682
+     - GDS and whole sign-off run
+     - 75,658 routed
+     - 516.2 x 579.7 die, 74%
+     - -25 (lane_keep to value_count); +256.4 in the flow
+     - -542 register
+     - -73 (shift, core_rst_n into its synchronizer); met in func
+     - 130 places before detailed routing
+     - 0 (sign-off DRC passes)
+   * - T9
+     - decode_cluster narrow
+     - eb6523a
+     - GDS and whole sign-off run (its last groups in a second run after the first ran out of memory)
+     - 78,573 routed
+     - 485.3 x 579.7 die, 78%
+     - met; +170.4 in the flow
+     - 0
+     - -22 (shift, core_rst_n into its synchronizer); met in func
+     - 67 places before detailed routing
+     - NARROW_DRC

@@ -2,27 +2,27 @@
 
 The decode cluster takes Parquet-style column pages from a scan DMA on a 512-bit AXI4-Stream link and delivers decoded 64-bit values, four a cycle per decoder, on eight 256-bit valid/ready links to a filter cluster. It is built on ASAP7 at 1.0 GHz in two levels: the partition `page_decoder` (page buffer, bit aligner, field extractor, run decoder, delta decoder, dictionary gather, lane output, five SRAMs), hardened once and placed eight times, and the top `decode_cluster` (page dispatcher, staging FIFOs, APB register file), in a base revision and a narrow one that gives the east 6% of the outline to a neighbour.
 
-![Routed page_decoder partition, run P5: the page buffer at the west edge, the four dictionary banks at the east edge, lane pins along the south edge](runs/page_decoder_routed.png)
+![Routed base revision of the top, run T9: eight partitions in three rows around the notch at the north-west, the filter links in the south strip, the register file at the east edge](runs/decode_cluster_base_routed.png)
 
-The design is not signed off. The partition passes every check of the sign-off command on its routed layout (run P7, SIGNOFF PASS). Both revisions of the top are routed to GDS with the partition's GDS merged in, and each has had a whole sign-off run (T8): DRC, LVS, routing, clocks, crossings and equivalence pass, and the drop, slack, port buffers, SDC limits and a gate-level run of the synthesized netlist fail; see [Status](#status).
+The design is not signed off. The partition passes every check of the sign-off command (run P8, SIGNOFF PASS). Both revisions of the top are routed to GDS with the partition's GDS merged in and have had a whole sign-off run each (T9): DRC, LVS, routing, clocks, crossings, equivalence, power, mutants and coverage pass, and a 25 ps setup miss, a shift-mode hold miss at a reset pin, the reset pin's port budget, one port buffer, a gate-level bench run, the VDD drop at the partitions' feed nodes and, in the narrow revision, one slew and the frozen logic check remain open; see [Status](#status). These figures are from commit 3fab682 (base) and eb6523a (narrow).
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | routed and extracted: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | P6, ffa0ef9 |
-| core_clk, top | as above | sign-off: core_rst_n to filter_valid -0.61 ns (base) and -0.53 ns (narrow) at SS against a 1 ns bound, DMA inputs -15 ps on 222 endpoints (base), hold +3.4 ps (narrow); the flow's own extraction: +244.8 ps setup at SS and +9.2 ps hold at FF (base), +233.2 ps and +11.5 ps (narrow) | T8, 9ad887d |
-| apb_clk | 100 MHz, asynchronous to core_clk | constrained; every crossing bounded by one core_clk period | constraints |
+| core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | sign-off: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | P8, 0d80733 (the layout of P7) |
+| core_clk, top | as above | sign-off: setup -25 ps on 46 lane-count endpoints (base), met (narrow); hold met in the functional mode, -73 ps (base) and -22 ps (narrow) in scan shift at a reset pin's synchronizer; the flow's own extraction: +256.4 ps setup at SS and +12.7 ps hold at FF (base), +170.4 ps and +11.3 ps (narrow) | T9, 3fab682 and eb6523a |
+| apb_clk | 100 MHz, asynchronous to core_clk | every crossing bounded by one core_clk period in both modes (every `set_max_delay` 1 ns at most) | T9 |
 | Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at the partition's sign-off; scan shift simulation passes on all 4 partition and 16 top chains | P6; own check, c892620 |
-| DMA, filter and APB port budgets | 350 ps, 450 ps and 4 ns outside the cluster | in the top's constraints; the early sign-off run passes sdc and constrained | early run, c892620 |
-| SLVT share | at most 28% of cells | partition 6.1%, top 1.01% (base) and 1.26% (narrow), the most of the synthesized, placed and routed netlists | own check, T8 |
+| DMA, filter and APB port budgets | 350 ps, 450 ps and 4 ns outside the cluster | met at sign-off in both revisions; `core_rst_n` lacks a port budget (open) | T9 |
+| SLVT share | at most 28% of cells | partition 6.1%, top 1.15%, the most of the synthesized, placed and routed netlists | own check, T9 |
 | Partition utilization | 46% at the start, SRAMs counted, M1 to M6 | 46.0% on 149.7 x 172.5 um, signals on M2 to M6 | P6 |
 | Top outline | L-shaped, channels of 12 um at most, M1 to M7, M8 and M9 for power | 516.2 x 579.7 um with a 129.1 x 145.0 um notch, floorplan check passes on both revisions | T4 |
-| Static IR drop | 2% per rail, 0.4% in the partition and 1.6% in the top | partition 0.399% (SRAMs at their stated full-load power); top VDD 1.67% at a partition's single feed node, 0.76% at the top's M7 connections beside it (feed-drop check, narrow); top VSS 1.99% at the south edge (narrow) | P7, T8 |
-| Lane occupancy | at least 0.95 of the row lanes on the sustained workload | partition 0.996 (3.983 values a cycle), cluster 0.966 (30.9 over 32 lanes) | testbench `workload`, P6 |
+| Static IR drop | 2% per rail, 0.4% in the partition and 1.6% in the top | partition 0.399% (SRAMs at their stated full-load power); top VDD 1.67% at a partition's single feed node (base), 0.70% at the top's M7 connection beside it and 1.05% at the worst top cell (feed-drop check); top VSS passes (base, 1.51% at the worst top cell); narrow: VDD 1.67% at the same feed node and 1.09% at the worst top cell, VSS 1.73% at the south edge (open) | P8, T9 |
+| Lane occupancy | at least 0.95 of the row lanes on the sustained workload | partition 0.996 (3.983 values a cycle), cluster 0.966 (30.9 over 32 lanes) | testbench `workload`, P8 and T9 |
 | Gather latency | index to row lane in at most 6 cycles without conflict | checked by an assertion in every bench run, counted from the gather's input | testbench |
 | Partition size | 54,000 cells planned | 45,020 synthesized, 53,762 placed with the tree and repair | P6 |
-| Top size | 32,000 cells planned for its own logic | 44,460 synthesized, 73,666 (base) and 81,008 (narrow) routed with repeaters and hold buffers | T8 |
+| Top size | 32,000 cells planned for its own logic | 44,543 synthesized, 75,658 (base) and 78,573 (narrow) routed with repeaters and hold buffers | T9 |
 
 Figures that rest on the SRAMs are estimates, because the SRAM Liberty views are typical only and carry a 10% derate.
 
@@ -67,18 +67,17 @@ Build output goes to `build/`, which may be a link to a scratch disk.
 
 ## Status
 
-RTL freeze is declared at commit 4f7ef57 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+RTL freeze is declared at commit 7c404f2, after the change that synchronizes both resets for their assertion ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
-Closed: the specification and design review (with the reviews of the top's floorplan change and of the changes after its first sign-off run), the reference model, the RTL of every unit at full size, both testbenches with their figures, mutants and coverage at both levels in CI (top 26 of 30 mutants, coverage 99.3% of lines and 98.8% of branches), the constraints of both modes at both levels, the partition from RTL to GDS with SIGNOFF PASS (P7), the top of both revisions from RTL to GDS with a whole sign-off run each (T8), the hand-off views of both levels ([doc/handoff.rst](doc/handoff.rst)), and the own checks (scan shift, four-state reset, SLVT share, flat timing, clock balance, revision check, test paths, feed drop), each seen to fail on its bad input.
+Closed: the specification and design review (with the reviews of the top's floorplan change, of the changes after its first sign-off run and of the synchronous resets, and every case of the second reading of the plan), the reference model, the RTL of every unit at full size, both testbenches with their figures and directed runs for every reset case, mutants and coverage at both levels (top 26 of 30 mutants, coverage 99.3% of lines and 98.8% of branches), the constraints of both modes at both levels with every `set_max_delay` at 1 ns or less, the partition from RTL to GDS with SIGNOFF PASS (P8), the top of both revisions from RTL to GDS with a whole sign-off run each (T9), the narrow revision built from the base revision's netlist with its own sign-off configuration, the partition's hand-off views with their pin table, read back against its netlist ([doc/handoff.rst](doc/handoff.rst)), and the own checks (scan shift, four-state reset, SLVT share, clock balance, revision check, test paths, feed drop), each seen to fail on its bad input and passing on T9.
 
-Open, each with its figure and reason in `signoff/pending` and the run record [runs/t7_top_signoff.rst](runs/t7_top_signoff.rst):
+Open, each with its figure and reason in `signoff/pending` and the run record [runs/t9_closure.rst](runs/t9_closure.rst):
 
-- The top's drop on VSS at the south edge, where the filter links' hold buffers crowd the bottom row.
-- The top's VDD drop as the sign-off command reads it. The command takes each hardened partition's whole current at one node of each M6 pin strap, and the M6 stretch from there to the nearest M7 strap alone reads 8 to 10 mV, which a partition drawing along its straps does not see. This row is a limit of the command (`tool:`), and the project's feed-drop check (`make check-feed-drop`) stands in for it: it reads the same result files at the top's M7 connections beside each feed node.
-- Slack from `core_rst_n` to `filter_valid` and `dma_tready` through a redundant term of the reset bypass gate, and the DMA inputs by 15 ps.
-- The ports that the timing repairs left without a buffer.
-- Reset and shift-mode bounds over the specification's 1 ns `set_max_delay` limit.
-- The gate-level run of the synthesized top netlist, which fails the APB test on unmapped addresses while the routed netlist passes it.
-- Flat timing across the hierarchy: the same reset path, and port hold at FF of -9.53 ps (base) and -2.74 ps (narrow) that the top alone does not show. The clock balance across the partitions' clock pins passes in both revisions.
-
-The branch `next-reset-bypass` holds a trial for the bypass gate, the bounds and the port buffers, which passes the constraint checks but not yet the global route.
+- Setup of -25 ps on 46 lane-count endpoints of the base (`u_decoder_7/lane_keep` to `gen_link[7]`), behind hold buffers of the flow's two hold repairs.
+- Scan-shift hold from `core_rst_n` into its synchronizer's first stage (-73 ps base, -22 ps narrow), and `core_rst_n`'s port budget and hold cut in the functional constraints. The constraints and flow after T9 address both; they are not yet in a layout or run.
+- `core_rst_n` meets an inverter without a buffer in the base; the flow now buffers such ports, not yet in a layout.
+- The VDD drop as the sign-off command reads it at the partitions' feed nodes (1.67%). The command takes each hardened partition's whole current at one node of each M6 pin strap, and the M6 stretch from there to the nearest M7 connection reads about 10 mV, which a partition drawing along its straps does not see. This row is a limit of the command (`tool:`), and the project's feed-drop check (`make check-feed-drop`) stands in for it: it reads the command's own result files at the top's M7 connections beside each feed node.
+- A gate-level run of `reset_edges` from one random start, a bench sequencing fault that the bench fix after T9 removes; not yet rerun in a whole run.
+- Narrow revision: one lane repeater's input slew (350 ps against 320 ps) and the frozen logic check, which finds clock-gate enable logic that the base's repairs rebuilt after the netlist that the narrow starts from.
+- Flat timing across the hierarchy: -9.2 ps of hold at the filter outputs and -31.6 ps of setup at the `filter_ready` inputs, because flat timing counts the partitions' registers in the mean clock arrival and they are clocked later than the top's port registers.
+- The top's hand-off views are not built on T9: the flow changed after T9, and `make handoff` builds views only from a layout that is current with the committed flow. On a rebuild of the T8 layout the top's Liberty arcs read back against the timer differed by up to 65 ps, a miss of that read-back check. Release 1.0 is not made.
