@@ -236,4 +236,4 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - 0
      - -22 (shift, core_rst_n into its synchronizer); met in func
      - 67 places before detailed routing
-     - NARROW_DRC
+     - 0 (sign-off DRC passes)

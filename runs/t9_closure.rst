@@ -60,7 +60,7 @@ The narrow revision's first run ran out of memory in its drop analysis while the
 Check              Base                                                                Narrow
 =================  ==================================================================  ==================================================================
 verdict            SIGNOFF FAIL, 23 checks passed                                      SIGNOFF FAIL (the groups of both runs together); goals not judged, because the second run measures no die area
-passes             DRC, LVS, routing, placement, grid, macros, clocks, crossings,      LVS, routing, placement, grid, macros, clocks, crossings,
+passes             DRC, LVS, routing, placement, grid, macros, clocks, crossings,      DRC, LVS, routing, placement, grid, macros, clocks, crossings,
                    equivalence, power (462.9 mW), mutants (26 of 30), coverage,        equivalence, power, mutants, coverage, bench, rtl, exceptions
                    bench, rtl, exceptions, levels, goals (die area 299,259 um2)
 slack              setup -25 ps at SS on 46 endpoints (``u_decoder_7/lane_keep[0]``   setup met; hold in scan shift -22 ps at SS, the same path
@@ -72,7 +72,7 @@ ir                 VDD 1.67% at ``u_decoder_3``'s feed node (``tool:`` row); VSS
                    passes
 gatesim            ``reset_edges`` from one random start, on both netlists             the same
 frozen             not applicable                                                      2,455 registers whose gate-enable logic differs from the base's
-drc                passes                                                              NARROW_DRC
+drc                passes                                                              passes (a run of its own, 54 minutes)
 =================  ==================================================================  ==================================================================
 
 Every ``set_max_delay`` is now 1 ns at most (``max_delays_ns`` 1, against 15 in T8), and the T8 misses of the reset path, the DMA inputs, the SDC limits and the gate-level APB test are gone. The lane-count miss is new: 11 hold buffers, about 300 ps at SS, sit on that path from the two hold repairs of the flow.
