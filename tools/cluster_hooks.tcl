@@ -13,3 +13,14 @@ proc place_tool_reports {folder} {
 proc stage_tool_reports {path} {
   report_failing_paths -file $path
 }
+
+# Repair options that keep the logic: no pin swaps, gate copies, rebuilt cones or copied registers
+proc repair_tool_options {} {
+  return {-skip_pin_swap -skip_gate_cloning -skip_remap -copy_registers off}
+}
+
+# Repair options on the routed database: besides keeping the logic, move no placed cell and leave
+# the die's placement as it stands, so that only new and resized cells need new wires
+proc eco_tool_options {} {
+  return [concat [repair_tool_options] {-skip_cell_moves -skip_placing_again}]
+}
