@@ -88,11 +88,16 @@ set_multicycle_path -hold 9 -to $core_outputs
 # here the bypass also passes the pins into the first stage of each reset pipeline, a path that only
 # scan shift uses, so it is bound by the shift period like the test controls. The hold of both stays,
 # because scan shift times the pins as test inputs.
+# Here the bound counts the first stage's clock latency, as a path of one period does. With that
+# latency ignored, the pin's input delay still counts its reference pin's latency (842 ps at the slow
+# corner on the global routes), which left the bound too little room for the hold buffers that scan
+# shift needs at the fast corner (-24 ps left, run T10 global route). The sign-off constraints bound
+# the same path with the latency ignored, where it kept 225 ps (run T9).
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 set synchronizer_inputs [get_pins {u_core_reset_sync.stage1*/D u_apb_reset_sync.stage1*/D}]
 set_max_delay 10000 -from $resets
-set_max_delay 1000 -ignore_clock_latency -from $resets -to $synchronizer_inputs
+set_max_delay 1000 -from $resets -to $synchronizer_inputs
 
 # Bound the test controls by the shift period, because they change only while the clocks run at 10 ns
 set_max_delay 10000 -from [get_ports {scan_en test_mode}]

@@ -27,7 +27,7 @@ DC_RTL := rtl/common/pdc_pkg.sv $(filter-out rtl/common/pdc_pkg.sv,$(sort $(wild
 .PHONY: dc-force decode_cluster-synth decode_cluster-floorplan decode_cluster-scan decode_cluster-power \
   decode_cluster-global decode_cluster-place decode_cluster-picture check-cluster-floorplan \
   decode_cluster-cts decode_cluster-cts-repair decode_cluster-groute decode_cluster-droute \
-  decode_cluster-antenna decode_cluster-fill decode_cluster-final decode_cluster-gds
+  decode_cluster-antenna decode_cluster-eco decode_cluster-fill decode_cluster-final decode_cluster-gds
 
 $(DC_STAMPS) $(DC_LOGS) $(DC_BUILD)/reports $(DC_BUILD)/synth:
 	mkdir -p $@
@@ -63,11 +63,12 @@ $(DC_BUILD)/$(1).odb: $(DC_STAMPS)/$(1).inputs | $(DC_LOGS) $(DC_BUILD)/reports
 	$(LOG_GATE) $(DC_LOGS)/$(1).log
 endef
 
-# The narrow revision is a late change on the base: it starts from the base's netlist with its
-# scan chains stitched, and has no synthesis or scan stage of its own.
+# The narrow revision is a late change on the base: it starts from the base's netlist after
+# placement, with its scan chains, port buffers and lane repeaters, and has no synthesis or scan
+# stage of its own. The base's later repairs keep that netlist's logic.
 DC_BASE_BUILD := build/decode_cluster/base
 ifeq ($(DC_REVISION),narrow)
-DC_NETLIST := $(DC_BASE_BUILD)/5_1_scan.v
+DC_NETLIST := $(DC_BASE_BUILD)/5_2_place.v
 DC_SCAN_STAGE := 2_floorplan
 .PHONY: dc-base-netlist
 dc-base-netlist:
@@ -77,6 +78,7 @@ else
 DC_NETLIST := $(DC_BUILD)/synth/decode_cluster.v
 DC_SCAN_STAGE := 3_scan
 $(DC_BUILD)/5_1_scan.v: $(DC_BUILD)/5_1_global.odb ;
+$(DC_BUILD)/5_2_place.v: $(DC_BUILD)/5_2_place.odb ;
 endif
 DC_RUN += NETLIST=$(DC_NETLIST)
 
@@ -94,7 +96,8 @@ $(eval $(call dc_stage,6_repair,cts_repair,$(DC_BUILD)/6_cts.odb $(DC_CORNER_VIE
 $(eval $(call dc_stage,7_1_groute,global_route,$(DC_BUILD)/6_repair.odb $(DC_CORNER_VIEWS)))
 $(eval $(call dc_stage,7_2_droute,detail_route,$(DC_BUILD)/7_1_groute.odb $(DC_CORNER_VIEWS)))
 $(eval $(call dc_stage,7_3_antenna,antenna,$(DC_BUILD)/7_2_droute.odb $(DC_CORNER_VIEWS)))
-$(eval $(call dc_stage,8_fill,fill,$(DC_BUILD)/7_3_antenna.odb))
+$(eval $(call dc_stage,7_4_eco,eco,$(DC_BUILD)/7_3_antenna.odb $(DC_CORNER_VIEWS)))
+$(eval $(call dc_stage,8_fill,fill,$(DC_BUILD)/7_4_eco.odb))
 
 # Final database, DEF and netlist
 $(eval $(call dc_inputs,final,$(DC_FLOW)/final.tcl $(DC_COMMON) $(DC_SDC) $(DC_PARTITION_LEF) $(DC_CORNER_VIEWS) $(DC_BUILD)/8_fill.odb,$(LAYOUT)))
@@ -122,6 +125,7 @@ decode_cluster-cts-repair: $(DC_BUILD)/6_repair.odb
 decode_cluster-groute: $(DC_BUILD)/7_1_groute.odb
 decode_cluster-droute: $(DC_BUILD)/7_2_droute.odb
 decode_cluster-antenna: $(DC_BUILD)/7_3_antenna.odb
+decode_cluster-eco: $(DC_BUILD)/7_4_eco.odb
 decode_cluster-fill: $(DC_BUILD)/8_fill.odb
 decode_cluster-final: $(DC_BUILD)/final/decode_cluster.odb
 decode_cluster-gds: $(DC_BUILD)/final/decode_cluster.gds

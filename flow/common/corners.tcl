@@ -42,13 +42,17 @@ proc estimate_clock_wires {} {
   set_wire_rc -clock -layer M5
 }
 
-# Worst slack of one corner and side, in ps; a path-free corner gives "none"
+# Worst slack of one corner and side over every path group, in ps; a path-free corner gives "none"
+# The report lists one slack a group, the path delay group first, so the least of them is taken.
 proc corner_slack {corner side} {
   with_output_to_variable text { report_checks -path_delay $side -scenes $corner -format slack_only -digits 2 }
-  if {[regexp -line {(-?[0-9]+\.[0-9]+)\s*$} $text -> slack]} {
-    return $slack
+  set worst none
+  foreach {line slack} [regexp -all -line -inline {(-?[0-9]+\.[0-9]+)\s*$} $text] {
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
   }
-  return none
+  return $worst
 }
 
 # Write the paths and slacks of every corner, and one summary line each

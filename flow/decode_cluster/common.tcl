@@ -18,6 +18,15 @@ proc source_layout_hooks {} {
   }
 }
 
+# Options of every timing repair: keep the logic, size and buffer cells only
+# The tool set's hooks may name options of its own for the same end.
+proc repair_options {} {
+  if {[info commands repair_tool_options] ne ""} {
+    return [repair_tool_options]
+  }
+  return {-skip_pin_swap -skip_gate_cloning}
+}
+
 # Count a router report's markers, less those where a notch pin meets the outside of the die
 # The router takes the notch as an obstruction, so each pin on the notch's inner edges
 # abuts it and reads as a short and an end-of-line space. The pins stay on the edge,

@@ -17,8 +17,8 @@ report_stage_timing 6_repair_before $timing_corners
 
 # Repair slew and load, then setup and hold at both corners
 repair_design
-repair_timing -setup -repair_tns 100 {*}$repair_logic
-repair_timing -hold -hold_margin $hold_margin {*}$repair_logic
+repair_timing -setup -repair_tns 100 {*}[repair_options]
+repair_timing -hold -hold_margin $hold_margin {*}[repair_options]
 
 # Legalize the new cells
 detailed_placement

@@ -4,7 +4,7 @@ source flow/common/platform.tcl
 set_thread_count $threads
 read_platform
 read_lef $::env(PARTITION_LEF)
-read_stage 7_3_antenna
+read_stage 7_4_eco
 
 # Fill the row gaps with fillers that carry no metal but the rails
 # Decap cells are left out, because their M1 can break spacing to routed wires

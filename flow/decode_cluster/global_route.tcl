@@ -27,8 +27,8 @@ puts "global route: [count_markers $congestion] congested places"
 estimate_parasitics -global_routing
 report_stage_timing 7_1_groute_before $timing_corners
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 {*}$repair_logic
-repair_timing -hold -hold_margin $route_hold_margin {*}$repair_logic
+repair_timing -setup -repair_tns 100 {*}[repair_options]
+repair_timing -hold -hold_margin $route_hold_margin {*}[repair_options]
 detailed_placement
 check_placement -verbose
 file delete $congestion

@@ -37,11 +37,15 @@ source_layout_hooks
 detailed_placement
 estimate_parasitics -placement
 
+# The base revision's repairs here may rebuild logic, and the netlist that they leave is the one
+# that the narrow revision starts from; every later repair of either revision keeps the logic.
+set placement_options [expr {$revision eq "narrow" ? [repair_options] : {}}]
+
 # Repair setup while it gains, then legalize again
 if {[info commands place_tool_settings] ne ""} {
   place_tool_settings
 }
-repair_timing -setup -repair_tns 100 {*}$repair_logic
+repair_timing -setup -repair_tns 100 {*}$placement_options
 
 # Repair slew and load again, then timing once more
 # Timing repair rebuilds logic and leaves the new nets unbuffered, with
@@ -50,7 +54,7 @@ repair_timing -setup -repair_tns 100 {*}$repair_logic
 # electrical repair follows the last pass, because its splitting of long
 # wires put slow chains of small buffers on the lane wires.
 repair_design
-repair_timing -setup -repair_tns 100 {*}$repair_logic
+repair_timing -setup -repair_tns 100 {*}$placement_options
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -258,6 +258,12 @@ foreach bterm [$block getBTerms] {
   }
   incr port_buffers
 }
+# The narrow revision's netlist comes with the base's port buffers: keep those from the repairs too
+foreach inst [$block getInsts] {
+  if {[string match port_buffer* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
 global_connect
 puts "placement: $port_buffers ports given a buffer, kept from the repairs"
 require_port_buffers {core_clk apb_clk}

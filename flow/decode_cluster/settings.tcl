@@ -136,9 +136,12 @@ set clock_max_skew 40
 set output_clock_delay BUFx2_ASAP7_75t_L
 
 # Repair
-# The narrow revision is a late change on the base revision's logic, so its repairs size and buffer
-# cells only, and rebuild, copy or swap no logic.
-set repair_logic [expr {$revision eq "narrow" ? {-skip_pin_swap -skip_gate_cloning -skip_remap -copy_registers off} : {}}]
+# The narrow revision is a late change on the base revision's logic: it starts from the base's
+# netlist after placement, and the base's repairs after that netlist must leave its logic as it is
+# too. So every repair from the clock tree on, and the narrow's placement repairs, size and buffer
+# cells only, and swap no pins, copy no gates or registers and rebuild no logic (repair_options in
+# common.tcl).
+#
 # The hold margin covers the few ps that flat timing reads worse than the
 # top with the partitions' views. On the global routes the fast corner read
 # about 13 ps less hold than on placement, and restoring the whole margin
@@ -161,6 +164,15 @@ set route_time_limit 2400
 # strip after the hold repair on the global routes. From 103 such places the detailed router
 # finished clean (run T9), so its own report decides from there.
 set route_overflow_limit 150
+
+# Timing ECO on the routed database
+# The routes come out about 40 ps slower than their global estimates on some lane-count paths (run
+# T9), so the ECO times extracted wires and repairs what misses there, with these margins in ps.
+# A hold buffer comes off a late path only where the hold slack through it stays over the margin by
+# the guard, which covers the largest delay of such a buffer at the fast corner, 32.5 ps in T9.
+set eco_setup_margin 5
+set eco_hold_margin 0
+set eco_hold_guard 40
 
 # Fill
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
