@@ -98,7 +98,7 @@ Each check is tested on its own bad inputs by ``make test-handoff-checks``, whic
 The narrow revision
 -------------------
 
-The narrow revision is built as a late change on the base revision. Its layout starts from the base revision's netlist as written after placement and its repairs (``build/decode_cluster/base/5_2_place.v``), so it has the same logic, the same registers on the same chains and ports, the same port buffers and the same lane repeaters, which global placement puts where the base has them. It has no synthesis and no scan stage of its own, and its repairs size and buffer cells only. The base revision's repairs from the clock tree on keep the logic of that netlist as well, so that both revisions' final netlists differ only in cell sizes, buffers and the clock tree. The outline, the floorplan, the placement, the clock tree and every repair after placement are the narrow revision's own, and the partitions are the same signed-off blocks. ``make DC_REVISION=narrow decode_cluster-gds`` builds the base revision through placement first when its netlist is missing or out of date.
+The narrow revision is built as a late change on the base revision. Its layout starts from the base revision's netlist as written right after scan stitching (``build/decode_cluster/base/5_1_scan.v``), so it has the same registers on the same chains and ports, and the same lane repeaters, which global placement puts where the base has them. It has no synthesis and no scan stage of its own. The outline, the floorplan, the port buffers, the buffer trees, the clock tree and every repair after placement are its own, and the partitions are the same signed-off blocks. ``make DC_REVISION=narrow decode_cluster-gds`` builds the base revision through global placement first when its netlist is missing or out of date.
 
 The sign-off configuration ``signoff/decode_cluster_narrow.toml`` holds the narrow revision to the base revision's final layout with a ``[frozen]`` table. It keeps the top's ports and logic, in which only sizes, buffers and the clock tree may differ, the edge and order of every pin, and the shapes of every pin off the east edge. The east edge moves west by 30.942 um, so its 120 pins are excepted from the shape comparison, and they still keep their edge and order. The outline goal is 281,400 um2 for the narrow revision's 485.298 x 579.690 um.
 

@@ -63,12 +63,12 @@ $(DC_BUILD)/$(1).odb: $(DC_STAMPS)/$(1).inputs | $(DC_LOGS) $(DC_BUILD)/reports
 	$(LOG_GATE) $(DC_LOGS)/$(1).log
 endef
 
-# The narrow revision is a late change on the base: it starts from the base's netlist after
-# placement, with its scan chains, port buffers and lane repeaters, and has no synthesis or scan
-# stage of its own. The base's later repairs keep that netlist's logic.
+# The narrow revision is a late change on the base: it starts from the base's netlist with its
+# scan chains stitched, and has no synthesis or scan stage of its own. Starting from the base's
+# netlist after placement was tried in run T10 and overflowed the global route (runs/t10_closure.rst).
 DC_BASE_BUILD := build/decode_cluster/base
 ifeq ($(DC_REVISION),narrow)
-DC_NETLIST := $(DC_BASE_BUILD)/5_2_place.v
+DC_NETLIST := $(DC_BASE_BUILD)/5_1_scan.v
 DC_SCAN_STAGE := 2_floorplan
 .PHONY: dc-base-netlist
 dc-base-netlist:

@@ -37,9 +37,9 @@ source_layout_hooks
 detailed_placement
 estimate_parasitics -placement
 
-# The base revision's repairs here may rebuild logic, and the netlist that they leave is the one
-# that the narrow revision starts from; every later repair of either revision keeps the logic.
-set placement_options [expr {$revision eq "narrow" ? [repair_options] : {}}]
+# The repairs here may rebuild logic, which the error counters' carry chains need; every later
+# repair keeps it (settings.tcl).
+set placement_options {}
 
 # Repair setup while it gains, then legalize again
 if {[info commands place_tool_settings] ne ""} {

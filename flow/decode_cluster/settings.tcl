@@ -136,11 +136,11 @@ set clock_max_skew 40
 set output_clock_delay BUFx2_ASAP7_75t_L
 
 # Repair
-# The narrow revision is a late change on the base revision's logic: it starts from the base's
-# netlist after placement, and the base's repairs after that netlist must leave its logic as it is
-# too. So every repair from the clock tree on, and the narrow's placement repairs, size and buffer
-# cells only, and swap no pins, copy no gates or registers and rebuild no logic (repair_options in
-# common.tcl).
+# The narrow revision is a late change on the base revision's logic, so from the clock tree on the
+# repairs of both revisions size and buffer cells only, and swap no pins, copy no gates or
+# registers and rebuild no logic (repair_options in common.tcl). At placement they may rebuild it,
+# which the error counters' carry chains need (run T10: -112 ps after the global route in the
+# base, and -46 ps in the narrow, without it).
 #
 # The hold margin covers the few ps that flat timing reads worse than the
 # top with the partitions' views. On the global routes the fast corner read
