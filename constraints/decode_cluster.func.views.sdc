@@ -78,11 +78,19 @@ set_output_delay {*}$apb_outside -min 0 $apb_test_outputs
 
 # Resets
 # Bound each reset pin into its synchronizer's first stage to one core_clk period, and drop its hold,
-# because the pins change at any time and the second stage resolves them
+# because the pins change at any time and the second stage resolves them. With test_mode at 0 the
+# bypass does not pass the pins, so no other path starts at them, as the test-path check proves.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# Cut the setup paths from the pins through the bypass into the first stage of each reset pipeline.
+# With test_mode at 0 the bypass passes only the synchronized reset, as the test-path check proves on
+# the netlist, but the layout's repairs may merge the bypass mux into the gates behind it, where case
+# analysis on test_mode no longer blocks the pin (run T10: -349 ps through an OA222).
+set reset_pipeline_inputs [get_pins {gen_reset[*].u_decoder_reset.stage[0]*/D gen_reset[*].u_filter_reset_early.stage[0]*/D u_dispatch_reset_early.stage[0]*/D u_status_reset.stage[0]*/D u_regfile.u_reset.stage*/D}]
+set_false_path -setup -from $resets -to $reset_pipeline_inputs
 
 # Time the core chains' ports by the shift clock, 10 cycles for setup and 9 for hold. With scan_en
 # held at 0, scan_in reaches only the scan flops' SI pins and the partitions' scan inputs, none of

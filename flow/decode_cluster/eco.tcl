@@ -16,6 +16,18 @@ read_stage 7_3_antenna
 read_clocked_constraints $::env(TOP_SDC)
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
+# Bound the reset pins into every synchronizer's first stage as sign-off does, with the clock latency
+# ignored. Before routing the estimated clock wires put the pins' reference register about 140 ps
+# later than the extracted routes do, which left that bound no room, so the earlier stages count the
+# first stage's latency instead; a hold buffer that they put on a pin's shared net can then push a
+# synchronizer of the other clock past the sign-off bound (narrow, run T10: -14 ps into the register
+# file's core reset synchronizer).
+set synchronizer_stages [get_pins {*reset_sync.stage1*/D}]
+if {[llength $synchronizer_stages] == 0} {
+  error "eco: no reset synchronizer's first stage found"
+}
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}] -to $synchronizer_stages
+
 set block [ord::get_db_block]
 
 # Options of the repairs here: those of every repair, and the tool set's own for a routed database
