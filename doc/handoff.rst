@@ -14,7 +14,7 @@ Command                                             Folder
 ``make handoff-page_decoder``                       ``build/handoff/page_decoder/``
 ``make handoff-decode_cluster``                     ``build/handoff/decode_cluster-base/``
 ``make handoff-decode_cluster DC_REVISION=narrow``  ``build/handoff/decode_cluster-narrow/``
-``make handoff``                                    both levels, base revision
+``make handoff``                                    the partition and both revisions of the top
 ==================================================  ========================================
 
 Each step hashes its inputs, so a second run with unchanged inputs does nothing. The top's Liberty, SPEF and LEF take about 40 seconds for the three corners, and the partition's SPEF about 10.

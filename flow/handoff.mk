@@ -7,7 +7,7 @@ HO_VIEWS := $(HO_ROOT)/views
 HO_CORNERS := $(PD_CORNERS)
 HO_TOP := decode_cluster-$(DC_REVISION)
 
-.PHONY: ho-force handoff handoff-page_decoder handoff-decode_cluster check-sdc-views-decode_cluster \
+.PHONY: ho-force handoff handoff-page_decoder handoff-decode_cluster handoff-base handoff-narrow check-sdc-views-decode_cluster \
   ho-current-page_decoder ho-current-decode_cluster check-handoff-ports-page_decoder check-handoff-ports-decode_cluster \
   check-handoff-arcs-decode_cluster test-handoff-checks test-handoff-ports-good test-handoff-ports-lef \
   test-handoff-ports-liberty test-handoff-arcs-good test-handoff-arcs-shifted
@@ -144,8 +144,14 @@ handoff-decode_cluster: $(HO_ROOT)/$(HO_TOP)/MANIFEST.txt
 	$(MAKE) --no-print-directory check-handoff-ports-decode_cluster
 	$(MAKE) --no-print-directory check-handoff-arcs-decode_cluster
 
-# Both levels, one after the other, because each top session is large
-handoff: handoff-page_decoder handoff-decode_cluster
+# The partition and both revisions of the top, one after the other, because each top session is large
+handoff-base:
+	$(MAKE) --no-print-directory DC_REVISION=base handoff-decode_cluster
+
+handoff-narrow:
+	$(MAKE) --no-print-directory DC_REVISION=narrow handoff-decode_cluster
+
+handoff: handoff-page_decoder handoff-base handoff-narrow
 .NOTPARALLEL: handoff
 
 # The views' constraints differ from the sign-off ones by the clock ports' driver alone

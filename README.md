@@ -44,7 +44,7 @@ Required tools: `signoff` (the project's sign-off command, which alone decides s
 | `make own-checks` | scan shift, four-state reset and SLVT checks |
 | `make check-test-paths-decode_cluster` | netlist proof of the scan-port exceptions and of the reset bypass gates |
 | `make check-feed-drop` | the top's drop at the partitions' M7 connections and at its own cells, from a sign-off run's drop files |
-| `make handoff` | the hand-off views of both levels into `build/handoff/` |
+| `make handoff` | the hand-off views of the partition and of both revisions of the top into `build/handoff/` |
 | `make signoff` | every level through the sign-off command |
 
 Build output goes to `build/`, which may be a link to a scratch disk.
