@@ -237,3 +237,58 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - -22 (shift, core_rst_n into its synchronizer); met in func
      - 67 places before detailed routing
      - 0 (sign-off DRC passes)
+   * - T10a
+     - decode_cluster base
+     - before 64bc79f
+     - global route (stopped by its floor)
+     - 85,287 at the global route
+     - 516.2 x 579.7 die, 74%
+     - -112.4 in the flow (error counters' carry chains, logic kept in every repair); the T9 flow figures above read only the path delay group, and T9's true flow figure was -39.5
+     - not recorded
+     - +21.6 (SS, flow)
+     - 45 places
+     - not run
+   * - T10b
+     - decode_cluster narrow
+     - before bb15e3e
+     - global route (overflow)
+     - from the base's netlist after placement
+     - 485.3 x 579.7 die, 78%
+     - not timed
+     - not recorded
+     - not timed
+     - 270,190 tracks over at the first routes (174,369 with the base's buffers kept out of the regions)
+     - not run
+   * - T10
+     - decode_cluster base
+     - bb15e3e (5c8f0ea leaves it unchanged)
+     - GDS and whole sign-off run
+     - 85,030 routed
+     - 516.2 x 579.7 die, 74%
+     - +23.2 at sign-off; +6.0 in the flow
+     - 0
+     - +6.8 (FF, func); +27.3 (SS, shift)
+     - 43 places before detailed routing
+     - 0 (sign-off DRC passes)
+   * - T10
+     - decode_cluster narrow
+     - 5c8f0ea
+     - GDS, ECO and whole sign-off run
+     - 80,976 routed
+     - 485.3 x 579.7 die, 79%
+     - +21.9 at sign-off; +11.9 in the flow after the ECO (-16.6 before it)
+     - 0
+     - +9.4 (FF, both modes)
+     - 113 places before detailed routing
+     - 0 (sign-off DRC passes)
+   * - T10 trial
+     - decode_cluster base and narrow
+     - 5c8f0ea with the bottom row taken out
+     - GDS (separate build folder), drop checks of the base
+     - not recorded
+     - as T10
+     - base +11.7 and narrow -21.3 in the flow after the ECO (reset pin into the register file's synchronizer)
+     - not recorded
+     - +9.6 and +9.2 (FF, flow)
+     - 69 and 116 places
+     - 0 (router)

@@ -19,26 +19,26 @@ decode_cluster-base,setup_slack_ns,0.02321
 decode_cluster-base,synth_cells,44548
 decode_cluster-base,timed_endpoints,97114
 decode_cluster-base,wire_length_um,1.23986e+06
-decode_cluster-narrow,bench_all_values_per_cycle,30.892
-decode_cluster-narrow,bench_cycles,10793
+decode_cluster-narrow,bench_all_values_per_cycle,30.904
+decode_cluster-narrow,bench_cycles,10789
 decode_cluster-narrow,bench_paced_beats_per_cycle,1
 decode_cluster-narrow,bench_row_lanes,32
-decode_cluster-narrow,bench_values_per_cycle,30.906
-decode_cluster-narrow,cell_area_um2,13845.9
+decode_cluster-narrow,bench_values_per_cycle,30.909
+decode_cluster-narrow,cell_area_um2,13879.8
 decode_cluster-narrow,core_area_um2,281322
 decode_cluster-narrow,die_area_um2,281322
-decode_cluster-narrow,excepted_endpoints,5222
-decode_cluster-narrow,exceptions,24
-decode_cluster-narrow,hold_slack_ns,0.003426
-decode_cluster-narrow,lane_occupancy,0.965812
-decode_cluster-narrow,max_delays_ns,15
+decode_cluster-narrow,excepted_endpoints,3440
+decode_cluster-narrow,exceptions,19
+decode_cluster-narrow,hold_slack_ns,0.009371
+decode_cluster-narrow,lane_occupancy,0.965906
+decode_cluster-narrow,max_delays_ns,1
 decode_cluster-narrow,multicycles,19
 decode_cluster-narrow,period_ns,1
-decode_cluster-narrow,power_mw,463.936
-decode_cluster-narrow,setup_slack_ns,-0.530668
-decode_cluster-narrow,synth_cells,44571
-decode_cluster-narrow,timed_endpoints,97102
-decode_cluster-narrow,wire_length_um,1.19854e+06
+decode_cluster-narrow,power_mw,463.443
+decode_cluster-narrow,setup_slack_ns,0.021924
+decode_cluster-narrow,synth_cells,44548
+decode_cluster-narrow,timed_endpoints,97114
+decode_cluster-narrow,wire_length_um,1.18778e+06
 page_decoder,bench_conflicts_values_per_cycle,1.76
 page_decoder,bench_cycles,7071
 page_decoder,bench_rate16_values_per_cycle,3.992
