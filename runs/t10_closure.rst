@@ -81,7 +81,7 @@ routing            draws them)
 power              464.0 mW on the workload                                            463.4 mW
 =================  ==================================================================  ==================================================================
 
-The VSS miss is new. The bottom row's VSS rail lies on the die's south edge, under the filter pins on M5, which block its via stacks to the M7 straps: the final DEF has 28 stacks on that rail against 48 on the next VSS rail up. The row's cells, 1,425 of them output port buffers in the bottom three rows, are then fed only along the rail, and the drop reaches 17.6 mV there, against 8.9 mV (1.27%) at most on the rest of the top. A trial layout without the bottom row is recorded below. The narrow revision's VDD miss is local: all 26 top cells over 1.6% lie within 10 um of ``clkbuf_leaf_119_core_clk``, at the end of a row segment against ``u_decoder_3``'s west edge, where the base reads 0.87%.
+The VSS miss is new. The bottom row's VSS rail lies on the die's south edge, under the filter pins on M5, which block its via stacks to the M7 straps: the final DEF has 28 stacks on that rail against 48 on the next VSS rail up. The row's cells, 1,425 of them output port buffers in the bottom three rows, are then fed only along the rail, and the drop reaches 17.6 mV there, against 8.9 mV (1.27%) at most on the rest of the top. A trial layout without the bottom row is recorded below. The narrow revision's VDD miss is local: all 26 top cells over 1.6% lie within 10 um of ``clkbuf_leaf_119_core_clk``, at the end of a row segment against ``u_decoder_3``'s west edge, where the base reads 0.87%. The segment's only VDD via stacks to M7 are on the strap at x = 157.6 um, since the next VDD strap east lies over the partition, so the buffer at the segment's far end is fed along 9 um of thin rail; the base's DEF has the same stacks there.
 
 Trial: no row on the die's south edge
 -------------------------------------

@@ -77,6 +77,6 @@ Open, each with its figure and reason in `signoff/pending` and the run record [r
 - VSS drop on the die's bottom row: 2.51% (base) and 2.74% (narrow) against 1.6%. The row's VSS rail lies on the south edge under the filter pins, which block 20 of its 48 via stacks to the M7 straps; the rest of the top reads 1.27% at most. A trial layout without the bottom row is in the run record; it is not in the T10 layouts.
 - The VDD drop as the sign-off command reads it at the partitions' feed nodes (1.67%). The command takes each hardened partition's whole current at one node of each M6 pin strap, and the M6 stretch from there to the nearest M7 connection reads about 10 mV, which a partition drawing along its straps does not see. This row is a limit of the command (`tool:`), and the project's feed-drop check (`make check-feed-drop`) stands in for it: in the base VDD passes there (0.70% at the partitions' M7 connections, 0.90% at the worst top cell), while VSS fails on the bottom row as above; in the narrow revision it fails at one top clock buffer (below).
 - The narrow revision's frozen logic check: 351 registers of the error and page counters differ from the base's, because each revision's placement repair rebuilds the counters' carry chains its own way, and without that rebuild both miss setup after the global route (-112 ps base, -46 ps narrow). Four attempts are recorded in the run record.
-- The narrow revision's VDD drop at a top clock buffer: 1.82% (12.7 mV) at `clkbuf_leaf_119_core_clk` (166.5, 382.6), in the channel west of `u_decoder_3`; the base reads 0.90% at its worst top cell. All 26 cells over the limit lie within 10 um of that buffer, at the end of a row segment against the partition's west edge, where the base reads 0.87%. The sign-off command files it under the VDD row, whose `tool:` reason is about the partitions' feed nodes and does not explain this cell; the local feed of that row segment is not analysed further yet.
+- The narrow revision's VDD drop at a top clock buffer: 1.82% (12.7 mV) at `clkbuf_leaf_119_core_clk` (166.5, 382.6), in the channel west of `u_decoder_3`; the base reads 0.90% at its worst top cell. All 26 cells over the limit lie within 10 um of that buffer, at the end of a row segment against the partition's west edge, where the base reads 0.87%. The sign-off command files it under the VDD row, whose `tool:` reason is about the partitions' feed nodes and does not explain this cell; the segment's only VDD via stacks to M7 sit on the strap 9 um west of the buffer, because the next strap east lies over the partition.
 - The read-back of the tops' Liberty arcs in the hand-off: the model's input setup and hold lie about 50 ps above the timer's on the delivered netlist and SPEF (largest difference 59.7 ps base and 85.7 ps narrow), so `make handoff` and with it `make signoff` stop there. The cause is not found.
 - Release 1.0: `signoff run --release` was not run for either revision of the top, because both have open items and a release run needs the recorded figures of a run of its own; the partition's release run gives SIGNOFF PASS ([runs/r1_release_page_decoder.txt](runs/r1_release_page_decoder.txt)). The release record is [runs/release_1.0.rst](runs/release_1.0.rst).
