@@ -225,6 +225,16 @@ if {$width > $grid_width} {
   add_members $group $east_pattern
 }
 
+# Keep the narrow revision's register file and counters in the channels east of the middle column
+if {$width <= $grid_width} {
+  set channel_west [expr {$middle_column + $partition_width + $partition_halo}]
+  set group [make_region status [list \
+    [list $channel_west [expr {$south_top + $partition_halo}] $width [expr {$middle_row - $partition_halo}]] \
+    [list $channel_west [expr {$south_top - $status_reach_south}] [expr {$east_column - $partition_halo}] [expr {$south_top + $partition_halo}]] \
+    [list $channel_west [expr {$middle_row - $partition_halo}] [expr {$east_column - $partition_halo}] [expr {$middle_row + $status_reach_north}]]]]
+  add_members $group $status_pattern
+}
+
 # Take each region's gates into its group
 # A region keeps out every cell that is not in its group, and the gates from
 # synthesis carry flat names that no pattern finds. Left free, the gates
@@ -288,6 +298,42 @@ foreach bterm [$block getBTerms] {
 if {[llength $free_ports]} {
   error "ports without a place: [lrange $free_ports 0 9]"
 }
+
+# Hold the reset synchronizers of the narrow revision beside the reset pins
+# The narrow revision has no east strip, and with the bottom row out its register file and
+# synchronizers were placed far from the pins, so the bound from core_rst_n to the register file's
+# synchronizer missed by 21 ps after the ECO (trial of runs/t10_closure.rst). The region takes the
+# synchronizers' registers alone, after the gates have joined their groups, in the strip between
+# the east column and the east edge, over the height of the reset pins and this reach each way.
+if {$width <= $grid_width} {
+  set reset_low {}
+  set reset_high {}
+  foreach port $reset_ports {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    lappend reset_low [expr {double([$box yMin]) / $dbu}]
+    lappend reset_high [expr {double([$box yMax]) / $dbu}]
+  }
+  set sync_box [list [expr {$east_column + $partition_width + $partition_halo}] \
+    [expr {[tcl::mathfunc::min {*}$reset_low] - $reset_sync_reach}] \
+    $width [expr {[tcl::mathfunc::max {*}$reset_high] + $reset_sync_reach}]]
+  set group [make_region reset_synchronizers [list $sync_box]]
+  puts "floorplan: [add_members $group $reset_sync_pattern] reset synchronizer registers held beside the reset pins"
+}
+
+# Take out the bottom row, so that no cell stands on it
+# That row's VSS rail lies on the die's south edge, where the pins on M5 block its via stacks to the
+# M7 straps (28 stacks against 48 on the next VSS rail up, run T10). The row's cells were then fed
+# only along the thin rail, and the drop reached 2.51% at a filter link's output flop there.
+set bottom_rows 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] != 0} continue
+  odb::dbRow_destroy $row
+  incr bottom_rows
+}
+if {$bottom_rows == 0} {
+  error "floorplan: no row on the die's south edge"
+}
+puts "floorplan: $bottom_rows rows on the south edge taken out"
 
 # Insert taps, then add one to any short row that the tap rule left bare
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master

@@ -37,9 +37,8 @@ source_layout_hooks
 detailed_placement
 estimate_parasitics -placement
 
-# The repairs here may rebuild logic, which the error counters' carry chains need; every later
-# repair keeps it (settings.tcl).
-set placement_options {}
+# The repairs here keep the logic, as every later one does (settings.tcl)
+set placement_options [repair_options]
 
 # Repair setup while it gains, then legalize again
 if {[info commands place_tool_settings] ne ""} {

@@ -67,10 +67,26 @@ set mirrored_column 0
 set dispatcher_pattern {^u_dispatcher\.}
 set east_pattern {^(u_regfile|u_apb_reset_sync|u_core_reset_sync)\.}
 
+# The narrow revision holds the reset synchronizers' registers within this reach, in um, of the
+# reset pins, in the strip east of the partitions
+set reset_ports {core_rst_n apb_rst_n}
+set reset_sync_pattern {^(u_apb_reset_sync|u_core_reset_sync|u_regfile\.u_core_reset_sync)\.}
+set reset_sync_reach 12.0
+
+# The narrow revision keeps the register file and the error and page counters in the channel
+# between the south and middle rows east of the middle column, and in the east channel this far
+# below and above it, in um. Left free, they filled the east channel beside the south row, where
+# the east column's links run north, and its global route overflowed.
+set status_pattern {^(u_regfile\.(?!u_core_reset_sync\.)|u_core_status\.gen_decoder\[[0-9]+\]\.u_(errors|pages)\.)}
+set status_reach_south 50.0
+set status_reach_north 40.0
+
 # Reach of the cell-free channel crossing at the dispatcher's corner from the
-# middle column's west edge and the middle row's top, in um
+# middle column's west edge and the middle row's top, in um. Its east edge
+# stays clear of the M7 strap pair there, whose via stacks at 0.7 um from the
+# edge, where the links leave the crossing, left 45 shorts in detailed routing.
 set crossing_west 14.0
-set crossing_east 24.0
+set crossing_east 28.0
 set crossing_south 6.0
 set crossing_north 16.0
 
@@ -107,6 +123,10 @@ set strap_width_m7 0.544
 set strap_pitch_m7 10.8
 set strap_width_upper 1.6
 set strap_pitch_upper 5.4
+# The VSS and VDD straps of a pair stand this far apart, centre to centre, over the partitions and
+# elsewhere
+set strap_pair_gap 1.6
+set core_pair_gap 2.7
 
 # Port buffers
 set port_buffer BUFx4_ASAP7_75t_R
@@ -136,11 +156,11 @@ set clock_max_skew 40
 set output_clock_delay BUFx2_ASAP7_75t_L
 
 # Repair
-# The narrow revision is a late change on the base revision's logic, so from the clock tree on the
-# repairs of both revisions size and buffer cells only, and swap no pins, copy no gates or
-# registers and rebuild no logic (repair_options in common.tcl). At placement they may rebuild it,
-# which the error counters' carry chains need (run T10: -112 ps after the global route in the
-# base, and -46 ps in the narrow, without it).
+# The narrow revision is a late change on the base revision's logic, so the repairs of both
+# revisions, from placement on, size and buffer cells only, and swap no pins, copy no gates or
+# registers and rebuild no logic (repair_options in common.tcl). The status counters' carry
+# chains, which missed by 112 ps after the global route without a rebuild at placement (run T10),
+# come from synthesis with a margin on their paths instead.
 #
 # The hold margin covers the few ps that flat timing reads worse than the
 # top with the partitions' views. On the global routes the fast corner read
