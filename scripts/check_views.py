@@ -277,7 +277,22 @@ def model_points(path, cell_name, ports):
     return points
 
 
-def design_lines(options):
+# The constraints without their port drivers, which would hide set_input_transition at the ports
+# that the model indexes by their own slew
+def undriven_constraints(source, target):
+    kept = []
+    for line in read_text(source).splitlines(keepends=True):
+        if line.lstrip().startswith("set_driving_cell"):
+            if line.rstrip().endswith("\\"):
+                raise InputError("%s: set_driving_cell spans lines, which the arc check can't drop" % source)
+            continue
+        kept.append(line)
+    with open(target, "w") as stream:
+        stream.writelines(kept)
+    return target
+
+
+def design_lines(options, sdc=None, parasitics=True):
     lines = []
     lines.append("set platform %s" % options.platform)
     lines.append("set libs $platform/lib/NLDM")
@@ -293,10 +308,10 @@ def design_lines(options):
         lines.append("read_liberty %s" % path)
     lines.append("read_verilog %s" % options.netlist)
     lines.append("link_design %s" % options.cell)
-    if options.spef:
+    if options.spef and parasitics:
         lines.append("read_spef %s" % options.spef)
     lines.append("set ::clock_tree_built 1")
-    lines.append("read_sdc %s" % options.sdc)
+    lines.append("read_sdc %s" % (sdc or options.sdc))
     lines.append("set_propagated_clock [all_clocks]")
     lines.append("puts \"arcs: design read\"")
     return lines
@@ -307,11 +322,25 @@ def ui(value):
 
 
 def timer_script(options, points, results):
-    lines = ["# Written by scripts/check_views.py for one corner's arc check"] + design_lines(options)
+    sdc = undriven_constraints(options.sdc, os.path.join(options.work, "constraints_%s.sdc" % options.corner))
+    lines = ["# Written by scripts/check_views.py for one corner's arc check"] + design_lines(options, sdc, parasitics=False)
     # A model leaves the clock uncertainty and the derates to the integrator's own constraints
     lines.append("set_clock_uncertainty -setup 0 [all_clocks]")
     lines.append("set_clock_uncertainty -hold 0 [all_clocks]")
     lines.append("unset_timing_derate")
+    # Set each output's load ahead of the parasitics, because the timer keeps the wire model that it
+    # reduced with the first load and passes over a later set_load
+    # An output's load index counts the port's own pin capacitance, which the timer adds to set_load
+    loads = {}
+    for point in points:
+        if point["direction"] != "input" and point["second"] is not None:
+            load = max(0.0, point["second"] - point["pin_cap"])
+            if loads.setdefault(point["port"], load) != load:
+                raise InputError("port %s is checked at two loads, which one timer session can't give" % point["port"])
+    for port, load in loads.items():
+        lines.append("set_load %g [get_ports {%s}]" % (load, port))
+    if options.spef:
+        lines.append("read_spef %s" % options.spef)
     lines.append("proc measure {index port clock kind edge delay clock_slew second input} {")
     lines.append("  if {$clock_slew ne \"-\"} { set_input_transition $clock_slew [get_ports $clock] }")
     lines.append("  if {$input} {")
@@ -319,7 +348,6 @@ def timer_script(options, points, results):
     lines.append("    set_input_delay 0 -clock $clock [get_ports $port]")
     lines.append("    set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]")
     lines.append("  } else {")
-    lines.append("    if {$second ne \"-\"} { set_load $second [get_ports $port] }")
     lines.append("    set_output_delay 0 -clock $clock [get_ports $port]")
     lines.append("    set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]")
     lines.append("  }")
@@ -334,7 +362,6 @@ def timer_script(options, points, results):
     lines.append("    puts \"arc $index [expr {-[sta::time_sta_ui [$end slack]]}]\"")
     lines.append("  }")
     lines.append("}")
-    # An output's load index counts the port's own pin capacitance, which the timer adds to set_load
     for index, point in enumerate(points):
         second = point["second"]
         if second is not None and point["direction"] != "input":

@@ -25,6 +25,9 @@ write_spef $views/decode_cluster_$corner.spef
 read_spef $views/decode_cluster_$corner.spef
 
 # Write this corner's timing model
+# Take the derates off first, because the integrator derates the model's arcs with its own factors.
+# The model writer counts them into the setup and hold tables but not into the output arcs.
+unset_timing_derate
 write_timing_model -library_name decode_cluster_$corner $views/decode_cluster_$corner.lib
 
 # Write the abstract and the netlist once, because neither depends on the corner
