@@ -225,13 +225,10 @@ if {$width > $grid_width} {
   add_members $group $east_pattern
 }
 
-# Keep the narrow revision's register file and counters in the channels east of the middle column
+# Keep the narrow revision's register file and counters in the east channel
 if {$width <= $grid_width} {
-  set channel_west [expr {$middle_column + $partition_width + $partition_halo}]
-  set group [make_region status [list \
-    [list $channel_west [expr {$south_top + $partition_halo}] $width [expr {$middle_row - $partition_halo}]] \
-    [list $channel_west [expr {$south_top - $status_reach_south}] [expr {$east_column - $partition_halo}] [expr {$south_top + $partition_halo}]] \
-    [list $channel_west [expr {$middle_row - $partition_halo}] [expr {$east_column - $partition_halo}] [expr {$middle_row + $status_reach_north}]]]]
+  set group [make_region status [list [list [expr {$middle_column + $partition_width + $partition_halo}] \
+    [expr {$south_top - $status_reach_south}] [expr {$east_column - $partition_halo}] [expr {$middle_row + $status_reach_north}]]]]
   add_members $group $status_pattern
 }
 
@@ -299,26 +296,23 @@ if {[llength $free_ports]} {
   error "ports without a place: [lrange $free_ports 0 9]"
 }
 
-# Hold the reset synchronizers of the narrow revision beside the reset pins
-# The narrow revision has no east strip, and with the bottom row out its register file and
-# synchronizers were placed far from the pins, so the bound from core_rst_n to the register file's
-# synchronizer missed by 21 ps after the ECO (trial of runs/t10_closure.rst). The region takes the
-# synchronizers' registers alone, after the gates have joined their groups, in the strip between
-# the east column and the east edge, over the height of the reset pins and this reach each way.
-if {$width <= $grid_width} {
-  set reset_low {}
-  set reset_high {}
-  foreach port $reset_ports {
-    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    lappend reset_low [expr {double([$box yMin]) / $dbu}]
-    lappend reset_high [expr {double([$box yMax]) / $dbu}]
-  }
-  set sync_box [list [expr {$east_column + $partition_width + $partition_halo}] \
-    [expr {[tcl::mathfunc::min {*}$reset_low] - $reset_sync_reach}] \
-    $width [expr {[tcl::mathfunc::max {*}$reset_high] + $reset_sync_reach}]]
-  set group [make_region reset_synchronizers [list $sync_box]]
-  puts "floorplan: [add_members $group $reset_sync_pattern] reset synchronizer registers held beside the reset pins"
+# Hold the reset synchronizers beside the reset pins
+# With the bottom row out, the narrow revision placed them far from the pins, and the bound from
+# core_rst_n to the register file's synchronizer missed by 21 ps after the ECO (trial of
+# runs/t10_closure.rst); the base's east strip let that bound miss by 52 ps before the ECO. The
+# region takes the synchronizers' registers alone, after the gates have joined their groups.
+set reset_low {}
+set reset_high {}
+foreach port $reset_ports {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  lappend reset_low [expr {double([$box yMin]) / $dbu}]
+  lappend reset_high [expr {double([$box yMax]) / $dbu}]
 }
+set sync_box [list [expr {$east_column + $partition_width + $partition_halo}] \
+  [expr {[tcl::mathfunc::min {*}$reset_low] - $reset_sync_reach}] \
+  $grid_width [expr {[tcl::mathfunc::max {*}$reset_high] + $reset_sync_reach}]]
+set group [make_region reset_synchronizers [list $sync_box]]
+puts "floorplan: [add_members $group $reset_sync_pattern] reset synchronizer registers held beside the reset pins"
 
 # Take out the bottom row, so that no cell stands on it
 # That row's VSS rail lies on the die's south edge, where the pins on M5 block its via stacks to the

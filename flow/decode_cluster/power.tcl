@@ -60,9 +60,12 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_m
 # partition's middle. The drop analysis of sign-off feeds each partition's whole current into each
 # of its M6 pin straps at the partition's middle, and from there the nearest VDD strap stood 3.7 um
 # away, which read 1.67% (run T10).
+# The pairs stop short of the partition's edges, because one more, beyond the ends of its M6
+# straps, stood over the channel and fed nothing.
 set pair_offset [expr {fmod($partition_width / 2 - $strap_pair_gap / 2, $strap_pitch_m7)}]
+set pairs [expr {int(floor(($partition_width - 2 * $pair_offset - $strap_pair_gap) / $strap_pitch_m7 + 1e-6)) + 1}]
 add_pdn_stripe -grid partition -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 -offset $pair_offset \
-  -spacing [expr {$strap_pair_gap - $strap_width_m7}]
+  -spacing [expr {$strap_pair_gap - $strap_width_m7}] -number_of_straps $pairs
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8}
 

@@ -65,20 +65,19 @@ set mirrored_column 0
 
 # Placement regions, found by instance name
 set dispatcher_pattern {^u_dispatcher\.}
-set east_pattern {^(u_regfile|u_apb_reset_sync|u_core_reset_sync)\.}
+set east_pattern {^u_regfile\.(?!u_core_reset_sync\.)}
 
-# The narrow revision holds the reset synchronizers' registers within this reach, in um, of the
-# reset pins, in the strip east of the partitions
+# Both revisions hold the reset synchronizers' registers within this reach, in um, of the reset
+# pins, in the strip between the partitions and the base revision's east strip
 set reset_ports {core_rst_n apb_rst_n}
 set reset_sync_pattern {^(u_apb_reset_sync|u_core_reset_sync|u_regfile\.u_core_reset_sync)\.}
 set reset_sync_reach 12.0
 
-# The narrow revision keeps the register file and the error and page counters in the channel
-# between the south and middle rows east of the middle column, and in the east channel this far
-# below and above it, in um. Left free, they filled the east channel beside the south row, where
-# the east column's links run north, and its global route overflowed.
+# The narrow revision keeps the register file and the error and page counters in the east channel,
+# from this far below the top of the south row to this far above the bottom of the middle row, in
+# um. Left free, they crowded the channel's south end, and its global route overflowed.
 set status_pattern {^(u_regfile\.(?!u_core_reset_sync\.)|u_core_status\.gen_decoder\[[0-9]+\]\.u_(errors|pages)\.)}
-set status_reach_south 50.0
+set status_reach_south 175.0
 set status_reach_north 40.0
 
 # Reach of the cell-free channel crossing at the dispatcher's corner from the
@@ -87,7 +86,7 @@ set status_reach_north 40.0
 # edge, where the links leave the crossing, left 45 shorts in detailed routing.
 set crossing_west 14.0
 set crossing_east 28.0
-set crossing_south 6.0
+set crossing_south 16.0
 set crossing_north 16.0
 
 # Gates that follow their registers into a region
@@ -179,11 +178,10 @@ set route_hold_floor -5
 set route_time_limit 2400
 
 # Congested places that detailed routing may start with
-# About 50 to 80 places of one or two tracks over stay in the channel east of the crossing at the
-# dispatcher's corner, where the links to the east columns pass, and 50 to 70 more in the south
-# strip after the hold repair on the global routes. From 103 such places the detailed router
-# finished clean (run T9), so its own report decides from there.
-set route_overflow_limit 150
+# Most places of one or two tracks over lie in the channel east of the crossing at the dispatcher's
+# corner, where the links to the east columns pass. From 180 such places the detailed router
+# finished clean (run T11, the narrow revision), so its own report decides from there.
+set route_overflow_limit 200
 
 # Timing ECO on the routed database
 # The routes come out about 40 ps slower than their global estimates on some lane-count paths (run
