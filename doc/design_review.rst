@@ -322,3 +322,52 @@ The change that synchronizes each reset for its assertion as well as its release
      - Four-state check (passes at both levels).
 
 The review found sound: the assertion and release counts of both resets, the paths of 1 ns or less from each pin to its synchronizer, the CTRL and snapshot handshakes met by either reset in any phase, both resets together at their minimum lengths from a random state, and the port budgets, which keep 620 ps for ``dma_tready`` and 520 ps for ``filter_valid`` from their flops. It did not check hold on the crossings or any wire delay.
+
+The T11 change of the top's layout (run record, T11 and T12) was reviewed in the same way, by one reviewer who had the requirements, the plan and the change: the margin on the status counters with the logic kept in every repair, the bottom row taken out, the M7 strap pairs, the regions for the reset synchronizers and the narrow revision's status logic, the larger crossing and the higher limit of congested places. The review read the scripts, the layouts' reports and the technology rules, and ran no tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 30 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The reset pins still miss the 1 ns bound into the synchronizers' first stages: -20.3 ps in the base (five hold buffers for shift-mode hold) and -187 ps in the narrow (the test bypass gate stands 230 um from the register file's synchronizer). The ECO stage writes its result without stopping on the bound, and the final stage reports without it.
+     - high
+     - The flow and shift constraints drop the hold of the pins into the first stages, as the functional ones do, and the region beside the pins takes the gates in front of the first stages (T12).
+     - Sign-off ``slack`` (T11 base: -20.8 ps); open until a T12 run.
+   * - L2
+     - The plan put the error and page counters in the base's east strip, but the east strip's pattern takes only the register file; the Resets section named two synchronizers; the floorplan check in CI checks neither new region.
+     - low
+     - The plan's table now names the register file alone in the east strip. The floorplan check of the new regions is not written.
+     - Open (listed).
+   * - L3
+     - Each partition now has 13 M7 strap pairs against 14, and the ends of its M6 straps run up to 10.1 um (VDD) and 9.8 um (VSS) past the last via, against 7.0 um before, so the real drop at the partition's east and west edges rises, which neither the lumped figure of the sign-off command nor the feed-drop check measures.
+     - medium
+     - Not mended. A drop run of a partition fed only at the M7 vias of the top would show it.
+     - Open (listed).
+   * - L4
+     - The narrow revision's status region reaches below the top of the south strip and overlaps the strip's regions over 7 rows.
+     - low
+     - Not mended; placement checks passed on T11.
+     - Open (listed).
+   * - L5
+     - The region beside the reset pins also covers the clock pins, so their port buffers and the clock root buffer stay out of it.
+     - low
+     - Accepted: the region is 5.7 um wide, and the buffers stand beside it.
+     - Sign-off ``clocks`` (T11 base passes).
+   * - L6
+     - The core pairs' phase is the plain mean of the two channels' phases in the 10.8 um pitch, which breaks if the two fall on both sides of the wrap (a partition about 0.3 to 0.7 um wider).
+     - low
+     - Not mended; today the phases are 10.49 and 10.13 um.
+     - Open (listed).
+   * - L7
+     - The limit of 200 congested places leaves little room over the narrow's 186.
+     - low
+     - Accepted: the router's own report decides after it.
+     - Detailed route of each run.
+
+The review found sound: the strap gaps against the M7, V6 and V7 rules, the partition pairs astride the middle and inside the M6 straps, the crossing's edge clear of the next pair, the frozen logic from the kept repairs, the pins and partitions of both revisions (revision check, 10 items), the scan chains and the bottom row.

@@ -48,7 +48,7 @@ page dispatcher      DMA input register and skid entry at the notch, ``dma_tdest
 filter links         eight staging FIFOs of six entries near the south edge, credit flops, filter port flops
 status               core-domain page, value and error counters for each decoder, snapshot registers, handshake core sides
 APB register file    control, interrupt and status registers, snapshot copies, ``irq`` flop
-reset                two synchronizers at the east edge and the core reset pipeline
+reset                three synchronizers beside the reset pins and the core reset pipeline
 ===================  ==========================================================================================
 
 The lane credit loop has five registers: the ``lane_`` port flop, the staging entry, the top's credit flop, the partition's ``lane_credit`` flop and the decoder's credit counter. Six staging entries therefore sustain one word a cycle with one cycle of margin. Lane and credit wires carry no pipeline flop, and the longest, from the north row of partitions to the south strip on M7, must be repeated to fit one cycle.
@@ -157,7 +157,9 @@ Region                         Contents
 L-shaped region at the notch   page dispatcher and its eight link adapters
 south strip, 32 um             eight staging FIFOs and each decoder's counters
 channels, 12 um at most        link wires with their pipeline flops, lane and credit wires with repeaters
-east strip, 0.06 W             APB register file, reset synchronizers, clock entry (base revision only)
+east strip, 0.06 W             APB register file (base revision only)
+east channel, south row        APB register file and the error and page counters (narrow revision)
+beside the reset pins          the three reset synchronizers, between the east column and the east strip
 =============================  ============================================================================
 
 The grid with its margins must fit in 0.94 W, so that the narrow revision keeps every partition and every south pin in place. The sizes below follow from the partition's outline in its LEF view (149.742 x 172.530 um), and each is rounded up onto the placement site of 0.054 x 0.270 um, so the layout scripts derive them again whenever the partition changes.
@@ -178,7 +180,7 @@ A lane word of the north or middle row leaves its partition through a repeater i
 Power
 -----
 
-The top's grid is on M8 and M9, and M7 straps bring it down to the partitions' M6 pins. The partition's own grid has M1 rails, M2 followpins, and M5 and M6 straps. The static drop is within 2% of the supply per rail in all, of which 0.4% is allowed inside the partition and 1.6% in the top. The top's M8 and M9 straps are 1.6 um wide at 5.4 um for each rail, and its M7 straps 0.544 um at 10.8 um. The drop analysis feeds the cluster from bumps of 16 um on a 40 um pitch for each rail, the first VDD bump centred 10 um and the first VSS bump 30 um from the south-west corner in both directions, each bump given as several feed points on the M9 straps beneath it, and counts 4 mW for each 256x64 SRAM and 7 mW for each 256x128 SRAM at full load.
+The top's grid is on M8 and M9, and M7 straps bring it down to the partitions' M6 pins. The partition's own grid has M1 rails, M2 followpins, and M5 and M6 straps. The static drop is within 2% of the supply per rail in all, of which 0.4% is allowed inside the partition and 1.6% in the top. The top's M8 and M9 straps are 1.6 um wide at 5.4 um for each rail, and its M7 straps 0.544 um at 10.8 um. The M7 straps come in VSS and VDD pairs. Over each partition one pair stands astride the partition's middle, 1.6 um apart, because the drop analysis feeds a hardened partition's current into each of its M6 pin straps there. Elsewhere the pairs are 2.7 um apart and centred on the channels between the columns, so that no cell in a channel is more than 7 um from a via stack of either rail. The row on the die's south edge is left out, because the south pins on M5 block most of its rail's via stacks. The drop analysis feeds the cluster from bumps of 16 um on a 40 um pitch for each rail, the first VDD bump centred 10 um and the first VSS bump 30 um from the south-west corner in both directions, each bump given as several feed points on the M9 straps beneath it, and counts 4 mW for each 256x64 SRAM and 7 mW for each 256x128 SRAM at full load.
 
 Timing budgets
 --------------

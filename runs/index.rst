@@ -292,3 +292,25 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - +9.6 and +9.2 (FF, flow)
      - 69 and 116 places
      - 0 (router)
+   * - T11
+     - decode_cluster base
+     - ac98d16
+     - GDS and whole sign-off run (t11_closure.rst)
+     - 80,443 routed
+     - 516.2 x 579.7 die, 74%
+     - -20.8 at sign-off (core_rst_n into its synchronizer); +6.8 in the flow
+     - -20.8
+     - +9.5 (sign-off); +10.1 (FF, flow)
+     - 100 places before detailed routing
+     - 0 (sign-off DRC passes)
+   * - T11
+     - decode_cluster narrow
+     - ac98d16
+     - GDS, ECO and the frozen check
+     - not recorded
+     - 485.3 x 579.7 die, 79%
+     - +25.4 in the flow after the ECO, without the reset bound (-187 there)
+     - not recorded
+     - +9.4 (FF, flow)
+     - 186 places before detailed routing
+     - 0 (router)
