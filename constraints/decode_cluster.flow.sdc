@@ -95,9 +95,13 @@ set_multicycle_path -hold 9 -to $core_outputs
 # the same path with the latency ignored, where it kept 225 ps (run T9).
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-set synchronizer_inputs [get_pins {u_core_reset_sync.stage1*/D u_apb_reset_sync.stage1*/D}]
+set synchronizer_inputs [get_pins {*reset_sync.stage1*/D}]
 set_max_delay 10000 -from $resets
 set_max_delay 1000 -from $resets -to $synchronizer_inputs
+
+# Drop the hold of the pins into the synchronizers, as the functional and shift constraints do. The
+# hold buffers that shift timing put there took 221 ps of the bound (run T11, base).
+set_false_path -hold -from $resets -to $synchronizer_inputs
 
 # Bound the test controls by the shift period, because they change only while the clocks run at 10 ns
 set_max_delay 10000 -from [get_ports {scan_en test_mode}]

@@ -52,3 +52,9 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
+# Drop the hold of the reset pins into the synchronizers' first stages. The synchronizers are on no
+# chain, and with scan_en at 1 every flop behind them takes its scan input, so what they capture
+# during shift is never shifted out. The test-path check shows that each pin reaches its own first
+# stage and the bypass alone, and the register file's synchronizer only through the bypass.
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}] -to [get_pins {*reset_sync.stage1*/D}]
+

@@ -119,6 +119,13 @@ foreach corner $timing_corners {
   }
 }
 
+# Count slews within the margin of their limits too, because sign-off extracts the lane wires a
+# little heavier (run T11: 346 ps at a lane repeater's input, where the limit is 320)
+set slew_room [sta::max_slew_check_slack_limit]
+if {$slew_room < $eco_slew_margin / 100.0} {
+  lappend misses [format "slew within %.1f%% of its limit" [expr {100.0 * $slew_room}]]
+}
+
 if {[llength $misses] == 0} {
   puts "eco: nothing misses, the routed database stands"
 } else {
@@ -138,6 +145,7 @@ if {[llength $misses] == 0} {
 
   global_route -start_incremental
   remove_spare_hold_buffers $eco_setup_margin $eco_hold_margin $eco_hold_guard
+  repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}[eco_options]
   repair_timing -hold -hold_margin $eco_hold_margin {*}[eco_options]
 

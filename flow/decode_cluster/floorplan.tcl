@@ -314,6 +314,39 @@ set sync_box [list [expr {$east_column + $partition_width + $partition_halo}] \
 set group [make_region reset_synchronizers [list $sync_box]]
 puts "floorplan: [add_members $group $reset_sync_pattern] reset synchronizer registers held beside the reset pins"
 
+# Take the gates between the reset pins and the first stages into the region too
+# Left free, the test bypass gate in front of the register file's synchronizer stood 230 um away and
+# the path missed its bound by 187 ps (run T11, the narrow revision).
+set front {}
+foreach inst [$group getInsts] {
+  if {[regexp {stage1} [$inst getName]]} { lappend front $inst }
+}
+set gates 0
+for {set level 0} {$level < $reset_sync_levels} {incr level} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set gate [$driver getInst]
+        set master [$gate getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$gate getGroup] eq $group} continue
+        if {[$gate getGroup] ne "NULL"} {
+          [$gate getGroup] removeInst $gate
+        }
+        $group addInst $gate
+        lappend next $gate
+        incr gates
+      }
+    }
+  }
+  set front $next
+}
+puts "floorplan: $gates gates in front of the reset synchronizers held with them"
+
 # Take out the bottom row, so that no cell stands on it
 # That row's VSS rail lies on the die's south edge, where the pins on M5 block its via stacks to the
 # M7 straps (28 stacks against 48 on the next VSS rail up, run T10). The row's cells were then fed

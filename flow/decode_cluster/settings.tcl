@@ -72,6 +72,7 @@ set east_pattern {^u_regfile\.(?!u_core_reset_sync\.)}
 set reset_ports {core_rst_n apb_rst_n}
 set reset_sync_pattern {^(u_apb_reset_sync|u_core_reset_sync|u_regfile\.u_core_reset_sync)\.}
 set reset_sync_reach 12.0
+set reset_sync_levels 3
 
 # The narrow revision keeps the register file and the error and page counters in the east channel,
 # from this far below the top of the south row to this far above the bottom of the middle row, in
@@ -191,6 +192,8 @@ set route_overflow_limit 200
 set eco_setup_margin 5
 set eco_hold_margin 0
 set eco_hold_guard 40
+# Slews are repaired to this share of their limits short, in percent
+set eco_slew_margin 10
 
 # Fill
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
