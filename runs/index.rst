@@ -314,3 +314,14 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - +9.4 (FF, flow)
      - 186 places before detailed routing
      - 0 (router)
+   * - T12
+     - decode_cluster base and narrow
+     - this record's commit (t11_closure.rst, T12)
+     - base GDS; narrow stopped in detailed routing
+     - not recorded
+     - as T11
+     - base +6.8 in the flow, reset bound +167.0 in the ECO's timing
+     - not recorded
+     - base +10.2 (FF, flow)
+     - base 100, narrow 157 places
+     - base 0 (router); narrow 61 violations at the crossing's east edge
