@@ -320,8 +320,8 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - base GDS; narrow stopped in detailed routing
      - not recorded
      - as T11
-     - base +6.8 in the flow, reset bound +167.0 in the ECO's timing
-     - not recorded
-     - base +10.2 (FF, flow)
+     - base +5.3 at sign-off (slack and electrical only); +6.8 in the flow
+     - 0 (base)
+     - base +9.2 (sign-off); +10.2 (FF, flow)
      - base 100, narrow 157 places
      - base 0 (router); narrow 61 violations at the crossing's east edge

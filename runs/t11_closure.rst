@@ -74,7 +74,15 @@ The read-back of the top's Liberty arcs found three causes. The model carried th
 T12: reset paths and slews
 --------------------------
 
-T12 keeps T11 and changes three things. The flow and shift constraints drop the hold of the reset pins into the synchronizers' first stages, as the functional ones already did (the synchronizers are on no chain and are bypassed in test mode). The region beside the reset pins takes the gates in front of the first stages too. The ECO stage also repairs slews that come within 10% of their limits. The T12 base routes clean (100 places before detailed routing) and ends at +6.8 ps SS setup and +10.2 ps FF hold in the flow, and the ECO stage's timing with the sign-off bound reads +167.0 ps on the reset paths (``u_regfile.u_core_reset_sync.stage1``), against -20.3 ps before. The ECO stage did not see the lane slew: the flow's extraction reads ``lane_repeater1207/A`` at 142 ps, where the sign-off extraction gives the 184 um M7 segment over ``u_decoder_7`` 2,199 ohm and the pin 346 ps. The T12 narrow layout reached 157 congested places and stopped in detailed routing with 61 violations (shorts and end-of-line spacing on M2, M4 and M6) at x 195 to 200 um, y 390 to 400 um, the east edge of the crossing where the links leave it. A ``--only slack,electrical`` run of the sign-off command on the T12 base was started and is not recorded here.
+T12 keeps T11 and changes three things. The flow and shift constraints drop the hold of the reset pins into the synchronizers' first stages, as the functional ones already did (the synchronizers are on no chain and are bypassed in test mode). The region beside the reset pins takes the gates in front of the first stages too. The ECO stage also repairs slews that come within 10% of their limits. The T12 base routes clean (100 places before detailed routing) and ends at +6.8 ps SS setup and +10.2 ps FF hold in the flow, and the ECO stage's timing with the sign-off bound reads +167.0 ps on the reset paths (``u_regfile.u_core_reset_sync.stage1``), against -20.3 ps before. The ECO stage did not see T11's lane slew: the flow's extraction reads ``lane_repeater1207/A`` at 142 ps, where the sign-off extraction of T11 gave the 184 um M7 segment over ``u_decoder_7`` 2,199 ohm and the pin 346 ps. The T12 narrow layout reached 157 congested places and stopped in detailed routing with 61 violations (shorts and end-of-line spacing on M2, M4 and M6) at x 195 to 200 um, y 390 to 400 um, the east edge of the crossing where the links leave it. A ``--only slack,electrical`` run of the sign-off command on the T12 base passes both checks (``t12_signoff_decode_cluster-base_quick.txt``):
+
+::
+
+   PASS  electrical   13 of 13 items passed, 1604 s
+   PASS  slack        36 of 36 items passed, 1607 s
+   figures: period_ns=1 setup_slack_ns=0.005339 hold_slack_ns=0.009227
+
+The lane slew passes there without a repair aimed at it, so the gap between the two extractions on the lane wires stays a risk for the next layouts.
 
 Not run
 -------
@@ -82,4 +90,4 @@ Not run
 - The narrow revision's whole sign-off run, and the sign-off drop check of the narrow revision.
 - Release runs of either revision.
 - Flat timing, clock balance and feed drop on T11 or T12.
-- Any sign-off check of the T12 layouts.
+- Any sign-off check of the T12 layouts but slack and electrical of the base; a whole run of the T12 base.

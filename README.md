@@ -4,14 +4,14 @@ The decode cluster takes Parquet-style column pages from a scan DMA on a 512-bit
 
 ![Routed base revision of the top, run T11: eight partitions in three rows around the notch at the north-west, the filter links in the south strip, the register file at the east edge](runs/decode_cluster_base_routed.png)
 
-**Release 1.0 is not made, and the design is not signed off.** The partition passes every check of the sign-off command, also under the release bars (runs P8 and R1, SIGNOFF PASS). The base revision of the top had a whole sign-off run on its T11 layout (commit ac98d16): DRC, LVS, routing, drop (VDD 1.03%, VSS 0.96%), power, clocks, crossings, equivalence, gate-level simulation, mutants and coverage pass, and two items fail, the 1 ns bound from `core_rst_n` into its synchronizer (-20.8 ps) and one lane repeater's input slew (346 ps against 320). The narrow revision's frozen logic check now passes, but its whole sign-off run was not made on T11. The flow of the last commit (T12) mends the reset bound in the base's own timing, and its narrow layout stops in detailed routing with 61 violations at the crossing by the dispatcher; see [Status](#status) and [runs/t11_closure.rst](runs/t11_closure.rst).
+**Release 1.0 is not made, and the design is not signed off.** The partition passes every check of the sign-off command, also under the release bars (runs P8 and R1, SIGNOFF PASS). The base revision of the top had a whole sign-off run on its T11 layout (commit ac98d16): DRC, LVS, routing, drop (VDD 1.03%, VSS 0.96%), power, clocks, crossings, equivalence, gate-level simulation, mutants and coverage pass, and two items fail, the 1 ns bound from `core_rst_n` into its synchronizer (-20.8 ps) and one lane repeater's input slew (346 ps against 320). The narrow revision's frozen logic check now passes, but its whole sign-off run was not made on T11. On the base layout of the flow of commit 52c4571 (T12), the sign-off command's slack and electrical checks pass (setup +5.3 ps, hold +9.2 ps), and a whole run of it is next. T12's narrow layout stops in detailed routing with 61 violations at the crossing by the dispatcher; see [Status](#status) and [runs/t11_closure.rst](runs/t11_closure.rst).
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | sign-off: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | P8, 0d80733 (the layout of P7) |
-| core_clk, top | as above | sign-off (base): setup -20.8 ps at SS on the reset pin's bound into its synchronizer, every clock path met; hold +9.5 ps. T10 (before the logic was kept): setup +23.2 ps (base) and +21.9 ps (narrow), flat timing +18.5 and +18.2 ps | T11, ac98d16; T10, bb15e3e and 5c8f0ea |
+| core_clk, top | as above | sign-off (base): setup +5.3 ps at SS, hold +9.2 ps, slack and electrical checks alone (T12); the whole run of T11 read -20.8 ps on the reset pin's bound. T10 (before the logic was kept): setup +23.2 ps (base) and +21.9 ps (narrow) | T12, 52c4571; T11, ac98d16; T10, bb15e3e and 5c8f0ea |
 | apb_clk | 100 MHz, asynchronous to core_clk | every crossing bounded by one core_clk period in both modes (every `set_max_delay` 1 ns at most) | T10 |
 | Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at sign-off at both levels; scan shift simulation passes on all 4 partition and 16 top chains (both revisions) | P8, T10; own check |
 | DMA, filter and APB port budgets | 350 ps, 450 ps and 4 ns outside the cluster | met at sign-off in both revisions, with the reset pins' budgets | T10 |
@@ -74,8 +74,7 @@ Closed: the specification and design review (with the reviews of the top's floor
 
 Open, with the run record [runs/t11_closure.rst](runs/t11_closure.rst) and the review findings L1 to L7 in [doc/design_review.rst](doc/design_review.rst):
 
-- The 1 ns bound from `core_rst_n` into `u_core_reset_sync.stage1` in the base: -20.8 ps at sign-off (T11). Hold buffers for shift-mode hold took 221 ps of it. T12 drops that hold in the flow and shift constraints, as the functional ones do, and holds the gates in front of the synchronizers beside the pins. The ECO stage of T12 then reads +167 ps on the bound, and a sign-off run of T12 was started but not recorded.
-- One lane repeater's input slew in the base: 346 ps at SS against 320 (`lane_repeater1207/A`, at the top of the south strip). The sign-off extraction gives the M7 segment across the south partition 2,199 ohm, and the flow's own extraction reads that pin at 142 ps, so no repair in the flow sees it. A wider rule for the lane wires across the partitions is the next attempt.
+- The base revision's whole sign-off run on T12. T11 failed only the 1 ns bound from `core_rst_n` into its synchronizer (-20.8 ps, hold buffers for shift-mode hold took 221 ps of it) and one lane repeater's input slew (346 ps against 320). T12 drops that hold in the flow and shift constraints, as the functional ones do, and the sign-off command's slack and electrical checks pass on it. The flow's own extraction reads the lane wires across the partitions far lighter than the sign-off command (142 ps against 346 ps on T11's worst pin), so no flow repair sees such a slew.
 - The narrow revision: its T11 layout routes clean and passes the frozen check, but it misses the reset bound by 187 ps (into the register file's synchronizer through the test bypass gate), and it had no whole sign-off run. Its T12 layout stops in detailed routing with 61 violations at the east edge of the crossing by the dispatcher, where the links leave it.
 - The read-back of the tops' Liberty arcs in the hand-off: 5 of 112 points of the base differ, all within 12.3 ps, where the layout tool's timer and OpenSTA differ on the same paths. `make handoff` stops there, and the narrow revision's views were not read back.
 - The partition's real feed at the ends of its M6 straps, which now run up to 10.1 um past the last M7 via (review finding L3); no check measures it.
