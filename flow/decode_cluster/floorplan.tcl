@@ -170,6 +170,11 @@ set group [make_region dispatcher [list \
   [list 0 $middle_top $middle_column $notch_floor]]]
 add_members $group $dispatcher_pattern
 
+# In the narrow revision, so does the link stage whose decoder's pins lie under the crossing
+if {$width <= $grid_width} {
+  puts "floorplan: [add_members $group $crossing_link_pattern] link stage cells join the dispatcher"
+}
+
 # Keep cells out of the crossing of the channels at the dispatcher's corner
 # Every link but those of decoders 0 and 2 leaves the dispatcher through this
 # crossing, and the cells packed into it left the router short of tracks. A

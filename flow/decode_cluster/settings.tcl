@@ -90,6 +90,12 @@ set crossing_east 28.0
 set crossing_south 16.0
 set crossing_north 16.0
 
+# The narrow revision keeps the link stage of decoder 3 in the dispatcher's region, west of the
+# crossing. Decoder 3's link pins lie under the crossing, so its 128 link registers stood at the
+# crossing's east edge, and their wires crossed that edge twice, into the registers and back to the
+# pins. With 72 hold buffers in front of them, detailed routing left 61 violations there (run T12).
+set crossing_link_pattern {^gen_link\[3\]\.u_link_pipe\.}
+
 # Gates that follow their registers into a region
 # Nets wider than the limit, the clock, reset, enable and read-select trees
 # among them, do not decide a gate's region.
