@@ -141,8 +141,10 @@ $(HO_STAMPS)/$(HO_TOP).inputs: $(HO_VIEWS)/$(HO_TOP)/done $(HO_PINS)/$(HO_TOP)/d
 $(eval $(call ho_deliver,$(HO_TOP),handoff-decode_cluster DC_REVISION=$(DC_REVISION),$(DC_HANDOFF_FILES)))
 
 handoff-decode_cluster: $(HO_ROOT)/$(HO_TOP)/MANIFEST.txt
-	$(MAKE) --no-print-directory check-handoff-ports-decode_cluster
-	$(MAKE) --no-print-directory check-handoff-arcs-decode_cluster
+	@failed=0; \
+	$(MAKE) --no-print-directory check-handoff-ports-decode_cluster || failed=1; \
+	$(MAKE) --no-print-directory check-handoff-arcs-decode_cluster || failed=1; \
+	exit $$failed
 
 # The partition and both revisions of the top, one after the other, because each top session is large
 handoff-base:
@@ -151,8 +153,14 @@ handoff-base:
 handoff-narrow:
 	$(MAKE) --no-print-directory DC_REVISION=narrow handoff-decode_cluster
 
-handoff: handoff-page_decoder handoff-base handoff-narrow
-.NOTPARALLEL: handoff
+# Build and read back every level before failing, so that one failed read-back leaves no view unbuilt
+handoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory handoff-page_decoder || failed="$$failed page_decoder"; \
+	$(MAKE) --no-print-directory handoff-base || failed="$$failed decode_cluster-base"; \
+	$(MAKE) --no-print-directory handoff-narrow || failed="$$failed decode_cluster-narrow"; \
+	if [ -n "$$failed" ]; then echo "handoff: views built, read-back failed for$$failed"; exit 1; fi; \
+	echo "handoff: every view built and read back"
 
 # The views' constraints differ from the sign-off ones by the clock ports' driver alone
 check-sdc-views-decode_cluster: | $(HO_LOGS)
