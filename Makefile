@@ -62,7 +62,11 @@ check-lock:
 
 # Whole sign-off of every level from its layout: the partition, both revisions of the top, then the own checks
 signoff: signoff-page_decoder signoff-decode_cluster signoff-decode_cluster-narrow own-checks flat-checks flat-checks-narrow \
-  check-revisions check-test-paths-page_decoder check-test-paths-decode_cluster check-test-paths-narrow handoff
+  check-revisions check-test-paths-page_decoder check-test-paths-decode_cluster check-test-paths-narrow \
+  check-cluster-floorplan check-cluster-floorplan-narrow test-cluster-floorplan-check handoff
+
+check-cluster-floorplan-narrow:
+	$(MAKE) DC_REVISION=narrow check-cluster-floorplan
 
 check-test-paths-narrow:
 	$(MAKE) DC_REVISION=narrow check-test-paths-decode_cluster

@@ -25,7 +25,7 @@ DC_RTL := rtl/common/pdc_pkg.sv $(filter-out rtl/common/pdc_pkg.sv,$(sort $(wild
   $(sort $(wildcard rtl/cluster/*.sv)) rtl/decoder/page_decoder.sv
 
 .PHONY: dc-force decode_cluster-synth decode_cluster-floorplan decode_cluster-scan decode_cluster-power \
-  decode_cluster-global decode_cluster-place decode_cluster-picture check-cluster-floorplan \
+  decode_cluster-global decode_cluster-place decode_cluster-picture check-cluster-floorplan test-cluster-floorplan-check \
   decode_cluster-cts decode_cluster-cts-repair decode_cluster-groute decode_cluster-droute \
   decode_cluster-antenna decode_cluster-eco decode_cluster-fill decode_cluster-final decode_cluster-gds
 
@@ -153,3 +153,13 @@ decode_cluster-picture: $(DC_BUILD)/5_2_place.png
 check-cluster-floorplan: $(DC_BUILD)/5_2_place.odb
 	$(DC_RUN) STAGE=5_2_place $(LAYOUT) scripts/check_cluster_floorplan.tcl > $(DC_LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|cluster floorplan check)' $(DC_LOGS)/check_floorplan.log; exit $$status
+
+# The check must fail on registers outside their region, and on nothing else
+test-cluster-floorplan-check: $(DC_BUILD)/5_2_place.odb
+	-$(DC_RUN) STAGE=5_2_place SETTINGS=tests/cases/cluster_floorplan_bad_region.tcl $(LAYOUT) scripts/check_cluster_floorplan.tcl > $(DC_LOGS)/check_floorplan_bad_region.log 2>&1
+	@grep '^FAIL' $(DC_LOGS)/check_floorplan_bad_region.log || true
+	@if grep -q '^FAIL region reset synchronizers:' $(DC_LOGS)/check_floorplan_bad_region.log && grep -q '^cluster floorplan check: 1 failed$$' $(DC_LOGS)/check_floorplan_bad_region.log; then \
+	  echo "cluster floorplan check: the shrunk region failed, as expected"; \
+	else \
+	  echo "cluster floorplan check: the shrunk region was not caught alone"; exit 1; \
+	fi

@@ -184,10 +184,12 @@ set east [lsort -unique [ports_like {apb_* irq core_clk apb_clk core_rst_n apb_r
 check_pins east $east [format {expr {abs($x - %f) < 0.1}} $width]
 
 # Registers in their regions
-proc inside {x y boxes} {
+# The regions are dropped after global placement, and the legalizer then moves a register up to a
+# row height across an edge (0.23 um in the narrow revision of run T13), so the edges allow one row.
+proc inside {x y boxes {margin 0.01}} {
   foreach box $boxes {
     lassign $box x1 y1 x2 y2
-    if {$x >= $x1 - 0.01 && $x <= $x2 + 0.01 && $y >= $y1 - 0.01 && $y <= $y2 + 0.01} { return 1 }
+    if {$x >= $x1 - $margin && $x <= $x2 + $margin && $y >= $y1 - $margin && $y <= $y2 + $margin} { return 1 }
   }
   return 0
 }
@@ -201,7 +203,7 @@ proc check_region {name pattern boxes} {
     if {![regexp $pattern [plain_name $inst]]} continue
     incr count
     lassign [centre [$inst getBBox]] x y
-    if {![inside $x $y $boxes]} { lappend outside [plain_name $inst] }
+    if {![inside $x $y $boxes 0.27]} { lappend outside [plain_name $inst] }
   }
   result [expr {$count && ![llength $outside]}] "region $name" \
     [expr {[llength $outside] ? "[llength $outside] of $count registers outside, first [lrange $outside 0 1]" : "$count registers inside"}]
@@ -221,6 +223,31 @@ dict for {decoder place} $decoder_places {
 }
 if {$width > $grid_width} {
   check_region "east strip" $east_pattern [list [list $grid_width 0 $width $height]]
+}
+
+# Reset synchronizers beside the reset pins, in both revisions
+set reset_low {}
+set reset_high {}
+foreach port $reset_ports {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  lappend reset_low [um [$box yMin]]
+  lappend reset_high [um [$box yMax]]
+}
+set east_column [lindex $column_x 2]
+check_region "reset synchronizers" $reset_sync_pattern [list [list [expr {$east_column + $partition_width}] \
+  [expr {[tcl::mathfunc::min {*}$reset_low] - $reset_sync_reach}] \
+  $grid_width [expr {[tcl::mathfunc::max {*}$reset_high] + $reset_sync_reach}]]]
+
+# Narrow revision: status registers in the east channel, decoder 3's link stage with the dispatcher
+if {$width <= $grid_width} {
+  set south_top [expr {[lindex $row_y 2] + $partition_height}]
+  set middle_row [lindex $row_y 1]
+  check_region status $status_pattern [list [list [expr {$middle_column + $partition_width}] \
+    [expr {$south_top - $status_reach_south}] $east_column [expr {$middle_row + $status_reach_north}]]]
+  check_region "crossing link stage" $crossing_link_pattern [list \
+    [list $notch_width $notch_floor $middle_column $height] \
+    [list 0 $middle_top [expr {$middle_column - $crossing_west}] $notch_floor] \
+    [list [expr {$middle_column - $crossing_west}] [expr {$middle_top + $crossing_north}] $middle_column $notch_floor]]
 }
 set partition_boxes [lmap inst [dict values $partitions] {
   set box [$inst getBBox]
