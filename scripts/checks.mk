@@ -11,7 +11,8 @@ OWN_DC := build/decode_cluster/$(OWN_DC_REVISION)
 OWN_PD_NETLIST ?= $(firstword $(wildcard $(OWN_PD)/final/page_decoder.v) $(OWN_PD)/5_2_place.v)
 OWN_DC_NETLIST ?= $(firstword $(wildcard $(OWN_DC)/final/decode_cluster.v) $(OWN_DC)/5_2_place.v)
 OWN_PD_SLVT := $(OWN_PD)/synth/page_decoder.v $(OWN_PD)/5_2_place.v $(wildcard $(OWN_PD)/final/page_decoder.v)
-OWN_DC_SLVT := $(OWN_DC)/synth/decode_cluster.v $(OWN_DC)/5_2_place.v $(wildcard $(OWN_DC)/final/decode_cluster.v)
+# The narrow revision is placed from the base revision's synthesized netlist, and has none of its own
+OWN_DC_SLVT := build/decode_cluster/base/synth/decode_cluster.v $(OWN_DC)/5_2_place.v $(wildcard $(OWN_DC)/final/decode_cluster.v)
 
 OWN_SCAN = python3 scripts/scan_shift.py --simulator $(OWN_CHECK_SIMULATION)
 OWN_FOUR_STATE = python3 scripts/four_state.py --simulator $(OWN_CHECK_SIMULATION)
