@@ -159,6 +159,7 @@ south strip, 32 um             eight staging FIFOs and each decoder's counters
 channels, 12 um at most        link wires with their pipeline flops, lane and credit wires with repeaters
 east strip, 0.06 W             APB register file (base revision only)
 east channel, south row        APB register file and the error and page counters (narrow revision)
+L-shaped region, at the corner decoder 3's link stage (narrow revision)
 beside the reset pins          the three reset synchronizers, between the east column and the east strip
 =============================  ============================================================================
 
@@ -175,7 +176,7 @@ notch                 W / 4 by H / 4 of the base outline            129.060 x 14
 
 The notch is fixed in microns from the base outline and kept in the narrow revision, where it is 27% of the width, so the DMA pins on its inner edges do not move. Top routing uses M1 to M7. Over a partition only M7 is free, and it runs north to south, so lane wires cross the partitions on M7 while east-west wires use the channels. M8 and M9 carry power.
 
-A lane word of the north or middle row leaves its partition through a repeater in the channel just below the lane pin, a north-row word is repeated again in the channel below the middle row, and every such word once more at the top of the south strip, each straight below its pin. Each segment across a partition is about 190 um of M7, which a BUFx6f drives with an edge of about 80 ps at the slow corner, against the limit of 320 ps. The staging FIFOs and the filter pins lie under the lane pins of their column, and only the last repeater's fan-out to the staging entries runs east or west, by up to about 100 um, so it is left to the repairs. Cells are kept out of the crossing of the channels at the dispatcher's corner, where every link but those of decoders 0 and 2 leaves the dispatcher.
+A lane word of the north or middle row leaves its partition through a repeater in the channel just below the lane pin, a north-row word is repeated again in the channel below the middle row, and every such word once more at the top of the south strip, each straight below its pin. Each segment across a partition is about 190 um of M7, which a BUFx6f drives with an edge of about 80 ps at the slow corner, against the limit of 320 ps. The staging FIFOs and the filter pins lie under the lane pins of their column, and only the last repeater's fan-out to the staging entries runs east or west, by up to about 100 um, so it is left to the repairs. Cells are kept out of the crossing of the channels at the dispatcher's corner, where every link but those of decoders 0 and 2 leaves the dispatcher. The crossing reaches 14 um west and 28 um east of the middle column's west edge and 16 um below and above the middle row's top (x 153.6 to 195.6 um, y 373.0 to 405.0 um). Decoder 3's link pins lie under it. In the base revision its link stage stands at the crossing's east edge, so the stage's wires cross that edge twice. The narrow revision places the stage in the dispatcher's region west of the crossing, because its layout did not route with the stage at the east edge. The regions guide global placement only and are dropped before legalization.
 
 Power
 -----
