@@ -342,8 +342,8 @@ The T11 change of the top's layout (run record, T11 and T12) was reviewed in the
    * - L2
      - The plan put the error and page counters in the base's east strip, but the east strip's pattern takes only the register file; the Resets section named two synchronizers; the floorplan check in CI checks neither new region.
      - low
-     - The plan's table now names the register file alone in the east strip. The floorplan check of the new regions is not written.
-     - Open (listed).
+     - The plan's table now names the register file alone in the east strip. The top's floorplan check now checks the reset synchronizers' region in both revisions and the narrow's status region, with a bad-input test, and ``make signoff`` runs it.
+     - Floorplan check of the top (passes on the T12 base and the T13 narrow).
    * - L3
      - Each partition now has 13 M7 strap pairs against 14, and the ends of its M6 straps run up to 10.1 um (VDD) and 9.8 um (VSS) past the last via, against 7.0 um before, so the real drop at the partition's east and west edges rises, which neither the lumped figure of the sign-off command nor the feed-drop check measures.
      - medium
@@ -371,3 +371,52 @@ The T11 change of the top's layout (run record, T11 and T12) was reviewed in the
      - Detailed route of each run.
 
 The review found sound: the strap gaps against the M7, V6 and V7 rules, the partition pairs astride the middle and inside the M6 straps, the crossing's edge clear of the next pair, the frozen logic from the kept repairs, the pins and partitions of both revisions (revision check, 10 items), the scan chains and the bottom row.
+
+The T13 change of the narrow revision's floorplan (run record, T13), which places decoder 3's link stage in the dispatcher's region west of the crossing, was reviewed in the same way, by one reviewer who had the requirements, the plan and the change. The review counted the wires and tracks at each face of the crossing, estimated the link paths' delays, and ran no tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 30 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The base revision keeps decoder 3's stage at the crossing's east edge, where about 655 wires share about 770 horizontal tracks. T12's narrow layout failed there with the same load, so a rebuild of the base could fail in the same place.
+     - medium
+     - The signed-off base is kept. Its layout is rebuilt exactly (the same DEF from a rebuild in another folder, run T13), and its global route has 78 congested places there. If a rebuild ever fails there, the same setting serves the base.
+     - Open (listed). Detailed route of each base run.
+   * - N2
+     - The narrow revision's chains could be stitched again by location, or keep the base's chains with scan wires across the crossing.
+     - medium
+     - The narrow revision keeps the base's chains as stitched, and the frozen check compares its logic with the base's, scan connections included. Four chain links now cross the crossing, from the stage to the next flop east of it.
+     - Sign-off ``frozen`` (T13 passes), scan shift simulation (16 chains pass), shift-mode slack of the whole run.
+   * - N3
+     - The frozen check keeps pin edges and order, but a pin moved along its edge or onto another layer keeps both.
+     - medium
+     - The revision check compares every pin's place and layer with the base's, and the east pins' shift and order.
+     - Revision check (T13, 10 items pass).
+   * - N4
+     - T13 has 9,910 standard cells fewer than T12, which a move of 131 cells does not explain.
+     - medium
+     - T12's narrow layout was the outlier. After the placement repairs T13 has 68,049 cells, the base 68,241 and T12 72,184. The repairs at global route add 9,000 (T13), 13,071 (base) and 14,775 (T12), mostly hold buffers.
+     - Run record, T13.
+   * - N5
+     - The plan placed every link stage in the channels, gave no box for the crossing and did not say that the regions guide global placement only.
+     - low
+     - The plan now gives the crossing's box, the narrow revision's stage in the dispatcher's region, and the regions' use.
+     - Plan, Floorplan.
+   * - N6
+     - A cell behind the stage's registers left out of the group could still stand at the crossing's east edge. The record gives no slack of the moved paths.
+     - low
+     - The floorplan check now checks that every register of the stage lies in the dispatcher's region outside the crossing. Of the 261 cells that the stage drives in T13, 4 stand east of the crossing, each the next flop of a scan chain (249 in the base). The moved paths are timed with the rest in the whole sign-off run.
+     - Floorplan check of the top (131 registers inside); sign-off ``slack``.
+   * - N7
+     - An empty pattern would take every cell of the base into the dispatcher's region.
+     - low
+     - The pattern is set in the settings and used only where the outline is the narrow one. The base rebuilt with the new settings gives the same DEF.
+     - Run record, T13.
+
+The review found sound: the stage's room in the corner of the dispatcher's region, the unchanged load on the crossing's west, north and south faces, the east face's load falling from about 655 to about 393 wires, the link paths' setup and hold, the unchanged partitions, ports, pins and constraints, and the drop.
