@@ -316,12 +316,23 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - 0 (router)
    * - T12
      - decode_cluster base and narrow
-     - this record's commit (t11_closure.rst, T12)
-     - base GDS; narrow stopped in detailed routing
-     - not recorded
+     - 52c4571 (t11_closure.rst, T12; t13_closure.rst)
+     - base GDS and whole sign-off run, SIGNOFF PASS; narrow stopped in detailed routing
+     - 81,664 routed (base)
      - as T11
-     - base +5.3 at sign-off (slack and electrical only); +6.8 in the flow
+     - base +5.3 at sign-off; +6.8 in the flow
      - 0 (base)
      - base +9.2 (sign-off); +10.2 (FF, flow)
      - base 100, narrow 157 places
-     - base 0 (router); narrow 61 violations at the crossing's east edge
+     - base 0 (sign-off DRC passes); narrow 61 violations at the crossing's east edge
+   * - T13
+     - decode_cluster narrow
+     - dc8a87a (t13_closure.rst)
+     - GDS, frozen check, own checks, hand-off views
+     - 77,049 routed
+     - 485.3 x 579.7 die, 78%
+     - +19.9 in the flow
+     - 0
+     - +5.3 (FF, flow)
+     - 34 places, 47 after repair
+     - 0 (router)

@@ -4,21 +4,21 @@ decode_cluster-base,bench_cycles,10789
 decode_cluster-base,bench_paced_beats_per_cycle,1
 decode_cluster-base,bench_row_lanes,32
 decode_cluster-base,bench_values_per_cycle,30.909
-decode_cluster-base,cell_area_um2,13861.9
+decode_cluster-base,cell_area_um2,13994.8
 decode_cluster-base,core_area_um2,299120
 decode_cluster-base,die_area_um2,299259
-decode_cluster-base,excepted_endpoints,3440
-decode_cluster-base,exceptions,19
-decode_cluster-base,hold_slack_ns,0.009462
+decode_cluster-base,excepted_endpoints,3443
+decode_cluster-base,exceptions,20
+decode_cluster-base,hold_slack_ns,0.009227
 decode_cluster-base,lane_occupancy,0.965906
 decode_cluster-base,max_delays_ns,1
 decode_cluster-base,multicycles,19
 decode_cluster-base,period_ns,1
-decode_cluster-base,power_mw,463.681
-decode_cluster-base,setup_slack_ns,-0.020827
-decode_cluster-base,synth_cells,44585
+decode_cluster-base,power_mw,464.266
+decode_cluster-base,setup_slack_ns,0.005339
+decode_cluster-base,synth_cells,44624
 decode_cluster-base,timed_endpoints,97114
-decode_cluster-base,wire_length_um,1.25853e+06
+decode_cluster-base,wire_length_um,1.23776e+06
 decode_cluster-narrow,bench_all_values_per_cycle,30.904
 decode_cluster-narrow,bench_cycles,10789
 decode_cluster-narrow,bench_paced_beats_per_cycle,1
