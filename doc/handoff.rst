@@ -136,4 +136,4 @@ Caveats
 - The top's SPEF holds the top's nets alone. The partitions are blocks in it. For flat timing read the partition's SPEF once for each instance, with that instance as its path.
 - The netlists have no supply connections. Take the supplies from the LEF and the GDS.
 - Some outputs in the top's Liberty carry two attributes that the format does not define (``behind_joint_inputs``, ``ways_through``). The open-source timer reads the files without a warning.
-- The top's Liberty models do not pass their own arc check on the T10 layouts. Their input setup and hold constraints lie about 50 ps above what the open-source timer gives on the delivered netlist and SPEF (largest difference 59.7 ps in the base and 85.7 ps in the narrow revision, on ``apb_paddr[0]`` setup). The clock-to-output times of ``irq`` differ by about 10 ps. Until the cause is found, time the top's ports from the netlist and SPEF rather than from the Liberty model. ``make handoff`` stops at this check after it has written the base revision's views. ``make handoff-narrow`` writes the narrow revision's views and fails there in the same way.
+- The top's Liberty models do not pass their own arc check. Of the 112 points compared at SS and FF, 5 differ in each revision by more than 2 ps or 1%, all of them setup or hold constraints of inputs (base, T12: at most 6.34 ps, ``dma_tvalid`` hold at SS, where the model asks more than the timer; narrow, T13: at most 10.46 ps, ``dma_tvalid`` hold at SS, where the model asks 10.46 ps less hold than the open-source timer). The layout tool's own timer gives the model's figures on those paths, so the two timers differ there. Allow 11 ps on the hold constraints of the top's inputs when you time against the model, or time the ports from the netlist and SPEF. ``make handoff`` builds and reads back every level and then fails on this check.
