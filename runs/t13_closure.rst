@@ -96,6 +96,33 @@ Revision check                  10 items pass on T12 base and T13 narrow
 
 The top's floorplan check had failed on each revision by one register that the legalizer moved 0.03 um (base, east strip) and 0.23 um (narrow, status region) across its region's edge, after the regions are dropped. Its region edges now allow one row.
 
+Release run of the T13 narrow layout
+------------------------------------
+
+The narrow layout's first whole run of the sign-off command was made with ``--release`` (``t13_release_decode_cluster-narrow.txt``, 5,550 s at ``-j 6``). Every check passes but ``record``, which compares the figures with those that T11, the last recorded narrow run, wrote:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 514 s
+   PASS  slack        36 of 36 items passed, 1478 s
+   PASS  ir           2 of 2 items passed, 2845 s
+   PASS  drc          3 of 3 items passed, 5511 s
+   FAIL  record       19 of 22 items passed, 0 s
+           fail cell_area_um2: 13589, recorded as 13880 (within 278)
+           fail excepted_endpoints: 3443, recorded as 3440 (within 0.02)
+           fail exceptions: 20, recorded as 19 (within 0.02)
+   SIGNOFF FAIL decode_cluster-narrow (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Its figures: setup +17.1 ps at SS (``filter_ready[3]`` into a staging entry's clock gate), hold +5.4 ps at FF (a shift path in the south strip), worst slew 310 ps at ``lane_repeater1015/A`` against 320 ps, drop 1.17% on VDD (at a clock buffer beside the crossing) and 0.96% on VSS, 463.2 mW, die area 281,320 um2 against the goal of 281,400 um2. The flat checks on its outputs pass:
+
+::
+
+   PASS flat timing func FF: setup +250.63 ps (TNS 0.00), hold +5.30 ps (TNS 0.00)
+   PASS clock balance FF: insertion 353.0 to 390.7 ps (mean 377.4), skew 37.7 ps, offset 24.4 ps (bar 50.0), slew 33.5 ps
+   PASS feed drop: VDD 0.79% at u_decoder_6, top cells 1.17%; VSS 0.67% at u_decoder_0, top cells 0.85%, at most 1.60% (12 s)
+
+A whole run with ``--record`` of the same layout followed, and its result is not recorded here.
+
 Hand-off views of the narrow revision
 -------------------------------------
 
@@ -112,5 +139,5 @@ This is the same class as the base's 5 points (T11). The largest, ``dma_tvalid``
 Not run
 -------
 
-- A whole sign-off run of the T13 narrow layout other than its release run (see ``release_1.0.rst``).
+- A release run of the base revision, and a release run of the narrow revision after its recorded one.
 - The base revision with the narrow's placement of decoder 3's link stage (design review, N1).

@@ -2,28 +2,28 @@
 
 The decode cluster takes Parquet-style column pages from a scan DMA on a 512-bit AXI4-Stream link and delivers decoded 64-bit values, four a cycle per decoder, on eight 256-bit valid/ready links to a filter cluster. It is built on ASAP7 at 1.0 GHz in two levels: the partition `page_decoder` (page buffer, bit aligner, field extractor, run decoder, delta decoder, dictionary gather, lane output, five SRAMs), hardened once and placed eight times, and the top `decode_cluster` (page dispatcher, staging FIFOs, APB register file), in a base revision and a narrow one that gives the east 6% of the outline to a neighbour.
 
-![Routed base revision of the top, run T11: eight partitions in three rows around the notch at the north-west, the filter links in the south strip, the register file at the east edge](runs/decode_cluster_base_routed.png)
+![Routed base revision of the top, run T12: eight partitions in three rows around the notch at the north-west, the filter links in the south strip, the register file at the east edge](runs/decode_cluster_base_routed.png)
 
-**Release 1.0 is not made, and the design is not signed off.** The partition passes every check of the sign-off command, also under the release bars (runs P8 and R1, SIGNOFF PASS). The base revision of the top had a whole sign-off run on its T11 layout (commit ac98d16): DRC, LVS, routing, drop (VDD 1.03%, VSS 0.96%), power, clocks, crossings, equivalence, gate-level simulation, mutants and coverage pass, and two items fail, the 1 ns bound from `core_rst_n` into its synchronizer (-20.8 ps) and one lane repeater's input slew (346 ps against 320). The narrow revision's frozen logic check now passes, but its whole sign-off run was not made on T11. On the base layout of the flow of commit 52c4571 (T12), the sign-off command's slack and electrical checks pass (setup +5.3 ps, hold +9.2 ps), and a whole run of it is next. T12's narrow layout stops in detailed routing with 61 violations at the crossing by the dispatcher; see [Status](#status) and [runs/t11_closure.rst](runs/t11_closure.rst).
+**Release 1.0 is not made.** The partition passes every check of the sign-off command, also under the release bars (runs P8 and R1, SIGNOFF PASS). The base revision of the top passes a whole sign-off run on its T12 layout (commit 52c4571, SIGNOFF PASS): DRC, LVS, routing, slack in both modes (setup +5.3 ps, hold +9.2 ps), drop (VDD 1.09%, VSS 0.96%), power, clocks, crossings, equivalence, gate-level simulation, mutants and coverage. The narrow revision's T13 layout (commit dc8a87a) passes all 30 checks of its release run but the comparison with recorded figures, because no run of this layout had recorded its figures yet, so it ended SIGNOFF FAIL on that check alone. A run with `--record` of the same layout was started next, and its result is not yet recorded here. Release runs of the base and a passing one of the narrow were not made; see [Status](#status), [runs/t13_closure.rst](runs/t13_closure.rst) and [runs/release_1.0.rst](runs/release_1.0.rst).
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | sign-off: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | P8, 0d80733 (the layout of P7) |
-| core_clk, top | as above | sign-off (base): setup +5.3 ps at SS, hold +9.2 ps, slack and electrical checks alone (T12); the whole run of T11 read -20.8 ps on the reset pin's bound. T10 (before the logic was kept): setup +23.2 ps (base) and +21.9 ps (narrow) | T12, 52c4571; T11, ac98d16; T10, bb15e3e and 5c8f0ea |
+| core_clk, top | as above | sign-off (base, whole run): setup +5.3 ps at SS, hold +9.2 ps at FF, in both modes; flat timing across the hierarchy: hold +5.90 ps at FF. narrow (release run, T13): setup +17.1 ps, hold +5.4 ps | T12, 52c4571; T13, dc8a87a |
 | apb_clk | 100 MHz, asynchronous to core_clk | every crossing bounded by one core_clk period in both modes (every `set_max_delay` 1 ns at most) | T10 |
-| Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at sign-off at both levels; scan shift simulation passes on all 4 partition and 16 top chains (both revisions) | P8, T10; own check |
+| Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at sign-off at both levels; scan shift simulation passes on all 4 partition and 16 top chains (both revisions) | P8, T12, T13; own check |
 | DMA, filter and APB port budgets | 350 ps, 450 ps and 4 ns outside the cluster | met at sign-off in both revisions, with the reset pins' budgets | T10 |
-| SLVT share | at most 28% of cells | partition 6.1%, top 1.10% (base) and 1.06% (narrow), the most of the synthesized, placed and routed netlists | own check, T11 |
+| SLVT share | at most 28% of cells | partition 6.1%, top 5.6% (synthesized netlist), 1.0% (base) and 0.96% (narrow) routed | own check, T12 and T13 |
 | Partition utilization | 46% at the start, SRAMs counted, M1 to M6 | 46.0% on 149.7 x 172.5 um, signals on M2 to M6 | P6 |
-| Top outline | L-shaped, channels of 12 um at most, M1 to M7, M8 and M9 for power | 516.2 x 579.7 um with a 129.1 x 145.0 um notch (299,259 um2, within its goal); narrow 485.3 x 579.7 um | T10 |
-| Static IR drop | 2% per rail, 0.4% in the partition and 1.6% in the top | partition 0.399% (SRAMs at their stated full-load power); top (base) VDD 1.03% at a partition's feed node and VSS 0.96%; the narrow revision was not run | P6; T11, ac98d16 |
-| Power | on the sustained workload | 463.7 mW (base), of which the partitions' SRAMs at full load take most | T11, ac98d16 |
+| Top outline | L-shaped, channels of 12 um at most, M1 to M7, M8 and M9 for power | 516.2 x 579.7 um with a 129.1 x 145.0 um notch (299,259 um2, within its goal); narrow 485.3 x 579.7 um | T12, T13 |
+| Static IR drop | 2% per rail, 0.4% in the partition and 1.6% in the top | partition 0.399% (SRAMs at their stated full-load power); top (base) VDD 1.09% and VSS 0.96%; narrow VDD 1.17% and VSS 0.96% | P6; T12, 52c4571; T13 |
+| Power | on the sustained workload | 464.3 mW (base), of which the partitions' SRAMs at full load take most; 463.2 mW (narrow) | T12, 52c4571; T13 |
 | Lane occupancy | at least 0.95 of the row lanes on the sustained workload | partition 0.996 (3.983 values a cycle), cluster 0.966 (30.9 over 32 lanes) | testbench `workload`, P8 and T10 |
 | Gather latency | index to row lane in at most 6 cycles without conflict | checked by an assertion in every bench run, counted from the gather's input | testbench |
 | Partition size | 54,000 cells planned | 45,020 synthesized, 53,762 placed with the tree and repair | P6 |
-| Top size | 32,000 cells planned for its own logic | 44,585 synthesized, 80,443 (base) routed with repeaters, port and hold buffers | T11, ac98d16 |
+| Top size | 32,000 cells planned for its own logic | 44,624 synthesized, 81,664 (base) and 77,049 (narrow) routed with repeaters, port and hold buffers | T12, T13 |
 
 Figures that rest on the SRAMs are estimates, because the SRAM Liberty views are typical only and carry a 10% derate.
 
@@ -70,12 +70,13 @@ Build output goes to `build/`, which may be a link to a scratch disk.
 
 RTL freeze is declared at commit 7c404f2, after the change that synchronizes both resets for their assertion ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
-Closed: the specification and design review (with the reviews of the top's floorplan change, of the changes after its first sign-off run and of the synchronous resets, and every case of the second reading of the plan), the reference model, the RTL of every unit at full size, both testbenches with their figures and directed runs for every reset case, mutants and coverage at both levels (top 26 of 30 mutants, coverage 99.3% of lines and 98.8% of branches), the constraints of both modes at both levels with every `set_max_delay` at 1 ns or less, the partition from RTL to GDS with SIGNOFF PASS (P8), the top of both revisions from RTL to GDS with a timing ECO on the routed database and a whole sign-off run each (T10), setup and hold of both revisions at sign-off and in flat timing across the hierarchy, the narrow revision built from the base revision's netlist with its own sign-off configuration, the hand-off views of the partition and of both revisions with their pin tables ([doc/handoff.rst](doc/handoff.rst)), and the own checks (scan shift, four-state reset, SLVT share, flat timing, clock balance, revision check, test paths), each seen to fail on its bad input and passing on T10.
+Closed: the specification and design review (with the reviews of the top's floorplan change, of the changes after its first sign-off run and of the synchronous resets, and every case of the second reading of the plan), the reference model, the RTL of every unit at full size, both testbenches with their figures and directed runs for every reset case, mutants and coverage at both levels (top 26 of 30 mutants, coverage 99.3% of lines and 98.8% of branches), the constraints of both modes at both levels with every `set_max_delay` at 1 ns or less, the partition from RTL to GDS with SIGNOFF PASS (P8), the top of both revisions from RTL to GDS with a timing ECO on the routed database, the base revision with SIGNOFF PASS in a whole sign-off run (T12), flat timing and clock balance across the hierarchy on the base, the narrow revision built from the base revision's netlist with its own sign-off configuration, the hand-off views of the partition and of both revisions with their pin tables and manifests, read back ([doc/handoff.rst](doc/handoff.rst)), and the own checks (scan shift, four-state reset, SLVT share, flat timing, clock balance, feed drop, revision check, test paths, the top's floorplan check), each seen to fail on its bad input and passing on T12 (base) and T13 (narrow).
 
-Open, with the run record [runs/t11_closure.rst](runs/t11_closure.rst) and the review findings L1 to L7 in [doc/design_review.rst](doc/design_review.rst):
+Open, with the run records [runs/t11_closure.rst](runs/t11_closure.rst) and [runs/t13_closure.rst](runs/t13_closure.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst):
 
-- The base revision's whole sign-off run on T12. T11 failed only the 1 ns bound from `core_rst_n` into its synchronizer (-20.8 ps, hold buffers for shift-mode hold took 221 ps of it) and one lane repeater's input slew (346 ps against 320). T12 drops that hold in the flow and shift constraints, as the functional ones do, and the sign-off command's slack and electrical checks pass on it. The flow's own extraction reads the lane wires across the partitions far lighter than the sign-off command (142 ps against 346 ps on T11's worst pin), so no flow repair sees such a slew.
-- The narrow revision: its T11 layout routes clean and passes the frozen check, but it misses the reset bound by 187 ps (into the register file's synchronizer through the test bypass gate), and it had no whole sign-off run. Its T12 layout stops in detailed routing with 61 violations at the east edge of the crossing by the dispatcher, where the links leave it.
-- The read-back of the tops' Liberty arcs in the hand-off: 5 of 112 points of the base differ, all within 12.3 ps, where the layout tool's timer and OpenSTA differ on the same paths. `make handoff` stops there, and the narrow revision's views were not read back.
-- The partition's real feed at the ends of its M6 straps, which now run up to 10.1 um past the last M7 via (review finding L3); no check measures it.
-- Release 1.0: `signoff run --release` was not run for either revision of the top, because both have open items and a release run needs the recorded figures of a run of its own; the partition's release run gives SIGNOFF PASS ([runs/r1_release_page_decoder.txt](runs/r1_release_page_decoder.txt)). The release record is [runs/release_1.0.rst](runs/release_1.0.rst).
+- Release 1.0. A release run compares its figures with those that a run with `--record` wrote for the same layout. The base's T12 figures are recorded, but its release run was not made. The narrow's T13 release run failed on that comparison alone (cell area, exceptions and excepted endpoints against T11's figures), and the run with `--record` that would allow a passing one has no recorded result yet.
+- One `make signoff` from a clean checkout was not run. The levels were built by make in this checkout, and their sign-off runs were made one at a time.
+- The read-back of the tops' Liberty arcs in the hand-off: 5 of 112 points differ in each revision, at most 6.34 ps (base) and 10.46 ps (narrow, where the model asks less hold on `dma_tvalid` than OpenSTA). The layout tool's timer and OpenSTA differ on these paths. `make handoff` builds and reads back every level, and fails on this check.
+- The lane slews. The narrow's worst lane repeater input reads 310 ps at sign-off against the limit of 320 ps, and the flow's extraction reads these wires lighter than the sign-off command does, so a new layout can miss it unseen by the flow.
+- The base keeps decoder 3's link stage at the crossing's east edge, the arrangement that failed to route in the narrow's T12 layout (review finding N1). Its layout rebuilds exactly.
+- The partition's real feed at the ends of its M6 straps, which run up to 10.1 um past the last M7 via (review finding L3), and the review findings L4 and L6; no check measures L3.
