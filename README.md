@@ -70,7 +70,7 @@ Build output goes to `build/`, which may be a link to a scratch disk.
 
 RTL freeze is declared at commit 7c404f2, after the change that synchronizes both resets for their assertion ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
-Closed: the specification and design review (with the reviews of the top's floorplan change, of the changes after its first sign-off run and of the synchronous resets, and every case of the second reading of the plan), the reference model, the RTL of every unit at full size, both testbenches with their figures and directed runs for every reset case, mutants and coverage at both levels (top 26 of 30 mutants, coverage 99.3% of lines and 98.8% of branches), the constraints of both modes at both levels with every `set_max_delay` at 1 ns or less, the partition from RTL to GDS with SIGNOFF PASS (P8), the top of both revisions from RTL to GDS with a timing ECO on the routed database, the base revision with SIGNOFF PASS in a whole sign-off run (T12), flat timing and clock balance across the hierarchy on the base, the narrow revision built from the base revision's netlist with its own sign-off configuration, the hand-off views of the partition and of both revisions with their pin tables and manifests, read back ([doc/handoff.rst](doc/handoff.rst)), and the own checks (scan shift, four-state reset, SLVT share, flat timing, clock balance, feed drop, revision check, test paths, the top's floorplan check), each seen to fail on its bad input and passing on T12 (base) and T13 (narrow).
+Closed: the specification and design review (with the reviews of the top's floorplan change, of the changes after its first sign-off run and of the synchronous resets, and every case of the second reading of the plan), the reference model, the RTL of every unit at full size, both testbenches with their figures and directed runs for every reset case, mutants and coverage at both levels (top 26 of 30 mutants, coverage 99.3% of lines and 98.8% of branches), the constraints of both modes at both levels with every `set_max_delay` at 1 ns or less, the partition from RTL to GDS with SIGNOFF PASS (P8), the top of both revisions from RTL to GDS with a timing ECO on the routed database, the base revision with SIGNOFF PASS in a whole sign-off run (T12), flat timing and clock balance across the hierarchy on both revisions (T12 and T13), the narrow revision built from the base revision's netlist with its own sign-off configuration, the hand-off views of the partition and of both revisions with their pin tables and manifests, read back ([doc/handoff.rst](doc/handoff.rst)), and the own checks (scan shift, four-state reset, SLVT share, flat timing, clock balance, feed drop, revision check, test paths, the top's floorplan check), each seen to fail on its bad input and passing on T12 (base) and T13 (narrow).
 
 Open, with the run records [runs/t11_closure.rst](runs/t11_closure.rst) and [runs/t13_closure.rst](runs/t13_closure.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst):
 
