@@ -328,11 +328,11 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
    * - T13
      - decode_cluster narrow
      - dc8a87a (t13_closure.rst)
-     - GDS, frozen check, own checks, hand-off views
+     - GDS, own checks, hand-off views; release run (fails on the record check alone), then whole run with --record, SIGNOFF PASS
      - 77,049 routed
      - 485.3 x 579.7 die, 78%
-     - +19.9 in the flow
+     - +17.1 at sign-off; +19.9 in the flow
      - 0
-     - +5.3 (FF, flow)
+     - +5.4 (sign-off); +5.3 (FF, flow)
      - 34 places, 47 after repair
-     - 0 (router)
+     - 0 (sign-off DRC passes)

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is not made. The partition had its release run and passes it (R1, SIGNOFF PASS). The base revision of the top passes a whole sign-off run (T12, SIGNOFF PASS), but its release run was not made. The narrow revision's release run (T13) passed every check but the comparison with recorded figures, which no run of its layout had written yet, and ended SIGNOFF FAIL.
+Release 1.0 is not made. The partition had its release run and passes it (R1, SIGNOFF PASS). The base revision of the top passes a whole sign-off run (T12, SIGNOFF PASS), but its release run was not made. The narrow revision's release run (T13) passed every check but the comparison with recorded figures, which no run of its layout had written yet, and ended SIGNOFF FAIL. A whole run with ``--record`` of the same layout then gave SIGNOFF PASS, so each revision of the top now needs only its release run.
 
 Commit and layouts
 ------------------
@@ -15,7 +15,7 @@ Level                             Layout and runs
 ``decode_cluster-base``           T12 layout of commit 52c4571, rebuilt byte for byte by the flow of commit dc8a87a;
                                   whole run with ``--record``, SIGNOFF PASS (``t12_signoff_decode_cluster-base.txt``)
 ``decode_cluster-narrow``         T13 layout of commit dc8a87a; release run with ``--release``, SIGNOFF FAIL on the
-                                  record check alone (``t13_release_decode_cluster-narrow.txt``); a whole run with ``--record`` followed, whose result is not recorded here
+                                  record check alone (``t13_release_decode_cluster-narrow.txt``); whole run with ``--record`` after it, SIGNOFF PASS with the same figures (``t13_signoff_decode_cluster-narrow.txt``)
 ================================  ==================================================================================
 
 The records are those of ``t13_closure.rst`` (the top), ``p8_signoff_page_decoder.txt`` (the partition) and ``signoff.csv`` (the figures of each level's last recorded run).
@@ -35,7 +35,7 @@ static drop, VDD                    within 0.4%           1.09%                 
 static drop, VSS                    within 0.4%           0.96%                 0.96%
 die area                            25,835 um2            299,259 um2           281,320 um2
 cells (routed)                      53,762                81,664                77,049
-verdict                             SIGNOFF PASS          SIGNOFF PASS          SIGNOFF FAIL (record)
+verdict (whole run)                 SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS
 ==================================  ====================  ====================  ====================
 
 The partition's drop is given as the limit it meets, because P6 records 0.399% for its worse rail. The narrow revision's record check compared the T13 figures with those of T11, the last narrow run that recorded them: the cell area (13,589 against 13,880 um2, allowed 278), the exceptions (20 against 19) and the excepted endpoints (3,443 against 3,440) differ, because T12 added one exception and T13 is a new layout.

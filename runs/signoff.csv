@@ -24,21 +24,21 @@ decode_cluster-narrow,bench_cycles,10789
 decode_cluster-narrow,bench_paced_beats_per_cycle,1
 decode_cluster-narrow,bench_row_lanes,32
 decode_cluster-narrow,bench_values_per_cycle,30.909
-decode_cluster-narrow,cell_area_um2,13879.8
-decode_cluster-narrow,core_area_um2,281322
+decode_cluster-narrow,cell_area_um2,13589
+decode_cluster-narrow,core_area_um2,281191
 decode_cluster-narrow,die_area_um2,281322
-decode_cluster-narrow,excepted_endpoints,3440
-decode_cluster-narrow,exceptions,19
-decode_cluster-narrow,hold_slack_ns,0.009371
+decode_cluster-narrow,excepted_endpoints,3443
+decode_cluster-narrow,exceptions,20
+decode_cluster-narrow,hold_slack_ns,0.005377
 decode_cluster-narrow,lane_occupancy,0.965906
 decode_cluster-narrow,max_delays_ns,1
 decode_cluster-narrow,multicycles,19
 decode_cluster-narrow,period_ns,1
-decode_cluster-narrow,power_mw,463.443
-decode_cluster-narrow,setup_slack_ns,0.021924
-decode_cluster-narrow,synth_cells,44548
+decode_cluster-narrow,power_mw,463.166
+decode_cluster-narrow,setup_slack_ns,0.017078
+decode_cluster-narrow,synth_cells,44624
 decode_cluster-narrow,timed_endpoints,97114
-decode_cluster-narrow,wire_length_um,1.18778e+06
+decode_cluster-narrow,wire_length_um,1.18804e+06
 page_decoder,bench_conflicts_values_per_cycle,1.76
 page_decoder,bench_cycles,7071
 page_decoder,bench_rate16_values_per_cycle,3.992

@@ -121,7 +121,14 @@ Its figures: setup +17.1 ps at SS (``filter_ready[3]`` into a staging entry's cl
    PASS clock balance FF: insertion 353.0 to 390.7 ps (mean 377.4), skew 37.7 ps, offset 24.4 ps (bar 50.0), slew 33.5 ps
    PASS feed drop: VDD 0.79% at u_decoder_6, top cells 1.17%; VSS 0.67% at u_decoder_0, top cells 0.85%, at most 1.60% (12 s)
 
-A whole run with ``--record`` of the same layout followed, and its result is not recorded here.
+A whole run with ``--record`` of the same layout followed (``t13_signoff_decode_cluster-narrow.txt``, 5,610 s). It gives the same figures and passes every check:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 469 s
+   PASS  slack        36 of 36 items passed, 1698 s
+   PASS  drc          3 of 3 items passed, 5607 s
+   SIGNOFF PASS decode_cluster-narrow: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Hand-off views of the narrow revision
 -------------------------------------

@@ -4,14 +4,14 @@ The decode cluster takes Parquet-style column pages from a scan DMA on a 512-bit
 
 ![Routed base revision of the top, run T12: eight partitions in three rows around the notch at the north-west, the filter links in the south strip, the register file at the east edge](runs/decode_cluster_base_routed.png)
 
-**Release 1.0 is not made.** The partition passes every check of the sign-off command, also under the release bars (runs P8 and R1, SIGNOFF PASS). The base revision of the top passes a whole sign-off run on its T12 layout (commit 52c4571, SIGNOFF PASS): DRC, LVS, routing, slack in both modes (setup +5.3 ps, hold +9.2 ps), drop (VDD 1.09%, VSS 0.96%), power, clocks, crossings, equivalence, gate-level simulation, mutants and coverage. The narrow revision's T13 layout (commit dc8a87a) passes all 30 checks of its release run but the comparison with recorded figures, because no run of this layout had recorded its figures yet, so it ended SIGNOFF FAIL on that check alone. A run with `--record` of the same layout was started next, and its result is not yet recorded here. Release runs of the base and a passing one of the narrow were not made; see [Status](#status), [runs/t13_closure.rst](runs/t13_closure.rst) and [runs/release_1.0.rst](runs/release_1.0.rst).
+**Release 1.0 is not made.** The partition passes every check of the sign-off command, also under the release bars (runs P8 and R1, SIGNOFF PASS). The base revision of the top passes a whole sign-off run on its T12 layout (commit 52c4571, SIGNOFF PASS): DRC, LVS, routing, slack in both modes (setup +5.3 ps, hold +9.2 ps), drop (VDD 1.09%, VSS 0.96%), power, clocks, crossings, equivalence, gate-level simulation, mutants and coverage. The narrow revision's T13 layout (commit dc8a87a) passes all 30 checks of its release run but the comparison with recorded figures, because no run of this layout had recorded its figures yet, so it ended SIGNOFF FAIL on that check alone. A whole run with `--record` of the same layout then gave SIGNOFF PASS, with the same figures, so every level now passes its whole sign-off run. Release runs of the two revisions after their recorded runs were not made; see [Status](#status), [runs/t13_closure.rst](runs/t13_closure.rst) and [runs/release_1.0.rst](runs/release_1.0.rst).
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | sign-off: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | P8, 0d80733 (the layout of P7) |
-| core_clk, top | as above | sign-off (base, whole run): setup +5.3 ps at SS, hold +9.2 ps at FF, in both modes; flat timing across the hierarchy: hold +5.90 ps at FF. narrow (release run, T13): setup +17.1 ps, hold +5.4 ps | T12, 52c4571; T13, dc8a87a |
+| core_clk, top | as above | sign-off (base, whole run): setup +5.3 ps at SS, hold +9.2 ps at FF, in both modes; flat timing across the hierarchy: hold +5.90 ps at FF. narrow (release run, T13): setup +17.1 ps, hold +5.4 ps | T12, 52c4571; T13, dc8a87a (whole run with `--record`, SIGNOFF PASS) |
 | apb_clk | 100 MHz, asynchronous to core_clk | every crossing bounded by one core_clk period in both modes (every `set_max_delay` 1 ns at most) | T10 |
 | Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at sign-off at both levels; scan shift simulation passes on all 4 partition and 16 top chains (both revisions) | P8, T12, T13; own check |
 | DMA, filter and APB port budgets | 350 ps, 450 ps and 4 ns outside the cluster | met at sign-off in both revisions, with the reset pins' budgets | T10 |
@@ -74,7 +74,7 @@ Closed: the specification and design review (with the reviews of the top's floor
 
 Open, with the run records [runs/t11_closure.rst](runs/t11_closure.rst) and [runs/t13_closure.rst](runs/t13_closure.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst):
 
-- Release 1.0. A release run compares its figures with those that a run with `--record` wrote for the same layout. The base's T12 figures are recorded, but its release run was not made. The narrow's T13 release run failed on that comparison alone (cell area, exceptions and excepted endpoints against T11's figures), and the run with `--record` that would allow a passing one has no recorded result yet.
+- Release 1.0. A release run compares its figures with those that a run with `--record` wrote for the same layout. The base's T12 figures are recorded, but its release run was not made. The narrow's T13 release run failed on that comparison alone (cell area, exceptions and excepted endpoints against T11's figures), and its run with `--record` then gave SIGNOFF PASS (T13), so a release run of each revision is next.
 - One `make signoff` from a clean checkout was not run. The levels were built by make in this checkout, and their sign-off runs were made one at a time.
 - The read-back of the tops' Liberty arcs in the hand-off: 5 of 112 points differ in each revision, at most 6.34 ps (base) and 10.46 ps (narrow, where the model asks less hold on `dma_tvalid` than OpenSTA). The layout tool's timer and OpenSTA differ on these paths. `make handoff` builds and reads back every level, and fails on this check.
 - The lane slews. The narrow's worst lane repeater input reads 310 ps at sign-off against the limit of 320 ps, and the flow's extraction reads these wires lighter than the sign-off command does, so a new layout can miss it unseen by the flow.
