@@ -33,7 +33,7 @@ help:
 # CI gate, in the order of cost
 test: ci
 
-ci: model-test ci-bench ci-flow test-floorplan-check ci-equiv ci-early ci-own-checks
+ci: model-test ci-bench ci-flow test-floorplan-check test-strap-phase ci-equiv ci-early ci-own-checks
 
 # Bench, mutants, design and lock checks of both levels, side by side
 ci-bench:

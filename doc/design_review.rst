@@ -362,8 +362,8 @@ The T11 change of the top's layout (run record, T11 and T12) was reviewed in the
    * - L6
      - The core pairs' phase is the plain mean of the two channels' phases in the 10.8 um pitch, which breaks if the two fall on both sides of the wrap (a partition about 0.3 to 0.7 um wider).
      - low
-     - Not mended; today the phases are 10.49 and 10.13 um.
-     - Open (listed).
+     - Mended after release 1.0: each channel's phase is moved by a whole pitch to within half a pitch of the first before the mean is taken. Without a wrap the mean is the same figure bit for bit, so the power stage of both revisions rebuilt byte for byte (``4_power.odb`` md5 218e6954 base, 7ceeb876 narrow) and every later stage with it.
+     - ``make test-strap-phase``: channels on both sides of the wrap (10.7 and 0.1 um give 0.0 um), and 2,000 pairs without a wrap equal to the plain mean; the plain mean fails it.
    * - L7
      - The limit of 200 congested places leaves little room over the narrow's 186.
      - low

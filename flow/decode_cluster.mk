@@ -25,7 +25,7 @@ DC_RTL := rtl/common/pdc_pkg.sv $(filter-out rtl/common/pdc_pkg.sv,$(sort $(wild
   $(sort $(wildcard rtl/cluster/*.sv)) rtl/decoder/page_decoder.sv
 
 .PHONY: dc-force decode_cluster-synth decode_cluster-floorplan decode_cluster-scan decode_cluster-power \
-  decode_cluster-global decode_cluster-place decode_cluster-picture check-cluster-floorplan test-cluster-floorplan-check \
+  decode_cluster-global decode_cluster-place decode_cluster-picture check-cluster-floorplan test-cluster-floorplan-check test-strap-phase \
   decode_cluster-cts decode_cluster-cts-repair decode_cluster-groute decode_cluster-droute \
   decode_cluster-antenna decode_cluster-eco decode_cluster-fill decode_cluster-final decode_cluster-gds
 
@@ -84,7 +84,7 @@ DC_RUN += NETLIST=$(DC_NETLIST)
 
 $(eval $(call dc_stage,2_floorplan,floorplan,$(DC_NETLIST) $(DC_FLOW)/pins_base.tcl))
 $(eval $(call dc_stage,3_scan,scan_swap,$(DC_BUILD)/2_floorplan.odb))
-$(eval $(call dc_stage,4_power,power,$(DC_BUILD)/$(DC_SCAN_STAGE).odb))
+$(eval $(call dc_stage,4_power,power,$(DC_BUILD)/$(DC_SCAN_STAGE).odb $(DC_FLOW)/strap_phase.tcl))
 $(eval $(call dc_stage,5_1_global,place_global,$(DC_BUILD)/4_power.odb))
 $(eval $(call dc_stage,5_2_place,place_detail,$(DC_BUILD)/5_1_global.odb $(DC_LAYOUT_HOOKS)))
 
@@ -163,3 +163,12 @@ test-cluster-floorplan-check: $(DC_BUILD)/5_2_place.odb
 	else \
 	  echo "cluster floorplan check: the shrunk region was not caught alone"; exit 1; \
 	fi
+
+# Mean strap phase of the channels, and the plain mean that breaks across the wrap as its bad input
+test-strap-phase: | $(DC_LOGS)
+	tclsh scripts/test_strap_phase.tcl $(DC_FLOW)/strap_phase.tcl
+	@if tclsh scripts/test_strap_phase.tcl tests/cases/own_check_strap_phase_plain.tcl > $(DC_LOGS)/test_strap_phase_plain.log 2>&1; then \
+	  cat $(DC_LOGS)/test_strap_phase_plain.log; echo "strap phase: the plain mean passed, which the test must catch"; exit 1; \
+	fi
+	@grep -q '^strap phase: FAIL 10.7 0.1 -> 5.4000 um' $(DC_LOGS)/test_strap_phase_plain.log && \
+	  echo "strap phase: the plain mean failed across the wrap, as expected"

@@ -1,6 +1,7 @@
 # Cluster top power grid
 
 source flow/common/platform.tcl
+source flow/decode_cluster/strap_phase.tcl
 set_thread_count $threads
 read_platform
 read_lef $::env(PARTITION_LEF)
@@ -34,11 +35,8 @@ if {[llength $columns] != 3} {
   error "power: [llength $columns] partition columns, three expected"
 }
 set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set channel_phase 0.0
-foreach west [lrange $columns 0 1] east [lrange $columns 1 2] {
-  set middle [expr {($west + $partition_width + $east) / 2 - $core_x}]
-  set channel_phase [expr {$channel_phase + fmod($middle, $strap_pitch_m7) / 2}]
-}
+set middles [lmap west [lrange $columns 0 1] east [lrange $columns 1 2] { expr {($west + $partition_width + $east) / 2 - $core_x} }]
+set channel_phase [mean_phase $middles $strap_pitch_m7]
 set core_offset [expr {fmod($channel_phase - $core_pair_gap / 2 + $strap_pitch_m7, $strap_pitch_m7)}]
 puts [format "power: core M7 pairs from %.3f um, channel middles at %.3f um in the pitch" $core_offset $channel_phase]
 
