@@ -1196,6 +1196,88 @@ def case_window_jump(rng, stream=None):
     return stream
 
 
+# Seeks of the bit aligner
+
+def seek_plain_counts(width, pages):
+    """Value counts of PLAIN pages of width bits whose last group starts in
+    the word before the last payload word. The next page's payload then
+    starts three words past the word that holds that group."""
+    size = model.group_size(width, ROW_LANES)
+    counts = []
+    for count in itertools.count(2 * size):
+        payload_bytes = (count * width + 7) // 8
+        last_start_bit = count * width - (count % size or size) * width
+        if last_start_bit // 128 == (payload_bytes - 1) // 16 - 1:
+            counts.append(count)
+        if len(counts) == pages:
+            return counts
+
+
+def seek_delta(rng, blocks, block_size=512, miniblocks=16):
+    """Values and payload of a DELTA page whose block headers, after the
+    first, hold 17 to 26 bytes and end at the last byte of a link word.
+    The last miniblock of every block is 61 to 63 bits wide and ends at
+    byte 6 to 15 of a word, so its last group starts three words before
+    the word in which the next block's first miniblock starts."""
+    step = block_size // miniblocks // 8
+    first_length = 1
+    total_length = 3
+    position = 2 + 1 + total_length + first_length
+    plan_widths = []
+    plan_lengths = [rng.randint(1, 10)]
+    while len(plan_widths) < blocks:
+        data_start = position + plan_lengths[-1] + miniblocks
+
+        # Pick widths until the block ends where a padded minimum delta can fill the word
+        while True:
+            widths = [rng.randint(1, 8) for _ in range(miniblocks - 1)] + [rng.choice((61, 62, 63))]
+            end = data_start + step * sum(widths)
+            if 6 <= end % 16 <= 15:
+                break
+        size = model.group_size(widths[-1], ROW_LANES)
+        last_start_bit = 8 * end - (8 * step % size or size) * widths[-1]
+        if window_jump(last_start_bit, end + 16 - end % 16 + miniblocks) != 3:
+            raise RuntimeError("a first miniblock does not start three words past the last group")
+        plan_widths.append(widths)
+        plan_lengths.append(16 - end % 16)
+        position = end
+
+    count = 1 + blocks * block_size
+    first = zigzag_of_length(rng, first_length)
+    minima = iter([rng.randint(-50, 0) for _ in range(blocks)])
+    values = design_delta(rng, count, block_size, miniblocks,
+                          lambda b, m: plan_widths[b][m], lambda top: next(minima), first)
+
+    def pad_minimum(block, data):
+        minimum = (data[0] >> 1) ^ -(data[0] & 1)
+        return model.zigzag_bytes(minimum, plan_lengths[block]) + data[1:]
+
+    payload = model.encode_delta(values, block_size=block_size, miniblocks=miniblocks,
+                                 header={"total": model.uleb_bytes(count, total_length),
+                                         "first": model.zigzag_bytes(first, first_length)},
+                                 block_hook=pad_minimum)
+    if len(payload) != position:
+        raise RuntimeError(f"planned {position} payload bytes, the encoder wrote {len(payload)}")
+    return values, payload
+
+
+def case_seek(rng, pages=24, delta_pages=3, blocks=12):
+    stream = Stream()
+
+    # PLAIN pages whose payload starts three words past the last group of the page before
+    for width in (61, 62, 63):
+        for count in seek_plain_counts(width, pages // 3):
+            stream.plain(random_values(rng, count, width), width, note=f"seek to the payload, width {width}")
+
+    # DELTA blocks whose first miniblock starts three words past the last group of the block before
+    for _ in range(delta_pages):
+        values, payload = seek_delta(rng, blocks)
+        stream.add(model.Page(DELTA, 0, len(values), payload, note="seek to the first miniblock"), values)
+    log(f"seek: {pages - 1} PLAIN payloads and {delta_pages * (blocks - 1)} first miniblocks"
+        f" three words past the last group before them")
+    return stream
+
+
 # Cluster cases
 
 def every_kind_pages(rng, stream, total):
@@ -1439,6 +1521,7 @@ PARTITION_CASES = {
     "rate16": (case_rate16, 108),
     "overtake": (case_overtake, 109),
     "window_jump": (case_window_jump, 110),
+    "seek": (case_seek, 111),
 }
 
 CLUSTER_CASES = {

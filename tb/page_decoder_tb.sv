@@ -18,6 +18,12 @@ module page_decoder_tb;
   localparam int DRAIN_CYCLES = 100;
   localparam int PACE_LIMIT = 2000;
 
+  // Lane credit lags of the cases of a run
+  localparam int LAG_NONE = 0;
+  localparam int LAG_RANDOM = 1;
+  localparam int LAG_FIXED = 2;
+  localparam int SEEK_LAG = 30;
+
   // The input flop on core_rst_n delays the decoder's reset by one edge both ways
   localparam int RESET_INPUT_STAGES = 1;
   localparam int RESET_GRACE = RESET_INPUT_STAGES + 1;
@@ -91,7 +97,7 @@ module page_decoder_tb;
   string case_dir = "tests/cases";
   string case_name = "";
   string run_cases [$];
-  bit run_lags [$];
+  int run_lags [$];
   string test_name = "";
   int seed = 1;
 
@@ -682,25 +688,32 @@ module page_decoder_tb;
     end
     // Send window_jump a second time with lane credits 20 to 40 cycles late.
     // The slow issue lets the scanner have the next header ready when a segment ends, so the window moves by two words at once rather than one and then one.
+    // Send seek last with every lane credit exactly 30 cycles late, so that its seeks do not depend on the seed.
     if (test_name == "hazards") begin
-      run_cases = '{"overtake", "window_jump", "window_jump"};
-      run_lags = '{1'b0, 1'b0, 1'b1};
+      run_cases = '{"overtake", "window_jump", "window_jump", "seek"};
+      run_lags = '{LAG_NONE, LAG_NONE, LAG_RANDOM, LAG_FIXED};
     end else begin
       run_cases = '{case_name};
-      run_lags = '{1'b0};
+      run_lags = '{LAG_NONE};
     end
     if ($value$plusargs("case=%s", case_name)) begin
       run_cases = '{case_name};
+      run_lags = '{(case_name == "seek") ? LAG_FIXED : LAG_NONE};
     end
     $display("%s: row lanes %0d, core_clk period %.3f ns", test_name, ROW_LANES, period_ns);
     $display("FIGURE row_lanes %0d", ROW_LANES);
 
     foreach (run_cases[k]) begin
-      if (run_lags[k]) begin
+      if (run_lags[k] == LAG_RANDOM) begin
         credit_delays = 1'b1;
         credit_lag_low = 20;
         credit_lag_high = 40;
         $display("%s: lane credits returned %0d to %0d cycles late", test_name, credit_lag_low, credit_lag_high);
+      end else if (run_lags[k] == LAG_FIXED) begin
+        credit_delays = 1'b1;
+        credit_lag_low = SEEK_LAG;
+        credit_lag_high = SEEK_LAG;
+        $display("%s: lane credits returned %0d cycles late", test_name, SEEK_LAG);
       end
 
       // Minimum reset from the first edge, and between the cases of a run
