@@ -13,7 +13,7 @@
     "files": ["tb/decode_cluster_tb.sv"],
     "inc": [],
     "data": ["tests/cases/*.hex"],
-    "seconds": 47,
+    "seconds": 26,
     "plusargs": [
       "+test=workload",
       "+test=mixed",

@@ -1951,10 +1951,12 @@ module decode_cluster_tb;
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
     end
+    // Give the apb run cluster_short, which faults every decoder in about 3,300 cycles a stream,
+    // against 88,000 for cluster_mixed
     case_name = "cluster_workload";
-    if (test_name == "mixed" || test_name == "apb") begin
+    if (test_name == "mixed") begin
       case_name = "cluster_mixed";
-    end else if (test_name == "reset_min") begin
+    end else if (test_name == "reset_min" || test_name == "apb") begin
       case_name = "cluster_short";
     end else if (test_name == "reset_edges" || test_name == "reset_status" || test_name == "reset_ctrl") begin
       case_name = "cluster_reset";
