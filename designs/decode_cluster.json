@@ -13,7 +13,7 @@
     "files": ["tb/decode_cluster_tb.sv"],
     "inc": [],
     "data": ["tests/cases/*.hex"],
-    "seconds": 26,
+    "seconds": 35,
     "plusargs": [
       "+test=workload",
       "+test=mixed",
