@@ -17,7 +17,7 @@ Command                                             Folder
 ``make handoff``                                    the partition and both revisions of the top
 ==================================================  ========================================
 
-Each step hashes its inputs, so a second run with unchanged inputs does nothing. The top's Liberty, SPEF and LEF take about 40 seconds for the three corners, and the partition's SPEF about 10.
+Each step hashes its inputs, so a second run with unchanged inputs does nothing. The top's Liberty, SPEF and LEF take about 40 seconds for the three corners, and the partition's SPEF about 10. Bounding the top's models by OpenSTA takes about 5 minutes a corner with 4 timer sessions at a time (``HO_BOUND_JOBS``).
 
 Delivered files
 ---------------
@@ -32,8 +32,8 @@ File                     Contents
 ``NAME_C.lib``           timing model of the ports at corner ``C`` (time in ps, load in fF)
 ``NAME.v``               routed netlist, with the stitched scan chains and without supply pins
 ``NAME_C.spef``          parasitics of the level's own routed nets at corner ``C``
-``NAME.func.sdc``        sign-off constraints, functional mode
-``NAME.shift.sdc``       sign-off constraints, scan shift
+``NAME.func.sdc``        constraints, functional mode, with the port budgets resolved behind the clock tree
+``NAME.shift.sdc``       constraints, scan shift, resolved in the same way
 ``NAME_pins.tsv``        every signal pin with its direction, edge, layer and place (see Pin tables)
 ``MANIFEST.txt``         one line a file: SHA-256, size in bytes, name and the file it was copied from
 =======================  =====================================================================
@@ -48,15 +48,26 @@ View           Made from
 =============  ==============================================================================================
 GDS            the final DEF, merged with the platform's cell layouts (the SRAMs stay black boxes)
 LEF            the final database, once, because the abstract is the same at every corner
-Liberty        the final database with the built clock tree and extracted wires, from the functional constraints without the clock ports' driving cell
+Liberty        the final database with the built clock tree and extracted wires, from the functional constraints without the clock ports' driving cell; at the top, bounded by OpenSTA (see Bounded models of the top)
 netlist        the final database
 SPEF           the final database, extracted with the platform's rules
-SDC            the constraint files as signed off, unchanged
+SDC            the constraint files as signed off, written back by the timer behind the clock tree (see Delivered constraints)
 =============  ==============================================================================================
 
 Every Liberty and SPEF file is written in a session that loads that one corner alone, because a second corner in the same session leaks into the model. At the top, the session reads the partition's abstract and its Liberty of the same corner, so the top's model at ``FF`` rests on the partition's model at ``FF``. The top's model is timed on the SPEF that the same session wrote.
 
 The clock ports carry no driving cell while a model is written, because the model would count that driver into every arc. Your own constraints set the driver of the clock.
+
+Bounded models of the top
+-------------------------
+
+The layout tool writes the top's Liberty model, and OpenSTA bounds it before it is delivered. The model writer leaves out some slow hold requirements: in the narrow revision (T13) it asked 10.46 ps less hold on ``dma_tvalid`` at SS than either timer finds through a full adder on the path (run record H1). OpenSTA's own model writer has one figure per constraint and no early clock-to-output times, so it can't stand in for the tables. ``scripts/check_views.py bound`` therefore keeps the layout tool's model and times every entry of its setup, hold and clock-to-output tables with OpenSTA, on the delivered netlist and SPEF of the same corner with the partition's model of that corner. Where the model lies on the unsafe side of the timer, the entry takes the timer's figure, rounded away from that side to 0.01 ps:
+
+- A setup or hold constraint below the timer's is raised to it.
+- A late clock-to-output time below the timer's is raised to it.
+- An early clock-to-output time above the timer's is lowered to it.
+
+Every other entry, the slew tables and the pin capacitances are left as the layout tool wrote them. Each entry is timed at its own clock slew, data slew and load, in sessions like those of the arc check below, one for each rank of the load index, because the timer keeps the first load that it reduced a wire with. Each corner's entries that moved are listed in ``build/handoff/views/decode_cluster-REVISION/bounded/moved_C.tsv``. 
 
 Pin tables
 ----------
@@ -86,14 +97,18 @@ Target                                      What it compares
 ==========================================  ===================================================================
 ``check-handoff-ports-page_decoder``        the partition's LEF and its three Liberty files against the ports of its netlist
 ``check-handoff-ports-decode_cluster``      the same for the top of the revision that ``DC_REVISION`` names
-``check-handoff-arcs-decode_cluster``       the top's Liberty arcs of 14 sample ports against OpenSTA on the delivered netlist and SPEF, at SS and FF
+``check-handoff-arcs-decode_cluster``       every setup, hold and clock-to-output arc of the top's models against OpenSTA on the delivered netlist and SPEF, at SS, TT and FF
+``check-handoff-sdc-page_decoder``          the partition's delivered constraints read back without the helper (see Delivered constraints)
+``check-handoff-sdc-decode_cluster``        the same for the top of the revision that ``DC_REVISION`` names
 ==========================================  ===================================================================
 
 The port check requires every port of the netlist in each view, with the same direction and the same bits, and no other port. The supplies ``VDD`` and ``VSS`` are reported apart, because the netlist has no supply pins.
 
-The arc check reads the constraints that the models were written from (``constraints/decode_cluster.func.views.sdc``), sets the clock uncertainty to 0 and removes the derates, because a model leaves both to your own constraints. For each sample port it takes the first point of every setup, hold and clock-to-output table, where the slews are least and the load is the pin's own capacitance, and it times the same point with the port's delay set to 0 against its clock. A setup constraint is compared with the clock period less the setup slack, a hold constraint with the hold slack negated, and a clock-to-output time with the arrival at the port. The early clock-to-output times, which the model holds in the groups with an ``sdf_cond``, are compared with the minimum path. A point passes within 2 ps or 1% of the timer's figure, whichever is larger, and the report lists every point with its difference.
+The arc check reads the constraints that the models were written from (``constraints/decode_cluster.func.views.sdc``) without their port drivers and port delays, sets the clock uncertainty to 0 and removes the derates, because a model leaves all of these to your own constraints. Each port is timed with its delay set to 0 against the clock of its arc, and with every path between the two clocks cut, because an arc launches and captures on one clock. The check reads every setup, hold and clock-to-output table of the model at the four corners of its index, the least and the greatest clock slew against the least and the greatest data slew or load. A setup constraint is compared with the clock period less the setup slack, a hold constraint with the hold slack negated, a late clock-to-output time with the period less the slack at the port, and an early one, which the model holds in the groups with an ``sdf_cond``, with the hold slack at the port. A point fails where the model lies more than 1 ps on the unsafe side of the timer, or where the timer finds no path. The report lists every point with its distance from the timer, and the log gives the most optimistic and the most pessimistic point of each kind.
 
-Each check is tested on its own bad inputs by ``make test-handoff-checks``, which CI runs with the other own checks. The arc check's test model is written by OpenSTA from a design of four cells, and the check must match it exactly before the same model with one setup table raised by 50 ps fails on that arc alone.
+The check leaves out the clock pins' pulse-width and period limits, which come from the registers' own Liberty limits and not from a path, and the clock tree's latency tables, whose latency is carried in every arc that it does compare. It does not compare the output slew tables.
+
+Each check is tested on its own bad inputs by ``make test-handoff-checks``, which CI runs with the other own checks. The arc check's test model is written by OpenSTA from a design of four cells. The check must pass it before the same model with one hold constraint lowered by 5 ps fails on that arc alone. The bound of the lowered model must move that entry alone, back to the timer's figure, and pass the check. The constraint check's tests raise one output delay of the partition's delivered functional SDC by 100 ps, which must fail output setup alone, and feed the comparison a table with no path, a line it can't parse and a missing file.
 
 The narrow revision
 -------------------
@@ -117,15 +132,12 @@ FF      fast            0.77 V   0 C
 
 The platform's extraction rules hold a single model, so the three SPEF files of a level describe the same wires. They differ only by rounding in a few hundred lines.
 
-Port budgets in the SDC
------------------------
+Delivered constraints
+---------------------
 
-The functional and shift constraints of both levels contain the line ``source /opt/signoff/sdc.tcl`` and set their port delays with ``[at_mean_arrival CLOCK]``. Before you read them, you must provide a file at that path, or change the line to your own copy, that defines the Tcl procedure ``at_mean_arrival`` with one argument, the clock's name. It must return the words that follow ``set_input_delay`` and ``set_output_delay``:
+The delivered ``NAME.func.sdc`` and ``NAME.shift.sdc`` stand alone and source nothing. Each is written by OpenSTA's ``write_sdc`` (``flow/common/handoff_sdc.tcl``, run by the open OpenROAD) in a session that reads the level's final DEF, the SPEF of SS, TT and FF that is delivered and, at the top, the partition's abstract and Liberty models. The session sets ``::clock_tree_built`` to 1, reads the signed-off constraints of ``constraints/`` and propagates the clocks. Every port delay therefore names its clock and a ``-reference_pin``, the clock pin of the register whose arrival lies nearest to the mean of that clock's registers at all three corners. The writer stops if a reference pin is not in the level's netlist or lies on a partition, and every one of them is a register of the level's own netlist. Times are in ps and capacitances in fF, and each file starts with ``set_units``, so your timer warns when its units differ. Read the netlist, the SPEF and the constraints, with the partition's Liberty model at the top.
 
-- ``-clock CLOCK`` where the clock is ideal, or where the global ``::clock_tree_built`` is unset or 0.
-- ``-clock CLOCK -reference_pin PIN`` behind the clock tree, where ``PIN`` is the clock pin of the rising-edge register whose propagated arrival lies nearest to the mean arrival of all that clock's registers, at every loaded corner. Macros and clock gates are not counted.
-
-Set ``::clock_tree_built`` to 1 and read the constraints before you propagate the clocks of a routed level. The budgets then count from the mean clock arrival at the port registers, as the integration notes describe under Timing at the ports. If you replace the procedure by a plain ``-clock CLOCK``, the ports are timed from the ideal edge, and the budgets no longer hold.
+The sign-off runs choose the reference pin at each corner alone, so the delivered budgets can differ from the signed-off ones by the few ps between the two pins. ``make check-handoff-sdc-page_decoder`` and ``check-handoff-sdc-decode_cluster`` read each file back in the plain timer, with no helper loaded, and require the worst input and output setup and hold slacks at SS and FF to lie within 0.05 ps of the writing session on the signed-off constraints. They fail on a group with no path, on a warning while the file is read, or where the timer writes back other constraints than it read. The signed-off run's figures are printed beside them where its report is present. In scan shift the plain timer's port slacks differ from the sign-off command's by more. In the partition at SS the sign-off command's worst output path ends at ``scan_out[2]`` (5,742.5 ps of setup slack), to which the plain timer finds no path, and its worst output reads 5,819.4 ps. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so it times no register behind such a gate in scan shift, which is one cause of such a gap. The gap was not traced further.
 
 Caveats
 -------
@@ -136,4 +148,4 @@ Caveats
 - The top's SPEF holds the top's nets alone. The partitions are blocks in it. For flat timing read the partition's SPEF once for each instance, with that instance as its path.
 - The netlists have no supply connections. Take the supplies from the LEF and the GDS.
 - Some outputs in the top's Liberty carry two attributes that the format does not define (``behind_joint_inputs``, ``ways_through``). The open-source timer reads the files without a warning.
-- The top's Liberty models do not pass their own arc check. Of the 112 points compared at SS and FF, 5 differ in each revision by more than 2 ps or 1%, all of them setup or hold constraints of inputs (base, T12: at most 6.34 ps, ``dma_tvalid`` hold at SS, where the model asks more than the timer; narrow, T13: at most 10.46 ps, ``dma_tvalid`` hold at SS, where the model asks 10.46 ps less hold than the open-source timer). In the base revision the layout tool's own timer gives the model's figures, and it times one AO32x1 cell on the path 5.8 ps faster than OpenSTA. In the narrow revision both timers agree, and the model asks less than either (run record H1). Allow 11 ps on the hold constraints of the top's inputs when you time against the model, or time the ports from the netlist and SPEF. ``make handoff`` builds and reads back every level and then fails on this check.
+- The bound makes the top's model safe against OpenSTA at every table entry, not against every timer. Between entries your timer interpolates, as it does in any table.

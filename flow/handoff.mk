@@ -10,10 +10,13 @@ HO_TOP := decode_cluster-$(DC_REVISION)
 # Name of the layout run that the manifest cites, such as HO_RUN=T13
 HO_RUN ?= not named
 
+# Delivered constraints, resolved behind the clock tree
+include flow/handoff_sdc.mk
+
 .PHONY: ho-force handoff handoff-page_decoder handoff-decode_cluster handoff-base handoff-narrow check-sdc-views-decode_cluster \
   ho-current-page_decoder ho-current-decode_cluster check-handoff-ports-page_decoder check-handoff-ports-decode_cluster \
   check-handoff-arcs-decode_cluster test-handoff-checks test-handoff-ports-good test-handoff-ports-lef \
-  test-handoff-ports-liberty test-handoff-arcs-good test-handoff-arcs-shifted
+  test-handoff-ports-liberty test-handoff-arcs-good test-handoff-arcs-hold-lowered test-handoff-arcs-bound
 
 HO_PINS := $(HO_ROOT)/pins
 HO_CHECKS := $(HO_ROOT)/checks
@@ -84,6 +87,29 @@ $(HO_VIEWS)/$(HO_TOP)/done: $(HO_STAMPS)/$(HO_TOP)_views.inputs | $(HO_LOGS)
 	done
 	touch $@
 
+# Top models bounded by OpenSTA on the same netlist and parasitics, one corner after another
+# The layout tool's model leaves out some slow hold requirements (run H1), so every setup, hold and
+# clock-to-output entry is moved to OpenSTA's figure wherever it lies on the unsafe side of it.
+HO_BOUND_JOBS ?= 4
+HO_BOUND_NOTE := Setup, hold and clock-to-output entries bounded by OpenSTA on the delivered netlist and SPEF (scripts/check_views.py bound)
+HO_BOUND := $(HO_VIEWS)/$(HO_TOP)/bounded
+$(eval $(call ho_inputs,$(HO_TOP)_bound,scripts/check_views.py $(DC_VIEWS_SDC) $(foreach corner,$(HO_CORNERS),$(DC_VIEWS)/page_decoder_$(corner).lib),$(HO_CORNERS)))
+$(HO_BOUND)/done: $(HO_STAMPS)/$(HO_TOP)_bound.inputs $(HO_VIEWS)/$(HO_TOP)/done | $(HO_LOGS)
+	rm -rf $(HO_BOUND)
+	mkdir -p $(HO_BOUND)
+	@for corner in $(HO_CORNERS); do \
+	  echo "bound: $(HO_TOP) $$corner, $$(free -g | awk '/^Mem:/ {print $$7}') GB available"; \
+	  start=$$(date +%s); \
+	  $(VIEW_CHECK) bound --platform $(PD_PLATFORM) --cell decode_cluster --corner $$corner --jobs $(HO_BOUND_JOBS) \
+	    --liberty $(HO_VIEWS)/$(HO_TOP)/decode_cluster_$$corner.lib --netlist $(HO_VIEWS)/$(HO_TOP)/decode_cluster.v \
+	    --spef $(HO_VIEWS)/$(HO_TOP)/decode_cluster_$$corner.spef --sdc $(DC_VIEWS_SDC) --block-liberty $(DC_VIEWS)/page_decoder_$$corner.lib \
+	    --work $(HO_BOUND)/work --report $(HO_BOUND)/moved_$$corner.tsv --note "$(HO_BOUND_NOTE)" \
+	    --out $(HO_BOUND)/decode_cluster_$$corner.lib > $(HO_LOGS)/$(HO_TOP)_bound_$$corner.log 2>&1 || { tail -n 20 $(HO_LOGS)/$(HO_TOP)_bound_$$corner.log; exit 1; }; \
+	  grep '^bound: ' $(HO_LOGS)/$(HO_TOP)_bound_$$corner.log; \
+	  echo "bound: $(HO_TOP) $$corner took $$(( $$(date +%s) - start )) s"; \
+	done
+	touch $@
+
 # Pin tables from each level's final DEF
 PIN_TABLE = python3 scripts/pin_table.py
 $(eval $(call ho_inputs,page_decoder_pins,scripts/pin_table.py scripts/check_revisions.py $(PD_BUILD)/final/page_decoder.def,$(PIN_TABLE)))
@@ -123,31 +149,38 @@ PD_HANDOFF_FILES := page_decoder.gds=$(PD_BUILD)/final/page_decoder.gds \
   $(foreach corner,$(HO_CORNERS),page_decoder_$(corner).lib=$(PD_BUILD)/final_views/page_decoder_$(corner).lib) \
   page_decoder.v=$(PD_BUILD)/final/page_decoder.v \
   $(foreach corner,$(HO_CORNERS),page_decoder_$(corner).spef=$(HO_VIEWS)/page_decoder/page_decoder_$(corner).spef) \
-  page_decoder.func.sdc=constraints/page_decoder.func.sdc \
-  page_decoder.shift.sdc=constraints/page_decoder.shift.sdc \
+  page_decoder.func.sdc=$(HS_ROOT)/page_decoder/page_decoder.func.sdc \
+  page_decoder.shift.sdc=$(HS_ROOT)/page_decoder/page_decoder.shift.sdc \
   page_decoder_pins.tsv=$(HO_PINS)/page_decoder/page_decoder_pins.tsv
-$(HO_STAMPS)/page_decoder.inputs: $(HO_VIEWS)/page_decoder/done $(HO_PINS)/page_decoder/page_decoder_pins.tsv | ho-current-page_decoder
+$(HO_STAMPS)/page_decoder.inputs: $(HO_VIEWS)/page_decoder/done $(HO_PINS)/page_decoder/page_decoder_pins.tsv \
+  $(foreach mode,$(HS_MODES),$(HS_ROOT)/page_decoder/page_decoder.$(mode).sdc) | ho-current-page_decoder
 $(eval $(call ho_deliver,page_decoder,handoff-page_decoder,$(PD_HANDOFF_FILES)))
 
 handoff-page_decoder: $(HO_ROOT)/page_decoder/MANIFEST.txt
-	$(MAKE) --no-print-directory check-handoff-ports-page_decoder
+	@failed=0; \
+	$(MAKE) --no-print-directory check-handoff-ports-page_decoder || failed=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc-page_decoder || failed=1; \
+	$(MAKE) --no-print-directory test-handoff-sdc-raised || failed=1; \
+	exit $$failed
 
 # Top, of the revision that DC_REVISION names
 DC_HANDOFF_FILES := decode_cluster.gds=$(DC_BUILD)/final/decode_cluster.gds \
   decode_cluster.lef=$(HO_VIEWS)/$(HO_TOP)/decode_cluster.lef \
-  $(foreach corner,$(HO_CORNERS),decode_cluster_$(corner).lib=$(HO_VIEWS)/$(HO_TOP)/decode_cluster_$(corner).lib) \
+  $(foreach corner,$(HO_CORNERS),decode_cluster_$(corner).lib=$(HO_BOUND)/decode_cluster_$(corner).lib) \
   decode_cluster.v=$(HO_VIEWS)/$(HO_TOP)/decode_cluster.v \
   $(foreach corner,$(HO_CORNERS),decode_cluster_$(corner).spef=$(HO_VIEWS)/$(HO_TOP)/decode_cluster_$(corner).spef) \
-  decode_cluster.func.sdc=constraints/decode_cluster.func.sdc \
-  decode_cluster.shift.sdc=constraints/decode_cluster.shift.sdc \
+  decode_cluster.func.sdc=$(HS_ROOT)/$(HO_TOP)/decode_cluster.func.sdc \
+  decode_cluster.shift.sdc=$(HS_ROOT)/$(HO_TOP)/decode_cluster.shift.sdc \
   decode_cluster_pins.tsv=$(HO_PINS)/$(HO_TOP)/decode_cluster_pins.tsv
-$(HO_STAMPS)/$(HO_TOP).inputs: $(HO_VIEWS)/$(HO_TOP)/done $(HO_PINS)/$(HO_TOP)/decode_cluster_pins.tsv | ho-current-decode_cluster
+$(HO_STAMPS)/$(HO_TOP).inputs: $(HO_VIEWS)/$(HO_TOP)/done $(HO_BOUND)/done $(HO_PINS)/$(HO_TOP)/decode_cluster_pins.tsv \
+  $(foreach mode,$(HS_MODES),$(HS_ROOT)/$(HO_TOP)/decode_cluster.$(mode).sdc) | ho-current-decode_cluster
 $(eval $(call ho_deliver,$(HO_TOP),handoff-decode_cluster DC_REVISION=$(DC_REVISION),$(DC_HANDOFF_FILES)))
 
 handoff-decode_cluster: $(HO_ROOT)/$(HO_TOP)/MANIFEST.txt
 	@failed=0; \
 	$(MAKE) --no-print-directory check-handoff-ports-decode_cluster || failed=1; \
 	$(MAKE) --no-print-directory check-handoff-arcs-decode_cluster || failed=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc-decode_cluster || failed=1; \
 	exit $$failed
 
 # The partition and both revisions of the top, one after the other, because each top session is large
@@ -189,12 +222,10 @@ check-handoff-ports-decode_cluster: | $(HO_CHECKS)
 	  --lef $(HO_DC_FOLDER)/decode_cluster.lef $(foreach corner,$(HO_CORNERS),--liberty $(HO_DC_FOLDER)/decode_cluster_$(corner).lib) \
 	  | tee $(HO_CHECKS)/$(HO_TOP)_ports.txt
 
-# The top's model arcs of a sample of ports against OpenSTA on the delivered netlist and SPEF
-# Each corner's run reads its SPEF of 140 MB and takes about three minutes.
-HO_ARC_CORNERS ?= SS FF
-HO_ARC_PORTS := dma_tvalid dma_tdata[0] dma_tdest[2] filter_ready[0] filter_ready[7] apb_psel apb_paddr[0] \
-  filter_data[0] filter_data[2047] filter_keep[31] filter_last[3] apb_prdata[0] apb_pready irq
-ARC_CHECK = $(VIEW_CHECK) arcs --platform $(PD_PLATFORM) --cell decode_cluster $(foreach port,$(HO_ARC_PORTS),--port '$(port)')
+# Every setup, hold and clock-to-output arc of the top's models against OpenSTA on the delivered
+# netlist and SPEF, at the first and last entry of each table index
+HO_ARC_CORNERS ?= $(HO_CORNERS)
+ARC_CHECK = $(VIEW_CHECK) arcs --platform $(PD_PLATFORM) --cell decode_cluster --jobs 2
 
 check-handoff-arcs-decode_cluster: | $(HO_CHECKS)
 	@failed=0; for corner in $(HO_ARC_CORNERS); do \
@@ -212,7 +243,7 @@ HO_TEST_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 test-handoff-checks:
 	@passed=0; failed=0; \
-	for test in ports-good ports-lef ports-liberty arcs-good arcs-shifted; do \
+	for test in ports-good ports-lef ports-liberty arcs-good arcs-hold-lowered arcs-bound sdc-faults; do \
 	  echo "handoff tests: $$test"; \
 	  if $(HO_TEST_MAKE) test-handoff-$$test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
@@ -249,9 +280,10 @@ test-handoff-ports-liberty:
 	echo "handoff tests: the Liberty failed on the narrow bus alone, as expected"
 
 # Arcs of a small registered design: OpenSTA's own model of it passes, and the same model with
-# one setup table raised by 50 ps fails on that arc alone
-HO_ARC_TEST = arcs --platform $(PD_PLATFORM) --cell views_arcs --corner SS --netlist $(HO_CASES)_arcs.v \
-  --sdc $(HO_CASES)_arcs.sdc --port data_in --port data_out --work $(HO_TESTS)/arcs
+# one hold constraint lowered by 5 ps fails on that arc alone
+HO_BOUND_TEST = --platform $(PD_PLATFORM) --cell views_arcs --corner SS --netlist $(HO_CASES)_arcs.v \
+  --sdc $(HO_CASES)_arcs.sdc --work $(HO_TESTS)/arcs
+HO_ARC_TEST = arcs $(HO_BOUND_TEST)
 
 $(HO_TESTS)/views_arcs_SS.lib: $(HO_CASES)_arcs.v $(HO_CASES)_arcs.sdc scripts/check_views.py
 	@mkdir -p $(HO_TESTS)
@@ -261,10 +293,19 @@ $(HO_TESTS)/views_arcs_SS.lib: $(HO_CASES)_arcs.v $(HO_CASES)_arcs.sdc scripts/c
 test-handoff-arcs-good: $(HO_TESTS)/views_arcs_SS.lib
 	$(call ho_expect,arcs_good,0,$(HO_ARC_TEST) --liberty $(HO_TESTS)/views_arcs_SS.lib --report $(HO_TESTS)/arcs_good.tsv)
 
-test-handoff-arcs-shifted: $(HO_TESTS)/views_arcs_SS.lib
-	@patch -s -o - $(HO_TESTS)/views_arcs_SS.lib $(HO_CASES)_arcs_shifted.patch > $(HO_TESTS)/views_arcs_shifted_SS.lib
-	$(call ho_expect,arcs_shifted,1,$(HO_ARC_TEST) --liberty $(HO_TESTS)/views_arcs_shifted_SS.lib --report $(HO_TESTS)/arcs_shifted.tsv)
-	@log=$(HO_TESTS)/arcs_shifted.log; \
-	grep -q '^arcs: FAIL data_in clk setup_rising rise ' $$log && \
+test-handoff-arcs-hold-lowered: $(HO_TESTS)/views_arcs_SS.lib
+	@patch -s -o - $(HO_TESTS)/views_arcs_SS.lib $(HO_CASES)_arcs_hold_lowered.patch > $(HO_TESTS)/views_arcs_hold_lowered_SS.lib
+	$(call ho_expect,arcs_hold_lowered,1,$(HO_ARC_TEST) --liberty $(HO_TESTS)/views_arcs_hold_lowered_SS.lib --report $(HO_TESTS)/arcs_hold_lowered.tsv)
+	@log=$(HO_TESTS)/arcs_hold_lowered.log; \
+	grep -q '^arcs: FAIL data_in clk hold fall ' $$log && \
 	grep -q '^FAIL arcs: 1 of ' $$log && \
-	echo "handoff tests: the raised setup table failed that arc alone, as expected"
+	echo "handoff tests: the lowered hold constraint failed that arc alone, as expected"
+
+# The bound of the same model with its hold constraint lowered gives the timer's figure back, and passes
+test-handoff-arcs-bound: $(HO_TESTS)/views_arcs_SS.lib
+	@patch -s -o - $(HO_TESTS)/views_arcs_SS.lib $(HO_CASES)_arcs_hold_lowered.patch > $(HO_TESTS)/views_arcs_hold_lowered_SS.lib
+	$(call ho_expect,arcs_bound_write,0,bound $(HO_BOUND_TEST) --liberty $(HO_TESTS)/views_arcs_hold_lowered_SS.lib \
+	  --out $(HO_TESTS)/views_arcs_bound_SS.lib --report $(HO_TESTS)/arcs_bound_moved.tsv --note "bounded test model")
+	$(call ho_expect,arcs_bound,0,$(HO_ARC_TEST) --liberty $(HO_TESTS)/views_arcs_bound_SS.lib --report $(HO_TESTS)/arcs_bound.tsv)
+	@grep -q '^bound: 1 of 18 entries moved' $(HO_TESTS)/arcs_bound_write.log && \
+	echo "handoff tests: the bound moved the lowered entry alone, and the bounded model passes"

@@ -2,6 +2,7 @@
 # Read-back checks of the hand-off views
 
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -202,9 +203,38 @@ def run_ports(options):
     return 0
 
 
-# Model arcs at table points against the timer on the routed netlist and parasitics
+# Model arcs against the timer on the routed netlist and parasitics
 def numbers(text):
     return [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", text)]
+
+
+# Timing types that the check compares, with the path delay of each
+ARC_TYPES = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": None}
+ARC_TABLES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
+# Timing types that the check leaves out, each with its reason
+UNCOMPARED = {
+    "min_pulse_width": "the clock pin's pulse-width limit comes from the registers' own Liberty limits, not from a path",
+    "minimum_period": "the clock pin's period limit comes from the registers' own Liberty limits, not from a path",
+    "max_clock_tree_path": "the clock tree's latency is carried in every setup, hold and clock-to-output arc, which are compared",
+    "min_clock_tree_path": "the clock tree's latency is carried in every setup, hold and clock-to-output arc, which are compared",
+}
+CLOCK_SLEW = ("related_pin_transition", "input_net_transition")
+SECOND = ("constrained_pin_transition", "total_output_net_capacitance")
+NO_PATH = 1e20
+
+
+class Table:
+    def __init__(self, rows, columns, values, variables):
+        self.rows, self.columns, self.values, self.variables = rows, columns, values, variables
+
+    # The clock slew and the data slew or load of each entry
+    def points(self):
+        for row_index, row in enumerate(self.rows):
+            for column_index, column in enumerate(self.columns):
+                indices = dict(zip(self.variables, (row, column)))
+                clock_slew = next((indices[name] for name in CLOCK_SLEW if name in indices), None)
+                second = next((indices[name] for name in SECOND if name in indices), None)
+                yield row_index * len(self.columns) + column_index, clock_slew, second
 
 
 def table(group, templates):
@@ -213,7 +243,7 @@ def table(group, templates):
         values = numbers(group.attributes.get("values", ""))
         if len(values) != 1:
             raise InputError("a scalar table holds %d values" % len(values))
-        return [None], [None], values, (None, None)
+        return Table([None], [None], values, (None, None))
     template = templates.get(group.name)
     if template is None:
         raise InputError("table template %s is not defined" % group.name)
@@ -223,68 +253,79 @@ def table(group, templates):
     if len(values) != len(rows) * len(columns):
         raise InputError("a %s table holds %d values for %d x %d indices" % (group.name, len(values), len(rows), len(columns)))
     variables = (template.attributes.get("variable_1"), template.attributes.get("variable_2"))
-    return rows, columns, values, variables
+    for name in variables:
+        if name is not None and name not in CLOCK_SLEW + SECOND:
+            raise InputError("template %s indexes by %s, which the check can't set" % (group.name, name))
+    return Table(rows, columns, values, variables)
 
 
-# Tables of each checked timing type, with the path delay and edge that the timer reads
-ARC_KINDS = {
-    "setup_rising": [("rise_constraint", "max", "rise"), ("fall_constraint", "max", "fall")],
-    "hold_rising": [("rise_constraint", "min", "rise"), ("fall_constraint", "min", "fall")],
-    "rising_edge": [("cell_rise", None, "rise"), ("cell_fall", None, "fall")],
-}
-
-
-def model_points(path, cell_name, ports):
+# Every compared arc of a model: port, clock, kind (setup, hold, late, early), edge and its table
+def model_arcs(path, cell_name):
     library = read_liberty(path)
     cell = liberty_cell(library, path, cell_name)
     templates = {group.name: group for group in library.find("lu_table_template")}
-    pins = {pin.name: pin for pin in cell.find("pin")}
+    pins = list(cell.find("pin"))
     for bus in cell.find("bus"):
-        pins.update({pin.name: pin for pin in bus.find("pin")})
-    points = []
-    for port in ports:
-        if port not in pins:
-            raise InputError("%s: no pin %s in cell %s" % (path, port, cell_name))
-        pin = pins[port]
-        found = 0
-        for timing in pin.find("timing"):
+        pins.extend(bus.find("pin"))
+    arcs = []
+    left_out = {}
+    for pin in pins:
+        direction = pin.attributes.get("direction")
+        for ordinal, timing in enumerate(pin.find("timing")):
             kind = timing.attributes.get("timing_type", "combinational")
-            if kind not in ARC_KINDS:
+            if kind in UNCOMPARED:
+                left_out[kind] = left_out.get(kind, 0) + 1
                 continue
+            if kind not in ARC_TYPES:
+                raise InputError("%s: pin %s has a %s arc, which the check can't compare" % (path, pin.name, kind))
             clock = timing.attributes.get("related_pin", "")
-            # Early clock-to-output times stand in the groups with an sdf_cond
-            early = "sdf_cond" in timing.attributes
-            for table_name, delay, edge in ARC_KINDS[kind]:
-                groups = timing.find(table_name)
-                if not groups:
+            if ARC_TYPES[kind]:
+                label = ARC_TYPES[kind]
+            else:
+                # Early clock-to-output times stand in the groups with an sdf_cond
+                label = "early" if "sdf_cond" in timing.attributes else "late"
+            for group in timing.groups:
+                if group.kind not in ARC_TABLES:
                     continue
-                rows, columns, values, variables = table(groups[0], templates)
-                path_delay = delay or ("min" if early else "max")
-                label = kind if delay else "%s_%s" % (kind, "early" if early else "late")
-                # Read the point at the least slew and load, each index by its variable
-                indices = dict(zip(variables, (rows[0], columns[0])))
-                clock_slew = indices.get("related_pin_transition", indices.get("input_net_transition"))
-                second = indices.get("constrained_pin_transition", indices.get("total_output_net_capacitance"))
-                for row, column in [(0, 0)]:
-                    points.append({"port": port, "clock": clock, "kind": label, "edge": edge, "delay": path_delay,
-                                   "direction": pin.attributes.get("direction"), "clock_slew": clock_slew,
-                                   "second": second,
-                                   "pin_cap": float(pin.attributes.get("capacitance", 0.0)),
-                                   "model": values[row * len(columns) + column]})
-                found += 1
-        if not found:
-            raise InputError("%s: pin %s has no setup, hold or clock-to-output arc" % (path, port))
-    return points
+                arcs.append({"port": pin.name, "clock": clock, "kind": label, "edge": ARC_TABLES[group.kind],
+                             "direction": direction, "pin_cap": float(pin.attributes.get("capacitance", 0.0)),
+                             "table": table(group, templates), "place": (pin.name, ordinal, group.kind)})
+    if not arcs:
+        raise InputError("%s: cell %s has no setup, hold or clock-to-output arc" % (path, cell_name))
+    return arcs, left_out
+
+
+# Each port's and clock's index values, from which a session takes the one at a rank
+def rank_values(arcs):
+    clocks, seconds = {}, {}
+    for arc in arcs:
+        for _, clock_slew, second in arc["table"].points():
+            clocks.setdefault(arc["clock"], set()).add(clock_slew)
+            seconds.setdefault(arc["port"], set()).add(second)
+    ranked = lambda found: {name: sorted(values, key=lambda value: -1 if value is None else value) for name, values in found.items()}
+    return ranked(clocks), ranked(seconds)
+
+
+def at_rank(values, rank):
+    return values[min(rank, len(values) - 1)]
+
+
+def key(value):
+    return None if value is None else round(value, 4)
 
 
 # The constraints without their port drivers, which would hide set_input_transition at the ports
-# that the model indexes by their own slew
+# that the model indexes by their own slew, and without their port delays, which the sessions set
+# to zero on each arc's own clock
+DROPPED = ("set_driving_cell", "set_input_delay", "set_output_delay")
+
+
 def undriven_constraints(source, target):
     kept = []
     for line in read_text(source).splitlines(keepends=True):
-        if line.lstrip().startswith("set_driving_cell"):
+        if line.lstrip().startswith(DROPPED):
             if line.rstrip().endswith("\\"):
-                raise InputError("%s: set_driving_cell spans lines, which the arc check can't drop" % source)
+                raise InputError("%s: %s spans lines, which the arc check can't drop" % (source, line.split()[0]))
             continue
         kept.append(line)
     with open(target, "w") as stream:
@@ -321,67 +362,76 @@ def ui(value):
     return "-" if value is None else "%g" % value
 
 
-def timer_script(options, points, results):
-    sdc = undriven_constraints(options.sdc, os.path.join(options.work, "constraints_%s.sdc" % options.corner))
-    lines = ["# Written by scripts/check_views.py for one corner's arc check"] + design_lines(options, sdc, parasitics=False)
-    # A model leaves the clock uncertainty and the derates to the integrator's own constraints
+def tcl_name(port):
+    return "{%s}" % port
+
+
+# One timer session at one load rank: every output at its load of that rank, and every clock slew
+# rank in turn, with every data slew rank of the inputs where asked
+# A port with arcs of two clocks is timed against its second one in a session of its own.
+def session_script(options, arcs, clocks, seconds, load_rank, clock_ranks, data_ranks, variant, sdc, script):
+    ports = {}
+    for arc in arcs:
+        ports.setdefault(arc["port"], arc)
+    port_clocks = {}
+    for arc in arcs:
+        port_clocks.setdefault(arc["port"], set()).add(arc["clock"])
+    port_clock = {port: at_rank(sorted(found), variant) for port, found in port_clocks.items()}
+    inputs = sorted(port for port, arc in ports.items() if arc["direction"] == "input")
+    outputs = sorted(port for port, arc in ports.items() if arc["direction"] != "input")
+    lines = ["# Written by scripts/check_views.py for one timer session of the arcs"] + design_lines(options, sdc, parasitics=False)
+    # Leave the clock uncertainty and the derates to the integrator's own constraints, as a model does
     lines.append("set_clock_uncertainty -setup 0 [all_clocks]")
     lines.append("set_clock_uncertainty -hold 0 [all_clocks]")
     lines.append("unset_timing_derate")
-    # Set each output's load ahead of the parasitics, because the timer keeps the wire model that it
-    # reduced with the first load and passes over a later set_load
-    # An output's load index counts the port's own pin capacitance, which the timer adds to set_load
-    loads = {}
-    for point in points:
-        if point["direction"] != "input" and point["second"] is not None:
-            load = max(0.0, point["second"] - point["pin_cap"])
-            if loads.setdefault(point["port"], load) != load:
-                raise InputError("port %s is checked at two loads, which one timer session can't give" % point["port"])
-    for port, load in loads.items():
-        lines.append("set_load %g [get_ports {%s}]" % (load, port))
-    if options.spef:
-        lines.append("read_spef %s" % options.spef)
-    lines.append("proc measure {index port clock kind edge delay clock_slew second input} {")
-    lines.append("  if {$clock_slew ne \"-\"} { set_input_transition $clock_slew [get_ports $clock] }")
-    lines.append("  if {$input} {")
-    lines.append("    if {$second ne \"-\"} { set_input_transition $second [get_ports $port] }")
-    lines.append("    set_input_delay 0 -clock $clock [get_ports $port]")
-    lines.append("    set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]")
-    lines.append("  } else {")
-    lines.append("    set_output_delay 0 -clock $clock [get_ports $port]")
-    lines.append("    set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]")
-    lines.append("  }")
-    lines.append("  if {[llength $ends] == 0} { puts \"arc $index none\"; return }")
-    lines.append("  set end [lindex $ends 0]")
-    lines.append("  set period [get_property [get_clocks $clock] period]")
-    lines.append("  if {!$input} {")
-    lines.append("    puts \"arc $index [sta::time_sta_ui [$end data_arrival_time]]\"")
-    lines.append("  } elseif {$delay eq \"max\"} {")
-    lines.append("    puts \"arc $index [expr {$period - [sta::time_sta_ui [$end slack]]}]\"")
-    lines.append("  } else {")
-    lines.append("    puts \"arc $index [expr {-[sta::time_sta_ui [$end slack]]}]\"")
+    # Time each port against the clock of its arc alone, because a model's arc launches and captures
+    # on one clock, while the slack at a port would also count the paths bounded between the clocks
+    lines.append("foreach launch [all_clocks] {")
+    lines.append("  foreach capture [all_clocks] {")
+    lines.append("    if {$launch ne $capture} { set_false_path -from $launch -to $capture }")
     lines.append("  }")
     lines.append("}")
-    for index, point in enumerate(points):
-        second = point["second"]
-        if second is not None and point["direction"] != "input":
-            second = max(0.0, second - point["pin_cap"])
-        lines.append("measure %d {%s} %s %s %s %s %s %s %d" % (index, point["port"], point["clock"], point["kind"], point["edge"],
-                                                              point["delay"], ui(point["clock_slew"]), ui(second),
-                                                              1 if point["direction"] == "input" else 0))
-    lines.append("puts \"arcs: %d points timed\"" % len(points))
-    with open(results, "w") as stream:
+    # Set each output's load ahead of the parasitics, because the timer keeps the wire model that it
+    # reduced with the first load and passes over a later set_load
+    # A load index counts the port's own pin capacitance, which the timer adds to set_load.
+    for port in outputs:
+        load = at_rank(seconds[port], load_rank)
+        if load is not None:
+            lines.append("set_load %g [get_ports %s]" % (max(0.0, load - ports[port]["pin_cap"]), tcl_name(port)))
+    if options.spef:
+        lines.append("read_spef %s" % options.spef)
+    for port in inputs:
+        lines.append("set_input_delay 0 -clock %s [get_ports %s]" % (port_clock[port], tcl_name(port)))
+    for port in outputs:
+        lines.append("set_output_delay 0 -clock %s [get_ports %s]" % (port_clock[port], tcl_name(port)))
+    lines.append("foreach clock [all_clocks] { puts \"period [get_name $clock] [get_property $clock period]\" }")
+    lines.append("proc dump {tag ports} {")
+    lines.append("  foreach port $ports {")
+    lines.append("    set object [get_ports $port]")
+    lines.append("    puts \"slack $tag $port $::port_clock($port) [get_property $object slack_max_rise] [get_property $object slack_max_fall] [get_property $object slack_min_rise] [get_property $object slack_min_fall]\"")
+    lines.append("  }")
+    lines.append("}")
+    for port in inputs + outputs:
+        lines.append("set {port_clock(%s)} %s" % (port, port_clock[port]))
+    lines.append("set inputs {%s}" % " ".join(tcl_name(port) for port in inputs))
+    lines.append("set outputs {%s}" % " ".join(tcl_name(port) for port in outputs))
+    for clock_rank in clock_ranks:
+        for clock, values in sorted(clocks.items()):
+            if at_rank(values, clock_rank) is not None:
+                lines.append("set_input_transition %g [get_ports %s]" % (at_rank(values, clock_rank), tcl_name(clock)))
+        lines.append("dump {%d %d -} $outputs" % (load_rank, clock_rank))
+        for data_rank in data_ranks:
+            for port in inputs:
+                slew = at_rank(seconds[port], data_rank)
+                if slew is not None:
+                    lines.append("set_input_transition %g [get_ports %s]" % (slew, tcl_name(port)))
+            lines.append("dump {- %d %d} $inputs" % (clock_rank, data_rank))
+    lines.append("puts \"arcs: session done\"")
+    with open(script, "w") as stream:
         stream.write("\n".join(lines) + "\n")
 
 
-def run_arcs(options):
-    points = model_points(options.liberty, options.cell, options.port)
-    print("arcs: %d table points of %d ports in %s" % (len(points), len(options.port), options.liberty), flush=True)
-    os.makedirs(options.work, exist_ok=True)
-    script = os.path.join(options.work, "arcs_%s.tcl" % options.corner)
-    log = os.path.join(options.work, "arcs_%s.log" % options.corner)
-    timer_script(options, points, script)
-    print("arcs: timing the routed netlist with %s, log in %s" % (options.timer, log), flush=True)
+def run_session(options, script, log):
     try:
         with open(log, "w") as stream:
             status = subprocess.run([options.timer, "-no_splash", "-exit", script], stdout=stream, stderr=subprocess.STDOUT,
@@ -389,49 +439,227 @@ def run_arcs(options):
     except FileNotFoundError:
         raise InputError("the timer %s is not installed" % options.timer)
     except subprocess.TimeoutExpired:
-        raise InputError("the timer took longer than %d s" % options.timeout)
+        raise InputError("the timer took longer than %d s on %s" % (options.timeout, script))
     text = read_text(log)
-    if status != 0 or re.search(r"^Error", text, re.M):
+    if status != 0 or re.search(r"^Error", text, re.M) or "arcs: session done" not in text:
         raise InputError("the timer failed (exit %d), see %s" % (status, log))
-    timed = {int(index): value for index, value in re.findall(r"^arc (\d+) (\S+)$", text, re.M)}
+    return text
 
-    # Compare each point and state its difference
+
+# Time every arc at the given ranks: {(port, clock slew, second): (max rise, max fall, min rise, min fall)}
+# and each clock's period
+def time_arcs(options, arcs, load_ranks, clock_ranks, data_ranks, label):
+    from concurrent.futures import ThreadPoolExecutor
+    clocks, seconds = rank_values(arcs)
+    os.makedirs(options.work, exist_ok=True)
+    sdc = undriven_constraints(options.sdc, os.path.join(options.work, "constraints_%s.sdc" % options.corner))
+    jobs = []
+    port_clocks = {}
+    for arc in arcs:
+        port_clocks.setdefault(arc["port"], set()).add(arc["clock"])
+    variants = max(len(found) for found in port_clocks.values())
+    sessions = [(load_rank, 0) for load_rank in load_ranks] + [(load_ranks[0], variant) for variant in range(1, variants)]
+    for number, (load_rank, variant) in enumerate(sessions):
+        script = os.path.join(options.work, "%s_%s_%d.tcl" % (label, options.corner, number))
+        session_script(options, arcs, clocks, seconds, load_rank, clock_ranks, data_ranks if load_rank == load_ranks[0] else [],
+                       variant, sdc, script)
+        jobs.append((script, script[:-4] + ".log"))
+    print("arcs: %d timer sessions at %s, %d at a time, logs in %s" % (len(jobs), options.corner, options.jobs, options.work), flush=True)
+    with ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        texts = list(pool.map(lambda job: run_session(options, *job), jobs))
+    periods = {}
+    timed = {}
+    for text in texts:
+        for clock, period in re.findall(r"^period (\S+) (\S+)$", text, re.M):
+            periods[clock] = float(period)
+        for load_rank, clock_rank, data_rank, port, clock, *slacks in re.findall(r"^slack (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$", text, re.M):
+            try:
+                values = tuple(float(value) for value in slacks)
+            except ValueError:
+                raise InputError("the timer gave an unreadable slack for %s: %s" % (port, " ".join(slacks)))
+            clock_slew = at_rank(clocks[clock], int(clock_rank))
+            second = at_rank(seconds[port], int(load_rank if data_rank == "-" else data_rank))
+            timed[(port, clock, key(clock_slew), key(second))] = values
+    return timed, periods
+
+
+# The timer's figure for one entry of an arc's table, or None where it finds no path
+def timer_figure(arc, timed, periods, clock_slew, second):
+    slacks = timed.get((arc["port"], arc["clock"], key(clock_slew), key(second)))
+    if slacks is None:
+        raise InputError("no timer figure of %s at clock slew %s and %s" % (arc["port"], ui(clock_slew), ui(second)))
+    max_slack, min_slack = (slacks[0], slacks[2]) if arc["edge"] == "rise" else (slacks[1], slacks[3])
+    slack = max_slack if arc["kind"] in ("setup", "late") else min_slack
+    if abs(slack) > NO_PATH:
+        return None
+    period = periods.get(arc["clock"])
+    if period is None:
+        raise InputError("the timer has no clock %s" % arc["clock"])
+    # With zero port delays, the setup constraint and the late output time are the period less the
+    # slack, the hold constraint is the negated slack and the early output time the slack itself
+    if arc["kind"] in ("setup", "late"):
+        return period - slack
+    return -slack if arc["kind"] == "hold" else slack
+
+
+# How far the model lies on the optimistic side of the timer: a positive figure is optimistic
+def optimism(arc, model, timer):
+    return model - timer if arc["kind"] == "early" else timer - model
+
+
+def run_arcs(options):
+    arcs, left_out = model_arcs(options.liberty, options.cell)
+    ports = len({arc["port"] for arc in arcs})
+    print("arcs: %d tables of %d ports in %s" % (len(arcs), ports, options.liberty), flush=True)
+    for kind, count in sorted(left_out.items()):
+        print("arcs: %d %s arcs not compared, because %s" % (count, kind, UNCOMPARED[kind]))
+    # Read each table at its first and last entry of every index
+    ranks = [0, 1000]
+    timed, periods = time_arcs(options, arcs, ranks, ranks, ranks, "arcs")
     rows = []
-    failed = 0
-    for index, point in enumerate(points):
-        value = timed.get(index)
-        if value in (None, "none"):
-            rows.append((point, None, None, "FAIL"))
-            failed += 1
-            continue
-        timer = float(value)
-        difference = point["model"] - timer
-        bound = max(options.tolerance_ps, options.tolerance_pct / 100.0 * abs(timer))
-        verdict = "pass" if abs(difference) <= bound else "FAIL"
-        failed += verdict == "FAIL"
-        rows.append((point, timer, difference, verdict))
+    for arc in arcs:
+        table_ = arc["table"]
+        last_row, last_column = len(table_.rows) - 1, len(table_.columns) - 1
+        corners = {(0, 0), (0, last_column), (last_row, 0), (last_row, last_column)}
+        for index, clock_slew, second in table_.points():
+            if (index // len(table_.columns), index % len(table_.columns)) not in corners:
+                continue
+            model = table_.values[index]
+            timer = timer_figure(arc, timed, periods, clock_slew, second)
+            if timer is None:
+                rows.append((arc, clock_slew, second, model, None, None, "FAIL"))
+                continue
+            over = optimism(arc, model, timer)
+            verdict = "FAIL" if over > options.tolerance_ps else "pass"
+            rows.append((arc, clock_slew, second, model, timer, over, verdict))
+    failed = [row for row in rows if row[6] == "FAIL"]
     with open(options.report, "w") as stream:
         stream.write("# Model arcs of %s at %s against the timer on %s and %s\n" % (options.cell, options.corner, options.netlist, options.spef))
         stream.write("# Generated by scripts/check_views.py. Times in ps; second is the data slew in ps or the load in fF.\n")
-        stream.write("# A point passes within %.1f ps or %.1f%% of the timer's figure, whichever is larger.\n" % (options.tolerance_ps, options.tolerance_pct))
-        stream.write("port\tclock\tarc\tedge\tclock_slew\tsecond\tmodel\ttimer\tdifference\tverdict\n")
-        for point, timer, difference, verdict in rows:
+        stream.write("# Optimism is how far the model lies on the unsafe side of the timer; a point fails above %.1f ps.\n" % options.tolerance_ps)
+        stream.write("port\tclock\tarc\tedge\tclock_slew\tsecond\tmodel\ttimer\toptimism\tverdict\n")
+        for arc, clock_slew, second, model, timer, over, verdict in rows:
             stream.write("%s\t%s\t%s\t%s\t%s\t%s\t%.2f\t%s\t%s\t%s\n" % (
-                point["port"], point["clock"], point["kind"], point["edge"], ui(point["clock_slew"]), ui(point["second"]), point["model"],
-                "none" if timer is None else "%.2f" % timer, "none" if difference is None else "%+.2f" % difference, verdict))
-    worst = max((row for row in rows if row[2] is not None), key=lambda row: abs(row[2]), default=None)
-    for point, timer, difference, verdict in rows:
-        if verdict == "FAIL":
-            print("arcs: FAIL %s %s %s %s at %s ps and %s: model %.2f ps, timer %s" % (
-                point["port"], point["clock"], point["kind"], point["edge"], ui(point["clock_slew"]), ui(point["second"]), point["model"],
-                "has no path" if timer is None else "%.2f ps" % timer))
-    if worst:
-        print("arcs: largest difference %+.2f ps, %s %s %s" % (worst[2], worst[0]["port"], worst[0]["kind"], worst[0]["edge"]))
+                arc["port"], arc["clock"], arc["kind"], arc["edge"], ui(clock_slew), ui(second), model,
+                "none" if timer is None else "%.2f" % timer, "none" if over is None else "%+.2f" % over, verdict))
+    for arc, clock_slew, second, model, timer, over, verdict in failed[:SHOWN_MISMATCHES]:
+        print("arcs: FAIL %s %s %s %s at %s ps and %s: model %.2f ps, timer %s" % (
+            arc["port"], arc["clock"], arc["kind"], arc["edge"], ui(clock_slew), ui(second), model,
+            "has no path" if timer is None else "%.2f ps" % timer))
+    if len(failed) > SHOWN_MISMATCHES:
+        print("arcs: and %d more" % (len(failed) - SHOWN_MISMATCHES))
+    timed_rows = [row for row in rows if row[5] is not None]
+    for kind in ("setup", "hold", "late", "early"):
+        kind_rows = [row for row in timed_rows if row[0]["kind"] == kind]
+        if kind_rows:
+            worst = max(kind_rows, key=lambda row: row[5])
+            safest = min(kind_rows, key=lambda row: row[5])
+            print("arcs: %s, %d points, most optimistic %+.2f ps (%s %s), most pessimistic %+.2f ps (%s %s)" % (
+                kind, len(kind_rows), worst[5], worst[0]["port"], worst[0]["edge"], safest[5], safest[0]["port"], safest[0]["edge"]))
     if failed:
-        print("FAIL arcs: %d of %d points differ, report in %s" % (failed, len(rows), options.report))
+        print("FAIL arcs: %d of %d points are optimistic or untimed, report in %s" % (len(failed), len(rows), options.report))
         return 1
-    print("PASS arcs: %d points of %d ports agree at %s, report in %s" % (len(rows), len(options.port), options.corner, options.report))
+    print("PASS arcs: %d points of %d tables agree or are safe at %s, report in %s" % (len(rows), len(arcs), options.corner, options.report))
     return 0
+
+
+# Raise each table entry of a model to the timer's figure where the model is optimistic, so that no
+# setup or hold constraint and no late output time lies below the timer's, and no early output time above
+def run_bound(options):
+    arcs, left_out = model_arcs(options.liberty, options.cell)
+    clocks, seconds = rank_values(arcs)
+    load_ranks = list(range(max(len(values) for values in seconds.values())))
+    clock_ranks = list(range(max(len(values) for values in clocks.values())))
+    print("bound: %d tables of %d ports in %s, %d load ranks, %d clock slew ranks" % (
+        len(arcs), len({arc["port"] for arc in arcs}), options.liberty, len(load_ranks), len(clock_ranks)), flush=True)
+    timed, periods = time_arcs(options, arcs, load_ranks, clock_ranks, load_ranks, "bound")
+    changes = []
+    bounded = {}
+    for arc in arcs:
+        values = arc["table"].values
+        moved = {}
+        for index, clock_slew, second in arc["table"].points():
+            timer = timer_figure(arc, timed, periods, clock_slew, second)
+            if timer is None:
+                raise InputError("the timer finds no path for %s %s %s of %s" % (arc["port"], arc["kind"], arc["edge"], arc["clock"]))
+            if optimism(arc, values[index], timer) > 0.005:
+                # Round away from the optimistic side, because the table is written to 0.01 ps
+                moved[index] = (math.floor(timer * 100) / 100) if arc["kind"] == "early" else (math.ceil(timer * 100) / 100)
+                changes.append((arc, clock_slew, second, values[index], moved[index]))
+        if moved:
+            bounded[arc["place"]] = (moved, len(arc["table"].columns))
+    write_bounded(options.liberty, options.out, bounded, options.note)
+    with open(options.report, "w") as stream:
+        stream.write("# Table entries of %s at %s moved to the timer's figure on %s and %s\n" % (options.cell, options.corner, options.netlist, options.spef))
+        stream.write("# Generated by scripts/check_views.py bound. Times in ps; second is the data slew in ps or the load in fF.\n")
+        stream.write("port\tclock\tarc\tedge\tclock_slew\tsecond\tmodel\tbounded\n")
+        for arc, clock_slew, second, old, new in changes:
+            stream.write("%s\t%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f\n" % (arc["port"], arc["clock"], arc["kind"], arc["edge"], ui(clock_slew), ui(second), old, new))
+    entries = sum(len(arc["table"].values) for arc in arcs)
+    for kind in ("setup", "hold", "late", "early"):
+        kind_changes = [change for change in changes if change[0]["kind"] == kind]
+        if kind_changes:
+            largest = max(kind_changes, key=lambda change: abs(change[4] - change[3]))
+            print("bound: %s, %d entries moved, largest %+.2f ps (%s %s)" % (kind, len(kind_changes), largest[4] - largest[3], largest[0]["port"], largest[0]["edge"]))
+    print("bound: %d of %d entries moved, model written to %s" % (len(changes), entries, options.out))
+    return 0
+
+
+# Copy a model with new values in its compared tables, each found by its pin, timing group and table
+def write_bounded(source, target, bounded, note):
+    output = []
+    pin = None
+    ordinal = -1
+    armed = None
+    statement = None
+    written = 0
+
+    # Keep every entry's own text but the moved ones
+    def rewrite(lines, moved, columns):
+        text = "".join(lines)
+        figures = re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", text[text.index("values"):])
+        if moved and max(moved) >= len(figures):
+            raise InputError("%s: a values statement of pin %s holds %d figures" % (source, pin, len(figures)))
+        for index, value in moved.items():
+            figures[index] = "%.2f" % value
+        indent = re.match(r"^(\s*)", lines[0]).group(1)
+        rows = [figures[start:start + columns] for start in range(0, len(figures), columns)]
+        body = ",\\\n".join('"%s"' % ",".join(row) for row in rows)
+        return "%svalues(%s);\n" % (indent, body)
+
+    for line in read_text(source).splitlines(keepends=True):
+        if statement is not None:
+            statement.append(line)
+            if line.rstrip().endswith(");"):
+                output.append(rewrite(statement, *armed))
+                statement = armed = None
+                written += 1
+            continue
+        match = re.match(r'^\s*pin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{', line)
+        if match:
+            pin, ordinal = match.group(1), -1
+        elif re.match(r"^\s*timing\s*\(\s*\)\s*\{", line):
+            ordinal += 1
+        else:
+            match = re.match(r"^\s*(\w+)\s*\([^)]*\)\s*\{", line)
+            if match and (pin, ordinal, match.group(1)) in bounded:
+                armed = bounded[(pin, ordinal, match.group(1))]
+        if armed is not None and re.match(r"^\s*values\s*\(", line):
+            statement = [line]
+            if line.rstrip().endswith(");"):
+                output.append(rewrite(statement, *armed))
+                statement = armed = None
+                written += 1
+            continue
+        output.append(line)
+    if written != len(bounded):
+        raise InputError("%s: %d tables rewritten, %d expected" % (source, written, len(bounded)))
+    header = 0
+    while header < len(output) and not output[header].lstrip().startswith("library"):
+        header += 1
+    output.insert(header, "/* %s */\n" % note)
+    with open(target, "w") as stream:
+        stream.writelines(output)
 
 
 # OpenSTA's own timing model of a small design, the good input of the arc check's test
@@ -461,22 +689,25 @@ def main():
     ports.add_argument("--cell", required=True)
     ports.add_argument("--lef", action="append", default=[])
     ports.add_argument("--liberty", action="append", default=[])
-    arcs = commands.add_parser("arcs", help="model arcs of sample ports against the timer")
-    arcs.add_argument("--liberty", required=True, help="the level's model at the corner")
-    arcs.add_argument("--cell", required=True)
-    arcs.add_argument("--corner", required=True)
-    arcs.add_argument("--netlist", required=True)
-    arcs.add_argument("--spef", help="the routed parasitics; without them the wires count nothing")
-    arcs.add_argument("--sdc", required=True, help="the constraints that the model was written from")
-    arcs.add_argument("--block-liberty", action="append", default=[], help="models of hardened blocks at the same corner")
-    arcs.add_argument("--platform", required=True)
-    arcs.add_argument("--port", action="append", required=True)
-    arcs.add_argument("--tolerance-ps", type=float, default=2.0)
-    arcs.add_argument("--tolerance-pct", type=float, default=1.0)
-    arcs.add_argument("--timer", default="sta")
-    arcs.add_argument("--timeout", type=int, default=1200)
-    arcs.add_argument("--work", required=True)
-    arcs.add_argument("--report", required=True)
+    arcs = commands.add_parser("arcs", help="every setup, hold and clock-to-output arc of a model against the timer")
+    bound = commands.add_parser("bound", help="a model with every compared table entry moved to the timer's figure where it is optimistic")
+    for parser in (arcs, bound):
+        parser.add_argument("--liberty", required=True, help="the level's model at the corner")
+        parser.add_argument("--cell", required=True)
+        parser.add_argument("--corner", required=True)
+        parser.add_argument("--netlist", required=True)
+        parser.add_argument("--spef", help="the routed parasitics; without them the wires count nothing")
+        parser.add_argument("--sdc", required=True, help="the constraints that the model was written from")
+        parser.add_argument("--block-liberty", action="append", default=[], help="models of hardened blocks at the same corner")
+        parser.add_argument("--platform", required=True)
+        parser.add_argument("--timer", default="sta")
+        parser.add_argument("--timeout", type=int, default=1800, help="seconds for each timer session")
+        parser.add_argument("--jobs", type=int, default=1, help="timer sessions at a time")
+        parser.add_argument("--work", required=True)
+        parser.add_argument("--report", required=True)
+    arcs.add_argument("--tolerance-ps", type=float, default=1.0, help="optimism that a point may show")
+    bound.add_argument("--out", required=True)
+    bound.add_argument("--note", required=True, help="comment written at the model's head")
     model = commands.add_parser("model", help="OpenSTA's timing model of a small design")
     model.add_argument("--cell", required=True)
     model.add_argument("--corner", required=True)
@@ -490,7 +721,7 @@ def main():
     if options.command == "ports" and not options.lef and not options.liberty:
         arguments.error("give at least one --lef or --liberty")
     try:
-        return {"ports": run_ports, "arcs": run_arcs, "model": run_model}[options.command](options)
+        return {"ports": run_ports, "arcs": run_arcs, "bound": run_bound, "model": run_model}[options.command](options)
     except InputError as error:
         print("FAIL %s: %s" % ({"ports": "view ports"}.get(options.command, options.command), error))
         return 1
