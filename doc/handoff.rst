@@ -104,11 +104,11 @@ Target                                      What it compares
 
 The port check requires every port of the netlist in each view, with the same direction and the same bits, and no other port. The supplies ``VDD`` and ``VSS`` are reported apart, because the netlist has no supply pins.
 
-The arc check reads the constraints that the models were written from (``constraints/decode_cluster.func.views.sdc``) without their port drivers and port delays, sets the clock uncertainty to 0 and removes the derates, because a model leaves all of these to your own constraints. Each port is timed with its delay set to 0 against the clock of its arc, and with every path between the two clocks cut, because an arc launches and captures on one clock. The check reads every setup, hold and clock-to-output table of the model at the four corners of its index, the least and the greatest clock slew against the least and the greatest data slew or load. A setup constraint is compared with the clock period less the setup slack, a hold constraint with the hold slack negated, a late clock-to-output time with the period less the slack at the port, and an early one, which the model holds in the groups with an ``sdf_cond``, with the hold slack at the port. A point fails where the model lies more than 1 ps on the unsafe side of the timer, or where the timer finds no path. The report lists every point with its distance from the timer, and the log gives the most optimistic and the most pessimistic point of each kind.
+The arc check reads the constraints that the models were written from (``constraints/decode_cluster.func.views.sdc``) without their port drivers and port delays, sets the clock uncertainty to 0 and removes the derates, because a model leaves all of these to your own constraints. Each port is timed with its delay set to 0 against one clock at a time, in sessions of their own for each clock, and with every path between the two clocks cut, because an arc launches and captures on one clock. The check reads every setup, hold and clock-to-output table of the model at the four corners of its index, the least and the greatest clock slew against the least and the greatest data slew or load. A setup constraint is compared with the clock period less the setup slack, a hold constraint with the hold slack negated, a late clock-to-output time with the period less the slack at the port, and an early one, which the model holds in the groups with an ``sdf_cond``, with the hold slack at the port. A point fails where the model lies more than 1 ps on the unsafe side of the timer, or where the timer finds no path. The check also fails where the timer finds a path from or to a port against a clock, for a kind and an edge, that the model has no arc for, and it searches that clock's paths of every port without such an arc, because a path bounded by ``set_max_delay`` alone ends at no clock. Every late clock-to-output table must have its early one, because a timer reads a late table alone for hold as well. A model with timing groups at the level of a bus is refused. The report lists every point with its distance from the timer, and the log gives the most optimistic and the most pessimistic point of each kind.
 
 The check leaves out the clock pins' pulse-width and period limits, which come from the registers' own Liberty limits and not from a path, and the clock tree's latency tables, whose latency is carried in every arc that it does compare. It does not compare the output slew tables.
 
-Each check is tested on its own bad inputs by ``make test-handoff-checks``, which CI runs with the other own checks. The arc check's test model is written by OpenSTA from a design of four cells. The check must pass it before the same model with one hold constraint lowered by 5 ps fails on that arc alone. The bound of the lowered model must move that entry alone, back to the timer's figure, and pass the check. The constraint check's tests raise one output delay of the partition's delivered functional SDC by 100 ps, which must fail output setup alone, and feed the comparison a table with no path, a line it can't parse and a missing file.
+Each check is tested on its own bad inputs by ``make test-handoff-checks``, which CI runs with the other own checks. The arc check's test model is written by OpenSTA from a design of four cells. OpenSTA writes no early clock-to-output times, so the test adds a copy of each late table 50 ps lower as the early one. The check must pass that model before the same model with one hold constraint lowered by 5 ps, with its early rise times raised by 60 ps, or without its hold group, fails on that arc alone. The bound of the lowered model must move that entry alone, back to the timer's figure, and pass the check. The constraint check's tests raise one output delay of the partition's delivered functional SDC by 100 ps, which must fail output setup alone, and feed the comparison a table with no path, a line it can't parse, a missing file and one endpoint moved by 300 ps behind its group's worst path.
 
 The narrow revision
 -------------------
@@ -137,7 +137,7 @@ Delivered constraints
 
 The delivered ``NAME.func.sdc`` and ``NAME.shift.sdc`` stand alone and source nothing. Each is written by OpenSTA's ``write_sdc`` (``flow/common/handoff_sdc.tcl``, run by the open OpenROAD) in a session that reads the level's final DEF, the SPEF of SS, TT and FF that is delivered and, at the top, the partition's abstract and Liberty models. The session sets ``::clock_tree_built`` to 1, reads the signed-off constraints of ``constraints/`` and propagates the clocks. Every port delay therefore names its clock and a ``-reference_pin``, the clock pin of the register whose arrival lies nearest to the mean of that clock's registers at all three corners. The writer stops if a reference pin is not in the level's netlist or lies on a partition, and every one of them is a register of the level's own netlist. Times are in ps and capacitances in fF, and each file starts with ``set_units``, so your timer warns when its units differ. Read the netlist, the SPEF and the constraints, with the partition's Liberty model at the top.
 
-The sign-off runs choose the reference pin at each corner alone, so the delivered budgets can differ from the signed-off ones by the few ps between the two pins. ``make check-handoff-sdc-page_decoder`` and ``check-handoff-sdc-decode_cluster`` read each file back in the plain timer, with no helper loaded, and require the worst input and output setup and hold slacks at SS and FF to lie within 0.05 ps of the writing session on the signed-off constraints. They fail on a group with no path, on a warning while the file is read, or where the timer writes back other constraints than it read. The signed-off run's figures are printed beside them where its report is present. In scan shift the plain timer's port slacks differ from the sign-off command's by more. In the partition at SS the sign-off command's worst output path ends at ``scan_out[2]`` (5,742.5 ps of setup slack), to which the plain timer finds no path, and its worst output reads 5,819.4 ps. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so it times no register behind such a gate in scan shift, which is one cause of such a gap. The gap was not traced further.
+The sign-off runs choose the reference pin at each corner alone, so the delivered budgets can differ from the signed-off ones by the few ps between the two pins. ``make check-handoff-sdc-page_decoder`` and ``check-handoff-sdc-decode_cluster`` read each file back in the plain timer, with no helper loaded, and require the worst input and output setup and hold slack of every endpoint at SS and FF to lie within 0.05 ps of the writing session on the signed-off constraints. They fail on a group with no path, on a warning while the file is read, or where the timer writes back other constraints than it read. The signed-off run's figures are printed beside them where its report is present. In scan shift the plain timer's port slacks differ from the sign-off command's by more. In the partition at SS the sign-off command's worst output path ends at ``scan_out[2]`` (5,742.5 ps of setup slack), to which the plain timer finds no path, and its worst output reads 5,819.4 ps. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so it times no register behind such a gate in scan shift, which is one cause of such a gap. The gap was not traced further.
 
 Caveats
 -------
@@ -149,3 +149,4 @@ Caveats
 - The netlists have no supply connections. Take the supplies from the LEF and the GDS.
 - Some outputs in the top's Liberty carry two attributes that the format does not define (``behind_joint_inputs``, ``ways_through``). The open-source timer reads the files without a warning.
 - The bound makes the top's model safe against OpenSTA at every table entry, not against every timer. Between entries your timer interpolates, as it does in any table.
+- The setup arcs of ``core_rst_n`` and ``apb_rst_n`` carry the constraints' bound of 1 ns from each reset pin into its synchronizer, expressed against the clock. ``apb_rst_n``, for example, asks a setup of about 9,250 ps at SS against the 10 ns ``apb_clk``, which means that the pin must settle within about 750 ps of the clock edge. At another clock period these figures no longer hold, so time the reset pins by your own ``set_max_delay`` instead.

@@ -230,7 +230,7 @@ Ports                      Clock       Budget outside the cluster
 every port in scan shift   both        4 ns of the 10 ns period
 =========================  ==========  ===========================
 
-The budgets count from the mean arrival of the clock at the cluster's port registers, and the cluster's clock tree balances those registers. Balance the registers on your side of each link to the same arrival. The constraints assume that every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF, and the hold check takes the delay outside the cluster as zero. Setup uncertainty is 30 ps and hold uncertainty 8 ps.
+The budgets count from the mean arrival of the clock at the cluster's port registers, and the cluster's clock tree balances those registers. In the delivered SDC each budget names the clock pin of the register whose arrival lies nearest that mean at all three corners as its ``-reference_pin``. Balance the registers on your side of each link to the same arrival. The constraints assume that every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF, and the hold check takes the delay outside the cluster as zero. Setup uncertainty is 30 ps and hold uncertainty 8 ps.
 
 The SRAMs have typical Liberty views only and carry a 10% derate. Every timing figure that rests on them is an estimate, and so is every result of a timing run over the whole cluster, the Liberty view and the clock insertion delay included.
 
@@ -244,9 +244,9 @@ View           Contents
 =============  ================================================================
 GDS            layout of the cluster with the partitions merged
 LEF            abstract with the outline, pins and blockages
-Liberty        timing model of the ports, an estimate
+Liberty        timing model of the ports, bounded by OpenSTA on the netlist and SPEF, an estimate
 netlist        routed Verilog netlist with the stitched scan chains
 SPEF           parasitics of the routed top
-SDC            the cluster's constraints, functional and scan shift
+SDC            the cluster's constraints, functional and scan shift, with each port budget resolved against its reference register
 pin files      position and layer of every pin
 =============  ================================================================

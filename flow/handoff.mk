@@ -16,7 +16,8 @@ include flow/handoff_sdc.mk
 .PHONY: ho-force handoff handoff-page_decoder handoff-decode_cluster handoff-base handoff-narrow check-sdc-views-decode_cluster \
   ho-current-page_decoder ho-current-decode_cluster check-handoff-ports-page_decoder check-handoff-ports-decode_cluster \
   check-handoff-arcs-decode_cluster test-handoff-checks test-handoff-ports-good test-handoff-ports-lef \
-  test-handoff-ports-liberty test-handoff-arcs-good test-handoff-arcs-hold-lowered test-handoff-arcs-bound
+  test-handoff-ports-liberty test-handoff-arcs-good test-handoff-arcs-hold-lowered test-handoff-arcs-early-raised \
+  test-handoff-arcs-missing test-handoff-arcs-bound
 
 HO_PINS := $(HO_ROOT)/pins
 HO_CHECKS := $(HO_ROOT)/checks
@@ -243,7 +244,7 @@ HO_TEST_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 test-handoff-checks:
 	@passed=0; failed=0; \
-	for test in ports-good ports-lef ports-liberty arcs-good arcs-hold-lowered arcs-bound sdc-faults; do \
+	for test in ports-good ports-lef ports-liberty arcs-good arcs-hold-lowered arcs-early-raised arcs-missing arcs-bound sdc-faults; do \
 	  echo "handoff tests: $$test"; \
 	  if $(HO_TEST_MAKE) test-handoff-$$test; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
@@ -279,8 +280,9 @@ test-handoff-ports-liberty:
 	grep -q '^view ports: pass LEF ' $$log && \
 	echo "handoff tests: the Liberty failed on the narrow bus alone, as expected"
 
-# Arcs of a small registered design: OpenSTA's own model of it passes, and the same model with
-# one hold constraint lowered by 5 ps fails on that arc alone
+# Arcs of a small registered design: OpenSTA's own model of it, with early clock-to-output times
+# 50 ps below the late ones, passes, and the same model with one hold constraint lowered by 5 ps,
+# its early times raised by 60 ps or its hold group dropped fails on that arc alone
 HO_BOUND_TEST = --platform $(PD_PLATFORM) --cell views_arcs --corner SS --netlist $(HO_CASES)_arcs.v \
   --sdc $(HO_CASES)_arcs.sdc --work $(HO_TESTS)/arcs
 HO_ARC_TEST = arcs $(HO_BOUND_TEST)
@@ -288,7 +290,7 @@ HO_ARC_TEST = arcs $(HO_BOUND_TEST)
 $(HO_TESTS)/views_arcs_SS.lib: $(HO_CASES)_arcs.v $(HO_CASES)_arcs.sdc scripts/check_views.py
 	@mkdir -p $(HO_TESTS)
 	$(VIEW_CHECK) model --platform $(PD_PLATFORM) --cell views_arcs --corner SS --netlist $(HO_CASES)_arcs.v \
-	  --sdc $(HO_CASES)_arcs.sdc --work $(HO_TESTS)/arcs --out $@
+	  --sdc $(HO_CASES)_arcs.sdc --work $(HO_TESTS)/arcs --early-margin-ps 50 --out $@
 
 test-handoff-arcs-good: $(HO_TESTS)/views_arcs_SS.lib
 	$(call ho_expect,arcs_good,0,$(HO_ARC_TEST) --liberty $(HO_TESTS)/views_arcs_SS.lib --report $(HO_TESTS)/arcs_good.tsv)
@@ -301,11 +303,28 @@ test-handoff-arcs-hold-lowered: $(HO_TESTS)/views_arcs_SS.lib
 	grep -q '^FAIL arcs: 1 of ' $$log && \
 	echo "handoff tests: the lowered hold constraint failed that arc alone, as expected"
 
+test-handoff-arcs-early-raised: $(HO_TESTS)/views_arcs_SS.lib
+	$(call ho_expect,arcs_early_edit,0,edit --cell views_arcs --liberty $< --port data_out --kind early --edge rise --move-ps 60 --out $(HO_TESTS)/views_arcs_early_raised_SS.lib)
+	$(call ho_expect,arcs_early_raised,1,$(HO_ARC_TEST) --liberty $(HO_TESTS)/views_arcs_early_raised_SS.lib --report $(HO_TESTS)/arcs_early_raised.tsv)
+	@log=$(HO_TESTS)/arcs_early_raised.log; \
+	grep -q '^arcs: FAIL data_out clk early rise ' $$log && \
+	! grep -q '^arcs: FAIL data_out clk early fall ' $$log && \
+	echo "handoff tests: the raised early clock-to-output table failed alone, as expected"
+
+test-handoff-arcs-missing: $(HO_TESTS)/views_arcs_SS.lib
+	$(call ho_expect,arcs_missing_edit,0,edit --cell views_arcs --liberty $< --port data_in --kind hold --drop --out $(HO_TESTS)/views_arcs_missing_SS.lib)
+	$(call ho_expect,arcs_missing,1,$(HO_ARC_TEST) --liberty $(HO_TESTS)/views_arcs_missing_SS.lib --report $(HO_TESTS)/arcs_missing.tsv)
+	@log=$(HO_TESTS)/arcs_missing.log; \
+	grep -q '^arcs: FAIL data_in clk hold rise: the timer finds a path' $$log && \
+	grep -q '^FAIL arcs: the timer finds 2 paths that the model has no arc for' $$log && \
+	echo "handoff tests: the model without its hold arc failed on the missing arc, as expected"
+
 # The bound of the same model with its hold constraint lowered gives the timer's figure back, and passes
+# with a tolerance of 0.006 ps, just over the bound's own threshold, because it rounds away from the unsafe side
 test-handoff-arcs-bound: $(HO_TESTS)/views_arcs_SS.lib
 	@patch -s -o - $(HO_TESTS)/views_arcs_SS.lib $(HO_CASES)_arcs_hold_lowered.patch > $(HO_TESTS)/views_arcs_hold_lowered_SS.lib
 	$(call ho_expect,arcs_bound_write,0,bound $(HO_BOUND_TEST) --liberty $(HO_TESTS)/views_arcs_hold_lowered_SS.lib \
 	  --out $(HO_TESTS)/views_arcs_bound_SS.lib --report $(HO_TESTS)/arcs_bound_moved.tsv --note "bounded test model")
-	$(call ho_expect,arcs_bound,0,$(HO_ARC_TEST) --liberty $(HO_TESTS)/views_arcs_bound_SS.lib --report $(HO_TESTS)/arcs_bound.tsv)
-	@grep -q '^bound: 1 of 18 entries moved' $(HO_TESTS)/arcs_bound_write.log && \
+	$(call ho_expect,arcs_bound,0,$(HO_ARC_TEST) --liberty $(HO_TESTS)/views_arcs_bound_SS.lib --tolerance-ps 0.006 --report $(HO_TESTS)/arcs_bound.tsv)
+	@grep -q '^bound: 1 of 32 entries moved' $(HO_TESTS)/arcs_bound_write.log && \
 	echo "handoff tests: the bound moved the lowered entry alone, and the bounded model passes"

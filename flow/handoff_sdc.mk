@@ -108,18 +108,20 @@ test-handoff-sdc-raised: $(HS_ROOT)/page_decoder/page_decoder.func.sdc | $(HS_TE
 	! grep -q -E '^    (constraint|timer|(SS|FF) (input_setup|input_hold|output_hold))' $(HS_TESTS)/raised.log && \
 	echo "handoff sdc tests: the raised output delay failed output setup alone, as expected"
 
-# Broken slack tables and a missing file, on the comparison alone
+# Broken slack tables, a missing file and one endpoint moved behind its group's worst path, on the comparison alone
 HS_FAULT_ARGS = compare --title fault --log $(HS_CASES).log --sdc $(HS_CASES).sdc --roundtrip $(HS_CASES).sdc \
   --corner SS --corner FF --tolerance $(HS_TOLERANCE_PS) --reference $(HS_CASES).tsv
 
 test-handoff-sdc-faults: | $(HS_TESTS)
 	@$(HS_CHECK) $(HS_FAULT_ARGS) --readback $(HS_CASES).tsv > $(HS_TESTS)/fault_good.log 2>&1 || { cat $(HS_TESTS)/fault_good.log; echo "handoff sdc tests: the good tables failed"; exit 1; }
-	@for case in no_path unparsed missing; do \
+	@for case in no_path unparsed missing endpoint; do \
 	  status=0; $(HS_CHECK) $(HS_FAULT_ARGS) --readback $(HS_CASES)_$$case.tsv > $(HS_TESTS)/fault_$$case.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL)|^    ' $(HS_TESTS)/fault_$$case.log; \
 	  if [ $$status -ne 1 ]; then echo "handoff sdc tests: $$case exited with $$status, not 1"; exit 1; fi; \
 	done
 	@grep -q '^    FF output_hold has no constrained path in the read-back$$' $(HS_TESTS)/fault_no_path.log && \
+	grep -q '^    SS output_setup endpoint lane_data\[1\] differs by 300.0000 ps' $(HS_TESTS)/fault_endpoint.log && \
+	grep -q '^FAIL handoff sdc: fault, 2 faults$$' $(HS_TESTS)/fault_endpoint.log && \
 	grep -q "^FAIL handoff sdc: .*_unparsed.tsv line 3 can't be parsed" $(HS_TESTS)/fault_unparsed.log && \
 	grep -q '^FAIL handoff sdc: missing input .*_missing.tsv$$' $(HS_TESTS)/fault_missing.log && \
 	echo "handoff sdc tests: the good tables passed and each broken one failed for its own reason"

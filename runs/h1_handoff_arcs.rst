@@ -18,3 +18,5 @@ In the narrow revision both timers agree within 0.1 ps on the path through a ful
 OpenSTA's own ``write_timing_model`` was run as a trial on the narrow revision's SS netlist and SPEF, in one session with that corner alone. Its model passes the same check on all 42 points that it has (largest difference 0.22 ps), but it gives each setup and hold constraint as one value with no slew table, and it has no early clock-to-output times, which the integrator needs for hold at the receiving flops. It was not taken into the flow, and the hand-off keeps the layout tool's models.
 
 The hand-off notes tell the integrator to allow 11 ps on the hold constraints of the top's inputs when timing against the models, or to time the ports from the netlist and SPEF. The row ``handoff_arcs`` stays open. Not tried: writing the model from a session that turns the conditional timing groups into one, or correcting the model's hold tables from the timer, which would make the model a second-hand copy of the timer rather than the tool's output.
+
+Run H2 (``h2_bounded_models.rst``) later took the second course: it bounds every table entry of the models by OpenSTA and reads every arc back, and the row ``handoff_arcs`` closed with it.

@@ -41,6 +41,30 @@ In the base at SS, 41,232 of the 45,260 late clock-to-output entries that moved 
 
 After the bound, the read-back passes every point of the base at SS, TT and FF, and of the narrow at SS (44,440 points each). The most pessimistic points are the scan ports, whose multicycle paths of 10 shift cycles the model does not carry, and the early output times at the greatest load, up to 18.9 ps below the timer.
 
+The same read-back on a copy of the narrow revision's bounded SS model, with the rise hold of ``dma_tvalid`` at the least slews lowered by 5 ps (412.57 to 407.57 ps), failed on that point alone (``FAIL arcs: 1 of 44440 points``, most optimistic +5.00 ps). The check's own test, ``make test-handoff-arcs-hold-lowered``, does the same on a model of four cells that OpenSTA writes, so that CI can run it.
+
+Review of the method
+--------------------
+
+A fresh review, given the requirements and the change alone, read the bound, the read-back and the constraint check, and built failing cases on the test design of four cells. The formulas, the rise and fall mapping, the pin capacitance and the session's delays and cut paths were found sound, and the delivered models pair every late clock-to-output table with an early one and read in OpenSTA with no warning. The faults found and what became of them, in commits after release 1.0.1:
+
+===============================================================================================  =======================================================================
+Fault (reviewer's case)                                                                          Now
+===============================================================================================  =======================================================================
+a late table without an early one passes, though a timer reads it for hold too                   refused by the read-back and the bound
+a missing arc passes (hold group deleted)                                                        every port is timed against each clock, and a path without an arc fails
+a table's own index is ignored                                                                   the table's index takes the place of its template's
+the bound writes a table of one index as one value a row                                         written as one row
+timing groups at bus level are skipped, and inner pins without a direction are taken as outputs  refused, and inner pins take the bus's direction
+a named timing group puts the bound's figures in the wrong group                                 the writer counts named groups as the reader does
+an output with arcs of two clocks can't be checked                                               each clock has sessions at every load
+the tests leave the main properties unchecked (9 of 10 mutants of the check survive)             tests of a raised early table, a missing arc and the bound at 0.006 ps
+the constraint read-back compares each group's worst path alone                                  every endpoint's worst slack is compared, and a moved endpoint fails
+the reset pins' setup arcs hold only at the constraints' periods                                 stated in the hand-off notes
+===============================================================================================  =======================================================================
+
+The new completeness test found one more path on the real model. In the ``core_clk`` sessions ``apb_rst_n`` showed a finite slack, because its path under ``set_max_delay`` ends at no clock, so the check now searches only the paths that the session's clock captures or launches for a port without an arc of that clock. With that, the narrow revision's bounded model at SS passes the read-back with every path accounted for (2 minutes 24 seconds with 4 sessions at a time). The reviewer's mutants of the check were not rerun after these changes.
+
 What was not done
 -----------------
 

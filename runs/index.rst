@@ -348,4 +348,4 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - as P8, T12 and T13
      - 0 (sign-off DRC passes)
 
-Analyses on these layouts are recorded in ``f1_partition_feed.rst`` (the partition's drop fed only at the top's M7 connections, run F1) and ``h1_handoff_arcs.rst`` (the arc differences of the top's timing models, run H1).
+Analyses on these layouts are recorded in ``f1_partition_feed.rst`` (the partition's drop fed only at the top's M7 connections, run F1), ``h1_handoff_arcs.rst`` (the arc differences of the top's timing models, run H1) and ``h2_bounded_models.rst`` (the top's timing models bounded by OpenSTA and read back at every arc, run H2).

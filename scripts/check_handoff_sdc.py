@@ -39,6 +39,21 @@ def read_slacks(path):
     return table
 
 
+# Worst slack of every endpoint of each group: {(corner, group, endpoint): slack}
+def read_endpoints(path):
+    table = {}
+    for number, line in enumerate(read_lines(path), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[1] not in GROUPS or not re.match(r"^-?\d+\.\d+$", fields[3]):
+            raise InputError("%s line %d can't be parsed: %s" % (path, number, line))
+        corner, group, end, slack = fields
+        key = (corner, group, end)
+        table[key] = min(float(slack), table.get(key, float(slack)))
+    return table
+
+
 # Lines that the timer holds, without comments, units and the header of write_sdc
 def constraint_lines(path):
     lines = set()
@@ -98,6 +113,20 @@ def compare(options):
             print("%-8s %-14s %12.4f %12.4f %9.4f  %s to %s%s" % (corner, group, want, have, difference, readback[key][1], readback[key][2], mark))
             if mark:
                 failed.append("%s %s differs by %.4f ps, more than %g" % (corner, group, difference, options.tolerance))
+
+    # Every endpoint's worst slack, so that a budget that moved behind a group's worst path still shows
+    want = read_endpoints(options.reference + ".endpoints")
+    have = read_endpoints(options.readback + ".endpoints")
+    differ = []
+    for key in sorted(set(want) | set(have)):
+        if key not in want or key not in have:
+            differ.append("%s %s endpoint %s is timed only in the %s" % (key + ("reference" if key in want else "read-back",)))
+        elif abs(have[key] - want[key]) > options.tolerance:
+            differ.append("%s %s endpoint %s differs by %.4f ps, more than %g" % (key + (have[key] - want[key], options.tolerance)))
+    print("endpoints: %d compared, %d differ" % (len(set(want) | set(have)), len(differ)))
+    failed.extend(differ[:10])
+    if len(differ) > 10:
+        failed.append("and %d more endpoints" % (len(differ) - 10))
     return failed
 
 
@@ -169,7 +198,7 @@ def main():
     if failed:
         print("FAIL handoff sdc: %s, %d faults" % (options.title, len(failed)))
         return 1
-    print("PASS handoff sdc: %s, every port group within %g ps of the reference" % (options.title, options.tolerance))
+    print("PASS handoff sdc: %s, every port group and endpoint within %g ps of the reference" % (options.title, options.tolerance))
     return 0
 
 

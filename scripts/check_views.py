@@ -247,8 +247,9 @@ def table(group, templates):
     template = templates.get(group.name)
     if template is None:
         raise InputError("table template %s is not defined" % group.name)
-    rows = numbers(template.attributes.get("index_1", ""))
-    columns = numbers(template.attributes.get("index_2", "")) or [None]
+    # A table's own index takes the place of its template's
+    rows = numbers(group.attributes.get("index_1", template.attributes.get("index_1", "")))
+    columns = numbers(group.attributes.get("index_2", template.attributes.get("index_2", ""))) or [None]
     values = numbers(group.attributes.get("values", ""))
     if len(values) != len(rows) * len(columns):
         raise InputError("a %s table holds %d values for %d x %d indices" % (group.name, len(values), len(rows), len(columns)))
@@ -264,13 +265,14 @@ def model_arcs(path, cell_name):
     library = read_liberty(path)
     cell = liberty_cell(library, path, cell_name)
     templates = {group.name: group for group in library.find("lu_table_template")}
-    pins = list(cell.find("pin"))
+    pins = [(pin, pin.attributes.get("direction")) for pin in cell.find("pin")]
     for bus in cell.find("bus"):
-        pins.extend(bus.find("pin"))
+        if bus.find("timing"):
+            raise InputError("%s: bus %s holds timing groups of its own, which the check can't read" % (path, bus.name))
+        pins.extend((pin, pin.attributes.get("direction", bus.attributes.get("direction"))) for pin in bus.find("pin"))
     arcs = []
     left_out = {}
-    for pin in pins:
-        direction = pin.attributes.get("direction")
+    for pin, direction in pins:
         for ordinal, timing in enumerate(pin.find("timing")):
             kind = timing.attributes.get("timing_type", "combinational")
             if kind in UNCOMPARED:
@@ -292,6 +294,11 @@ def model_arcs(path, cell_name):
                              "table": table(group, templates), "place": (pin.name, ordinal, group.kind)})
     if not arcs:
         raise InputError("%s: cell %s has no setup, hold or clock-to-output arc" % (path, cell_name))
+    # A timer reads a late-only clock-to-output time for hold too, so each late table needs its early one
+    found = {(arc["port"], arc["clock"], arc["kind"], arc["edge"]) for arc in arcs}
+    alone = sorted(key[:2] + key[3:] for key in found if key[2] == "late" and key[:2] + ("early",) + key[3:] not in found)
+    if alone:
+        raise InputError("%s: %d clock-to-output tables have no early table, the first %s" % (path, len(alone), " ".join(alone[0])))
     return arcs, left_out
 
 
@@ -368,15 +375,16 @@ def tcl_name(port):
 
 # One timer session at one load rank: every output at its load of that rank, and every clock slew
 # rank in turn, with every data slew rank of the inputs where asked
-# A port with arcs of two clocks is timed against its second one in a session of its own.
-def session_script(options, arcs, clocks, seconds, load_rank, clock_ranks, data_ranks, variant, sdc, script):
+# Every port is timed against one clock in a session, and each clock has sessions of its own.
+# The ports without an arc of the model are timed as well, so that a path without an arc shows.
+def session_script(options, arcs, clocks, seconds, load_rank, clock_ranks, data_ranks, clock_name, sdc, script):
     ports = {}
     for arc in arcs:
         ports.setdefault(arc["port"], arc)
-    port_clocks = {}
+    port_clock = {port: clock_name for port in ports}
+    model_clocks = {}
     for arc in arcs:
-        port_clocks.setdefault(arc["port"], set()).add(arc["clock"])
-    port_clock = {port: at_rank(sorted(found), variant) for port, found in port_clocks.items()}
+        model_clocks.setdefault(arc["port"], set()).add(arc["clock"])
     inputs = sorted(port for port, arc in ports.items() if arc["direction"] == "input")
     outputs = sorted(port for port, arc in ports.items() if arc["direction"] != "input")
     lines = ["# Written by scripts/check_views.py for one timer session of the arcs"] + design_lines(options, sdc, parasitics=False)
@@ -405,16 +413,53 @@ def session_script(options, arcs, clocks, seconds, load_rank, clock_ranks, data_
     for port in outputs:
         lines.append("set_output_delay 0 -clock %s [get_ports %s]" % (port_clock[port], tcl_name(port)))
     lines.append("foreach clock [all_clocks] { puts \"period [get_name $clock] [get_property $clock period]\" }")
+    # Where a port has no arc of the session's clock, search its paths captured or launched by that
+    # clock, because a path bounded by set_max_delay alone ends at no clock and shows at every clock,
+    # and the slack at a port that starts or ends no path reads 0
+    lines.append("proc clock_slacks {object clock} {")
+    lines.append("  set values {}")
+    lines.append("  foreach delay {max min} {")
+    lines.append("    foreach edge {rise fall} {")
+    lines.append("      if {[get_property $object direction] eq \"input\"} {")
+    lines.append("        set ends [find_timing_paths -${edge}_from $object -to [get_clocks $clock] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]")
+    lines.append("      } else {")
+    lines.append("        set ends [find_timing_paths -from [get_clocks $clock] -${edge}_to $object -path_delay $delay -group_path_count 1 -endpoint_path_count 1]")
+    lines.append("      }")
+    lines.append("      lappend values [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : 1e30}]")
+    lines.append("    }")
+    lines.append("  }")
+    lines.append("  return $values")
+    lines.append("}")
     lines.append("proc dump {tag ports} {")
     lines.append("  foreach port $ports {")
     lines.append("    set object [get_ports $port]")
-    lines.append("    puts \"slack $tag $port $::port_clock($port) [get_property $object slack_max_rise] [get_property $object slack_max_fall] [get_property $object slack_min_rise] [get_property $object slack_min_fall]\"")
+    lines.append("    set clock $::port_clock($port)")
+    lines.append("    set values [list [get_property $object slack_max_rise] [get_property $object slack_max_fall] [get_property $object slack_min_rise] [get_property $object slack_min_fall]]")
+    lines.append("    set other [expr {!([info exists ::model_clocks($port)] && $clock in $::model_clocks($port))}]")
+    lines.append("    if {$other && [llength [lsearch -all -inline -not -regexp $values {INF}]]} {")
+    lines.append("      set values [clock_slacks $object $clock]")
+    lines.append("    }")
+    lines.append("    puts \"slack $tag $port $clock [join $values]\"")
     lines.append("  }")
     lines.append("}")
     for port in inputs + outputs:
         lines.append("set {port_clock(%s)} %s" % (port, port_clock[port]))
+        lines.append("set {model_clocks(%s)} {%s}" % (port, " ".join(sorted(model_clocks[port]))))
     lines.append("set inputs {%s}" % " ".join(tcl_name(port) for port in inputs))
     lines.append("set outputs {%s}" % " ".join(tcl_name(port) for port in outputs))
+    lines.append("set extra {}")
+    lines.append("foreach object [concat [all_inputs -no_clocks] [all_outputs]] {")
+    lines.append("  set name [get_full_name $object]")
+    lines.append("  if {[info exists port_clock($name)]} continue")
+    lines.append("  lappend extra $name")
+    lines.append("  puts \"extra $name [get_property $object direction]\"")
+    lines.append("  set port_clock($name) %s" % clock_name)
+    lines.append("  if {[get_property $object direction] eq \"input\"} {")
+    lines.append("    set_input_delay 0 -clock %s $object" % clock_name)
+    lines.append("  } else {")
+    lines.append("    set_output_delay 0 -clock %s $object" % clock_name)
+    lines.append("  }")
+    lines.append("}")
     for clock_rank in clock_ranks:
         for clock, values in sorted(clocks.items()):
             if at_rank(values, clock_rank) is not None:
@@ -426,6 +471,7 @@ def session_script(options, arcs, clocks, seconds, load_rank, clock_ranks, data_
                 if slew is not None:
                     lines.append("set_input_transition %g [get_ports %s]" % (slew, tcl_name(port)))
             lines.append("dump {- %d %d} $inputs" % (clock_rank, data_rank))
+    lines.append("dump {- - -} $extra")
     lines.append("puts \"arcs: session done\"")
     with open(script, "w") as stream:
         stream.write("\n".join(lines) + "\n")
@@ -454,22 +500,22 @@ def time_arcs(options, arcs, load_ranks, clock_ranks, data_ranks, label):
     os.makedirs(options.work, exist_ok=True)
     sdc = undriven_constraints(options.sdc, os.path.join(options.work, "constraints_%s.sdc" % options.corner))
     jobs = []
-    port_clocks = {}
-    for arc in arcs:
-        port_clocks.setdefault(arc["port"], set()).add(arc["clock"])
-    variants = max(len(found) for found in port_clocks.values())
-    sessions = [(load_rank, 0) for load_rank in load_ranks] + [(load_ranks[0], variant) for variant in range(1, variants)]
-    for number, (load_rank, variant) in enumerate(sessions):
+    sessions = [(load_rank, clock) for clock in sorted(clocks) for load_rank in load_ranks]
+    for number, (load_rank, clock) in enumerate(sessions):
         script = os.path.join(options.work, "%s_%s_%d.tcl" % (label, options.corner, number))
         session_script(options, arcs, clocks, seconds, load_rank, clock_ranks, data_ranks if load_rank == load_ranks[0] else [],
-                       variant, sdc, script)
+                       clock, sdc, script)
         jobs.append((script, script[:-4] + ".log"))
     print("arcs: %d timer sessions at %s, %d at a time, logs in %s" % (len(jobs), options.corner, options.jobs, options.work), flush=True)
     with ThreadPoolExecutor(max_workers=options.jobs) as pool:
         texts = list(pool.map(lambda job: run_session(options, *job), jobs))
     periods = {}
     timed = {}
+    extra = {}
+    extra_directions = {}
     for text in texts:
+        for port, direction in re.findall(r"^extra (\S+) (\S+)$", text, re.M):
+            extra_directions[port] = direction
         for clock, period in re.findall(r"^period (\S+) (\S+)$", text, re.M):
             periods[clock] = float(period)
         for load_rank, clock_rank, data_rank, port, clock, *slacks in re.findall(r"^slack (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$", text, re.M):
@@ -477,10 +523,29 @@ def time_arcs(options, arcs, load_ranks, clock_ranks, data_ranks, label):
                 values = tuple(float(value) for value in slacks)
             except ValueError:
                 raise InputError("the timer gave an unreadable slack for %s: %s" % (port, " ".join(slacks)))
+            if clock_rank == "-":
+                extra.setdefault((port, clock), values)
+                continue
             clock_slew = at_rank(clocks[clock], int(clock_rank))
             second = at_rank(seconds[port], int(load_rank if data_rank == "-" else data_rank))
             timed[(port, clock, key(clock_slew), key(second))] = values
-    return timed, periods
+    return timed, periods, (extra, extra_directions)
+
+
+# Paths that the timer finds and the model has no arc for: (port, clock, kind, edge, slack)
+def missing_arcs(arcs, timed, extras):
+    extra, extra_directions = extras
+    found = {(arc["port"], arc["clock"], arc["kind"], arc["edge"]) for arc in arcs}
+    direction = dict(extra_directions)
+    direction.update({arc["port"]: arc["direction"] for arc in arcs})
+    missing = {}
+    entries = [((port, clock), values) for (port, clock, _, _), values in timed.items()] + list(extra.items())
+    for (port, clock), values in entries:
+        kinds = ("setup", "hold") if direction.get(port, "input") == "input" else ("late", "early")
+        for (kind, edge), slack in zip([(kinds[0], "rise"), (kinds[0], "fall"), (kinds[1], "rise"), (kinds[1], "fall")], values):
+            if abs(slack) < NO_PATH and (port, clock, kind, edge) not in found:
+                missing.setdefault((port, clock, kind, edge), slack)
+    return sorted((key + (slack,) for key, slack in missing.items()))
 
 
 # The timer's figure for one entry of an arc's table, or None where it finds no path
@@ -515,7 +580,10 @@ def run_arcs(options):
         print("arcs: %d %s arcs not compared, because %s" % (count, kind, UNCOMPARED[kind]))
     # Read each table at its first and last entry of every index
     ranks = [0, 1000]
-    timed, periods = time_arcs(options, arcs, ranks, ranks, ranks, "arcs")
+    timed, periods, extras = time_arcs(options, arcs, ranks, ranks, ranks, "arcs")
+    missing = missing_arcs(arcs, timed, extras)
+    for port, clock, kind, edge, slack in missing[:SHOWN_MISMATCHES]:
+        print("arcs: FAIL %s %s %s %s: the timer finds a path (slack %.2f ps at zero port delay), and the model has no arc" % (port, clock, kind, edge, slack))
     rows = []
     for arc in arcs:
         table_ = arc["table"]
@@ -556,8 +624,11 @@ def run_arcs(options):
             safest = min(kind_rows, key=lambda row: row[5])
             print("arcs: %s, %d points, most optimistic %+.2f ps (%s %s), most pessimistic %+.2f ps (%s %s)" % (
                 kind, len(kind_rows), worst[5], worst[0]["port"], worst[0]["edge"], safest[5], safest[0]["port"], safest[0]["edge"]))
+    if missing:
+        print("FAIL arcs: the timer finds %d paths that the model has no arc for" % len(missing))
     if failed:
         print("FAIL arcs: %d of %d points are optimistic or untimed, report in %s" % (len(failed), len(rows), options.report))
+    if failed or missing:
         return 1
     print("PASS arcs: %d points of %d tables agree or are safe at %s, report in %s" % (len(rows), len(arcs), options.corner, options.report))
     return 0
@@ -572,7 +643,10 @@ def run_bound(options):
     clock_ranks = list(range(max(len(values) for values in clocks.values())))
     print("bound: %d tables of %d ports in %s, %d load ranks, %d clock slew ranks" % (
         len(arcs), len({arc["port"] for arc in arcs}), options.liberty, len(load_ranks), len(clock_ranks)), flush=True)
-    timed, periods = time_arcs(options, arcs, load_ranks, clock_ranks, load_ranks, "bound")
+    timed, periods, extras = time_arcs(options, arcs, load_ranks, clock_ranks, load_ranks, "bound")
+    missing = missing_arcs(arcs, timed, extras)
+    if missing:
+        raise InputError("the timer finds %d paths that the model has no arc for, the first %s %s %s %s" % ((len(missing),) + missing[0][:4]))
     changes = []
     bounded = {}
     for arc in arcs:
@@ -623,6 +697,8 @@ def write_bounded(source, target, bounded, note):
         for index, value in moved.items():
             figures[index] = "%.2f" % value
         indent = re.match(r"^(\s*)", lines[0]).group(1)
+        # A table of one index is one row
+        columns = len(figures) if columns == 1 else columns
         rows = [figures[start:start + columns] for start in range(0, len(figures), columns)]
         body = ",\\\n".join('"%s"' % ",".join(row) for row in rows)
         return "%svalues(%s);\n" % (indent, body)
@@ -638,7 +714,7 @@ def write_bounded(source, target, bounded, note):
         match = re.match(r'^\s*pin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{', line)
         if match:
             pin, ordinal = match.group(1), -1
-        elif re.match(r"^\s*timing\s*\(\s*\)\s*\{", line):
+        elif re.match(r"^\s*timing\s*\([^)]*\)\s*\{", line):
             ordinal += 1
         else:
             match = re.match(r"^\s*(\w+)\s*\([^)]*\)\s*\{", line)
@@ -677,8 +753,89 @@ def run_model(options):
         status = subprocess.run([options.timer, "-no_splash", "-exit", script], stdout=stream, stderr=subprocess.STDOUT).returncode
     if status != 0 or not os.path.isfile(options.out):
         raise InputError("the timer wrote no model (exit %d), see %s" % (status, log))
+    if options.early_margin_ps is not None:
+        add_early(options.out, options.early_margin_ps)
     print("model: %s written by %s" % (options.out, options.timer))
     return 0
+
+
+# Give each late clock-to-output group an early copy, its figures lowered by a margin, because
+# OpenSTA's model writer writes no early times
+def add_early(path, margin):
+    lines = read_text(path).splitlines(keepends=True)
+    output = []
+    index = 0
+    copies = 0
+    while index < len(lines):
+        line = lines[index]
+        if not re.match(r"^\s*timing\s*\([^)]*\)\s*\{", line):
+            output.append(line)
+            index += 1
+            continue
+        depth = 0
+        group = []
+        while True:
+            group.append(lines[index])
+            depth += lines[index].count("{") - lines[index].count("}")
+            index += 1
+            if depth == 0:
+                break
+        output.extend(group)
+        text = "".join(group)
+        if re.search(r"timing_type\s*:\s*rising_edge\s*;", text) and "sdf_cond" not in text:
+            early = re.sub(r"(timing_type\s*:\s*rising_edge\s*;\n)", "\\1        sdf_cond : \"1'b1\";\n", text, count=1)
+            early = re.sub(r"((?:cell_rise|cell_fall)\s*\([^)]*\)\s*\{(?:\s*index_\d\s*\([^)]*\)\s*;)*\s*values\s*\()([^;]*)(\)\s*;)",
+                           lambda match: match.group(1) + re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?",
+                                                                 lambda number: "%.5f" % (float(number.group(0)) - margin),
+                                                                 match.group(2)) + match.group(3), early)
+            output.append(early)
+            copies += 1
+    with open(path, "w") as stream:
+        stream.writelines(output)
+    print("model: %d early clock-to-output groups added, %.1f ps below the late ones" % (copies, margin))
+
+
+# Move every entry of one port's tables of a kind and edge, or drop its timing group, to make a bad model
+def run_edit(options):
+    arcs, _ = model_arcs(options.liberty, options.cell)
+    chosen = [arc for arc in arcs if arc["port"] == options.port and arc["kind"] == options.kind and arc["edge"] in options.edge]
+    if not chosen:
+        raise InputError("%s: no %s table of %s" % (options.liberty, options.kind, options.port))
+    if options.drop:
+        drop_timing(options.liberty, options.out, {arc["place"][:2] for arc in chosen})
+        print("edit: %s timing group of %s dropped" % (options.kind, options.port))
+        return 0
+    moved = {arc["place"]: ({index: value + options.move_ps for index, value in enumerate(arc["table"].values)}, len(arc["table"].columns))
+             for arc in chosen}
+    write_bounded(options.liberty, options.out, moved, "edited test model")
+    print("edit: %d %s tables of %s moved by %+.2f ps" % (len(moved), options.kind, options.port, options.move_ps))
+    return 0
+
+
+def drop_timing(source, target, places):
+    output = []
+    pin = None
+    ordinal = -1
+    skipping = 0
+    dropped = 0
+    for line in read_text(source).splitlines(keepends=True):
+        if skipping:
+            skipping += line.count("{") - line.count("}")
+            continue
+        match = re.match(r'^\s*pin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{', line)
+        if match:
+            pin, ordinal = match.group(1), -1
+        elif re.match(r"^\s*timing\s*\([^)]*\)\s*\{", line):
+            ordinal += 1
+            if (pin, ordinal) in places:
+                skipping = line.count("{") - line.count("}")
+                dropped += 1
+                continue
+        output.append(line)
+    if dropped != len(places):
+        raise InputError("%s: %d timing groups dropped, %d expected" % (source, dropped, len(places)))
+    with open(target, "w") as stream:
+        stream.writelines(output)
 
 
 def main():
@@ -717,11 +874,23 @@ def main():
     model.add_argument("--timer", default="sta")
     model.add_argument("--work", required=True)
     model.add_argument("--out", required=True)
+    model.add_argument("--early-margin-ps", type=float, help="add early clock-to-output groups this far below the late ones")
+    edit = commands.add_parser("edit", help="a copy of a model with one port's tables moved or its timing group dropped")
+    edit.add_argument("--liberty", required=True)
+    edit.add_argument("--cell", required=True)
+    edit.add_argument("--port", required=True)
+    edit.add_argument("--kind", required=True, choices=["setup", "hold", "late", "early"])
+    edit.add_argument("--edge", action="append", default=[], choices=["rise", "fall"])
+    edit.add_argument("--move-ps", type=float, default=0.0)
+    edit.add_argument("--drop", action="store_true")
+    edit.add_argument("--out", required=True)
     options = arguments.parse_args()
     if options.command == "ports" and not options.lef and not options.liberty:
         arguments.error("give at least one --lef or --liberty")
     try:
-        return {"ports": run_ports, "arcs": run_arcs, "bound": run_bound, "model": run_model}[options.command](options)
+        if options.command == "edit" and not options.edge:
+            options.edge = ["rise", "fall"]
+        return {"ports": run_ports, "arcs": run_arcs, "bound": run_bound, "model": run_model, "edit": run_edit}[options.command](options)
     except InputError as error:
         print("FAIL %s: %s" % ({"ports": "view ports"}.get(options.command, options.command), error))
         return 1

@@ -9,9 +9,15 @@ proc write_port_slacks {file corners} {
     output_setup max -to $outputs output_hold min -to $outputs]
   set stream [open $file w]
   puts $stream "# corner\tgroup\tslack_ps\tstartpoint\tendpoint"
+  set ends_stream [open $file.endpoints w]
+  puts $ends_stream "# corner\tgroup\tendpoint\tslack_ps"
   foreach corner $corners {
     foreach {group side key ports} $groups {
       set worst {none - -}
+      # Write the worst path of every endpoint, so that a budget that no group's worst path shows still counts
+      foreach end [find_timing_paths $key $ports -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1] {
+        puts $ends_stream [join [list $corner $group [get_full_name [get_property $end endpoint]] [format %.4f [sta::time_sta_ui [$end slack]]]] \t]
+      }
       foreach end [find_timing_paths $key $ports -path_delay $side -scenes $corner -group_path_count 1] {
         set slack [sta::time_sta_ui [$end slack]]
         if {[lindex $worst 0] eq "none" || $slack < [lindex $worst 0]} {
@@ -27,4 +33,5 @@ proc write_port_slacks {file corners} {
     }
   }
   close $stream
+  close $ends_stream
 }

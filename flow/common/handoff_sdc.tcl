@@ -56,6 +56,11 @@ foreach name [lsort -unique $references] {
 if {![llength $references]} {
   error "no port delay has a reference pin, so the clock tree was not seen"
 }
+set delays [regexp -all -line -inline {^set_(?:input|output)_delay .*$} $text]
+set bare [lsearch -all -inline -not -regexp $delays {-reference_pin}]
+if {[llength $bare]} {
+  error "[llength $bare] of [llength $delays] port delays have no reference pin, the first: [lindex $bare 0]"
+}
 
 set file [open $::env(OUT) w]
 puts $file "# $level, $::env(MODE) mode, with the port budgets resolved behind the clock tree"
