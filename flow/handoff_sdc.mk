@@ -101,6 +101,7 @@ test-handoff-sdc-raised: $(HS_ROOT)/page_decoder/page_decoder.func.sdc | $(HS_TE
 	@sed -f $(HS_CASES)_raised.sed $< > $(HS_TESTS)/page_decoder.func.sdc
 	@cmp -s $< $(HS_TESTS)/page_decoder.func.sdc && { echo "handoff sdc tests: the edit changed nothing"; exit 1; } || true
 	@cp $(HS_ROOT)/page_decoder/page_decoder.func.reference.tsv $(HS_TESTS)/page_decoder.func.reference.tsv
+	@cp $(HS_ROOT)/page_decoder/page_decoder.func.reference.tsv.endpoints $(HS_TESTS)/page_decoder.func.reference.tsv.endpoints
 	@status=0; ( $(call hs_readback,tests,page_decoder,$(HS_PD_VIEWS)/page_decoder.v,$(HS_PD_VIEWS)/page_decoder_%s.spef,,func,$(HS_TESTS)/page_decoder.func.sdc) ) > $(HS_TESTS)/raised.log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL)|^    ' $(HS_TESTS)/raised.log; \
 	if [ $$status -eq 0 ]; then echo "handoff sdc tests: the raised output delay passed"; exit 1; fi; \
