@@ -37,7 +37,7 @@ base, FF       163,313 of 363,627      +9,154.22 ps ``apb_rst_n``; +0.27 ps; +12
 narrow, SS     147,053 of 394,384      +9,388.84 ps ``apb_rst_n``; +10.52 ps ``dma_tvalid``; +17.69 ps; -1.74 ps
 =============  ======================  ===================================================================
 
-In the base at SS, 41,232 of the 45,260 late clock-to-output entries that moved moved by more than 1 ps, while 52,000 of the 55,000 setup, hold and early entries moved by less than 0.1 ps, and only the 296 setup entries of the reset pins by more than 1 ps. The narrow revision's TT and FF figures are in the hand-off logs of the release run. Each corner takes about 3.5 minutes with 4 sessions at a time, at under 1 GB a session.
+In the base at SS, 41,232 of the 45,260 late clock-to-output entries that moved moved by more than 1 ps, while 52,000 of the 55,000 setup, hold and early entries moved by less than 0.1 ps, and only the 296 setup entries of the reset pins by more than 1 ps. The narrow revision's TT and FF figures are in the hand-off logs of the release run. Each corner took about 3.5 minutes with 4 sessions at a time, at under 1 GB a session. Since the bound times each clock in sessions of its own (commit 5caf5c4), a corner takes 8 to 10 minutes: 594 to 615 s in the base and 498 to 528 s in the narrow in run R4, beside the base's sign-off run.
 
 After the bound, the read-back passes every point of the base at SS, TT and FF, and of the narrow at SS (44,440 points each). The most pessimistic points are the scan ports, whose multicycle paths of 10 shift cycles the model does not carry, and the early output times at the greatest load, up to 18.9 ps below the timer.
 
@@ -46,7 +46,7 @@ The same read-back on a copy of the narrow revision's bounded SS model, with the
 Review of the method
 --------------------
 
-A fresh review, given the requirements and the change alone, read the bound, the read-back and the constraint check, and built failing cases on the test design of four cells. The formulas, the rise and fall mapping, the pin capacitance and the session's delays and cut paths were found sound, and the delivered models pair every late clock-to-output table with an early one and read in OpenSTA with no warning. The faults found and what became of them, in commits after release 1.0.1:
+A fresh review, given the requirements and the change alone, read the bound, the read-back and the constraint check, and built failing cases on the test design of four cells. The formulas, the rise and fall mapping, the pin capacitance and the session's delays and cut paths were found sound, and the delivered models pair every late clock-to-output table with an early one and read in OpenSTA with no warning. The faults found and what became of them, in commits 5caf5c4 and de9dac3, which release 1.0.1 includes (run R4):
 
 ===============================================================================================  =======================================================================
 Fault (reviewer's case)                                                                          Now

@@ -347,5 +347,27 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - +2.5; +9.2; +5.4 (sign-off, FF)
      - as P8, T12 and T13
      - 0 (sign-off DRC passes)
+   * - R3
+     - page_decoder, decode_cluster base and narrow
+     - 27091e4 (release_1.0.1.rst)
+     - ``make signoff`` in a clean clone beside the locked limits: every layout rebuilt byte for byte, partition and base release runs SIGNOFF PASS with the lock compared, hand-off read-back passing; stopped in the narrow's release run when the machine was shut down
+     - as R2
+     - as P8, T12 and T13
+     - +21.9; +5.3 at sign-off (narrow not reached)
+     - 0
+     - +2.5; +9.2 (sign-off, FF)
+     - as P8, T12 and T13
+     - 0 (sign-off DRC passes)
+   * - R4
+     - page_decoder, decode_cluster base and narrow
+     - de9dac3 (release_1.0.1.rst)
+     - ``make signoff`` in a clean clone beside the locked limits: every level rebuilt byte for byte (P8, T12, T13), release runs SIGNOFF PASS at all three with the lock compared, own checks pass, hand-off built and read back with the bounded models and the stand-alone constraints passing; every phase passed
+     - 53,762; 81,664; 77,049
+     - as P8, T12 and T13
+     - +21.9; +5.3; +17.1 at sign-off
+     - 0
+     - +2.5; +9.2; +5.4 (sign-off, FF)
+     - as P8, T12 and T13
+     - 0 (sign-off DRC passes)
 
-Analyses on these layouts are recorded in ``f1_partition_feed.rst`` (the partition's drop fed only at the top's M7 connections, run F1), ``h1_handoff_arcs.rst`` (the arc differences of the top's timing models, run H1) and ``h2_bounded_models.rst`` (the top's timing models bounded by OpenSTA and read back at every arc, run H2).
+Analyses on these layouts are recorded in ``f1_partition_feed.rst`` (the partition's drop fed only at the top's M7 connections, run F1), ``h1_handoff_arcs.rst`` (the arc differences of the top's timing models, run H1) and ``h2_bounded_models.rst`` (the top's timing models bounded by OpenSTA and read back at every arc, run H2). The hand-off of R4 repeats H2's bound and read-back with the checks as reviewed (``release_1.0.1.rst``).

@@ -4,26 +4,26 @@ The decode cluster takes Parquet-style column pages from a scan DMA on a 512-bit
 
 ![Routed base revision of the top, run T12: eight partitions in three rows around the notch at the north-west, the filter links in the south strip, the register file at the east edge](runs/decode_cluster_base_routed.png)
 
-**Release 1.0 is commit 207c3a1.** One `make signoff` in a clean checkout of it (run R2) rebuilt every level byte for byte and gave SIGNOFF PASS in the release run of each: the partition `page_decoder`, the base revision and the narrow revision of `decode_cluster`. The own checks pass on the same layouts, and the hand-off views of all three were built and read back. The release carries open items, so it is not clean, and `make signoff` exits with a failure for the first of them: the tops' Liberty models differ from OpenSTA on 5 of 112 read-back points in each revision (at most 10.46 ps of input hold in the narrow), and the partition drops 0.65% on VDD and 0.67% on VSS when fed only at the top's M7 connections, over its 0.4% share of the 2% limit, while a partition cell sees at most 1.44% in all. See [Status](#status) and [runs/release_1.0.rst](runs/release_1.0.rst). The commits after 207c3a1 add testbench runs, a drop probe and documents, and change no layout.
+**Release 1.0.1 is commit de9dac3.** One `make signoff` in a clean clone of it, placed beside the locked limits (run R4), rebuilt every level byte for byte as release 1.0 and gave SIGNOFF PASS in the release run of each: the partition `page_decoder`, the base revision and the narrow revision of `decode_cluster`, with the lock check comparing the locked limits and every figure equal to the recorded one. The own checks pass on the same layouts. The hand-off views of all three were built and read back: the tops' Liberty models, bounded by OpenSTA, pass the arc read-back at SS, TT and FF in both revisions, and the delivered constraints stand alone and read back at every endpoint. Every phase of `make signoff` passed, and it ended on its success line (the exit status itself was not captured). Release 1.0.1 changes no RTL, no signed-off constraint and no layout of release 1.0 (commit 207c3a1). It carries open items, all layout work for a later release: the partition's drop share under the top's feed (0.65% VDD and 0.67% VSS against its 0.4% share, while a partition cell sees at most 1.44% in all), the narrow revision's lane repeater slew of 310 ps against 320 ps, and review findings N1 and L4. See [Status](#status) and [runs/release_1.0.1.rst](runs/release_1.0.1.rst).
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | sign-off: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | R2, 207c3a1 (the P8 layout) |
-| core_clk, top | as above | base: setup +5.3 ps at SS, hold +9.2 ps at FF, in both modes; narrow: setup +17.1 ps, hold +5.4 ps; flat timing across the hierarchy: hold +5.90 ps (base) and +5.30 ps (narrow) at FF | R2, 207c3a1 (the T12 and T13 layouts) |
-| apb_clk | 100 MHz, asynchronous to core_clk | every crossing bounded by one core_clk period in both modes, every `set_max_delay` 1 ns at most | R2, 207c3a1 |
-| Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at sign-off at both levels; scan shift simulation passes on all 4 partition and 16 top chains in both revisions | R2, 207c3a1 |
-| DMA, filter and APB port budgets | 350 ps, 450 ps and 4 ns outside the cluster | met at sign-off in both revisions, with the reset pins' budgets | R2, 207c3a1 |
-| SLVT share | at most 28% of cells | partition 6.1%, top 5.6% at most over the synthesized, placed and routed netlists | own check, R2 |
-| Partition utilization | 46% at the start, SRAMs counted, M1 to M6 | 46.0% on 149.7 x 172.5 um, signals on M2 to M6 | P6 (the same floorplan in R2) |
-| Top outline | L-shaped, channels of 12 um at most, M1 to M7, M8 and M9 for power | base 516.2 x 579.7 um with a 129.1 x 145.0 um notch (299,260 um2), narrow 485.3 x 579.7 um (281,320 um2), each within its goal; channels 11.9 um | R2, 207c3a1 |
-| Static IR drop | 2% per rail, 0.4% in the partition and 1.6% in the top | partition 0.39% VDD and 0.40% VSS at sign-off, 0.65% and 0.67% fed only at the top's M7 connections (over its share); top VDD 1.09% and VSS 0.96% (base), 1.17% and 0.96% (narrow); at a partition cell at most 1.44% (VDD) and 1.34% (VSS) | R2, 207c3a1; F1 |
-| Power | on the sustained workload | partition 55.0 mW; top 464.3 mW (base) and 463.2 mW (narrow) at TT, with the SRAMs at full load | R2, 207c3a1 |
-| Lane occupancy | at least 0.95 of the row lanes on the sustained workload | partition 0.996 (3.983 values a cycle), cluster 0.966 (30.9 over 32 lanes) | testbench `workload`, R2 |
-| Gather latency | index to row lane in at most 6 cycles without conflict | checked by an assertion in every bench run, counted from the gather's input | testbench, R2 |
-| Partition size | 54,000 cells planned | 45,020 synthesized, 53,762 placed with the tree and repair | R2 (P8 layout) |
-| Top size | 32,000 cells planned for its own logic | 44,624 synthesized, 81,664 (base) and 77,049 (narrow) routed with repeaters, port and hold buffers | R2 (T12 and T13 layouts) |
+| core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | sign-off: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | R4, de9dac3 (the P8 layout) |
+| core_clk, top | as above | base: setup +5.3 ps at SS, hold +9.2 ps at FF, in both modes; narrow: setup +17.1 ps, hold +5.4 ps; flat timing across the hierarchy: hold +5.90 ps (base) and +5.30 ps (narrow) at FF | R4, de9dac3 (the T12 and T13 layouts) |
+| apb_clk | 100 MHz, asynchronous to core_clk | every crossing bounded by one core_clk period in both modes, every `set_max_delay` 1 ns at most | R4, de9dac3 |
+| Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at sign-off at both levels; scan shift simulation passes on all 4 partition and 16 top chains in both revisions | R4, de9dac3 |
+| DMA, filter and APB port budgets | 350 ps, 450 ps and 4 ns outside the cluster | met at sign-off in both revisions, with the reset pins' budgets | R4, de9dac3 |
+| SLVT share | at most 28% of cells | partition 6.1%, top 5.6% at most over the synthesized, placed and routed netlists | own check, R4 |
+| Partition utilization | 46% at the start, SRAMs counted, M1 to M6 | 46.0% on 149.7 x 172.5 um, signals on M2 to M6 | P6 (the same floorplan in R4) |
+| Top outline | L-shaped, channels of 12 um at most, M1 to M7, M8 and M9 for power | base 516.2 x 579.7 um with a 129.1 x 145.0 um notch (299,259 um2), narrow 485.3 x 579.7 um (281,322 um2), each within its goal; channels 11.9 um | R4, de9dac3 |
+| Static IR drop | 2% per rail, 0.4% in the partition and 1.6% in the top | partition 0.39% VDD and 0.40% VSS at sign-off, 0.65% and 0.67% fed only at the top's M7 connections (over its share); top VDD 1.09% and VSS 0.96% (base), 1.17% and 0.96% (narrow); at a partition cell at most 1.44% (VDD) and 1.34% (VSS) | R4, de9dac3; F1 |
+| Power | on the sustained workload | partition 55.0 mW; top 464.3 mW (base) and 463.2 mW (narrow) at TT, with the SRAMs at full load | R4, de9dac3 |
+| Lane occupancy | at least 0.95 of the row lanes on the sustained workload | partition 0.996 (3.983 values a cycle), cluster 0.966 (30.9 over 32 lanes) | testbench `workload`, R4 |
+| Gather latency | index to row lane in at most 6 cycles without conflict | checked by an assertion in every bench run, counted from the gather's input | testbench, R4 |
+| Partition size | 54,000 cells planned | 45,020 synthesized, 53,762 placed with the tree and repair | R4 (P8 layout) |
+| Top size | 32,000 cells planned for its own logic | 44,624 synthesized, 81,664 (base) and 77,049 (narrow) routed with repeaters, port and hold buffers | R4 (T12 and T13 layouts) |
 
 Figures that rest on the SRAMs are estimates, because the SRAM Liberty views are typical only and carry a 10% derate.
 
@@ -71,13 +71,25 @@ Build output goes to `build/`, which may be a link to a scratch disk.
 
 RTL freeze is declared at commit 7c404f2, after the change that synchronizes both resets for their assertion ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
-Closed: the specification and design review (with the reviews of the top's floorplan changes, of the changes after its first sign-off run and of the synchronous resets, and every case of the second reading of the plan), the reference model, the RTL of every unit at full size, both testbenches with their figures and directed runs for every reset case, mutants and coverage at both levels (top coverage 99.3% of lines and 98.8% of branches), the constraints of both modes at both levels with every `set_max_delay` at 1 ns or less, the partition and both revisions of the top from RTL to GDS, and release runs with SIGNOFF PASS of all three from one `make signoff` in a clean checkout (R2). Flat timing and clock balance across the hierarchy, the narrow revision built from the base revision's netlist with its own frozen sign-off configuration, the hand-off views with their pin tables and manifests, and the own checks (scan shift, four-state reset, SLVT share, flat timing, clock balance, feed drop, revision check, test paths, the top's floorplan check, each seen to fail on its bad input) pass in the same run.
+Closed: the specification and design review (with the reviews of the top's floorplan changes, of the changes after its first sign-off run and of the synchronous resets, and every case of the second reading of the plan), the reference model, the RTL of every unit at full size, both testbenches with their figures and directed runs for every reset case, mutants and coverage at both levels (top coverage 99.3% of lines and 98.8% of branches), the constraints of both modes at both levels with every `set_max_delay` at 1 ns or less, the partition and both revisions of the top from RTL to GDS, and release runs with SIGNOFF PASS of all three from one `make signoff` in a clean clone beside the locked limits (R4). Flat timing and clock balance across the hierarchy, the narrow revision built from the base revision's netlist with its own frozen sign-off configuration, the hand-off views with their pin tables and manifests, and the own checks (scan shift, four-state reset, SLVT share, flat timing, clock balance, feed drop, revision check, test paths, the top's floorplan check, each seen to fail on its bad input) pass in the same run.
 
-Open, with the run records [runs/release_1.0.rst](runs/release_1.0.rst), [runs/h1_handoff_arcs.rst](runs/h1_handoff_arcs.rst) and [runs/f1_partition_feed.rst](runs/f1_partition_feed.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst):
+Closed in release 1.0.1 (issue of the same name):
 
-- The read-back of the tops' Liberty arcs in the hand-off: 5 of 112 points differ in each revision, all hold constraints of inputs. In the base (at most 6.34 ps) the model asks more than OpenSTA, because the two timers time one AO32x1 differently. In the narrow (10.46 ps on `dma_tvalid`) the model asks less than both timers, which is the layout tool's model writer. `make handoff`, and so `make signoff`, fails on this check. The integration notes tell you to allow 11 ps.
-- The partition's drop when fed only at the top's M7 connections is 0.65% on VDD and 0.67% on VSS, at its dictionary bank SRAMs, over its 0.4% share, which the sign-off command does not see because it feeds the partition along its whole M6 pins (review finding L3, run F1). The total at a partition cell stays within the specification's 2%.
+- The tops' Liberty models at SS, TT and FF are bounded by OpenSTA on the delivered netlist and SPEF, so that no setup, hold or clock-to-output figure is optimistic (runs H1 and H2, [doc/handoff.rst](doc/handoff.rst)). The arc read-back times every port against each clock at the four corners of each table, fails on a path without an arc, and fails on a model with one hold lowered by 5 ps. The advice to allow 11 ps is withdrawn.
+- The delivered `NAME.func.sdc` and `NAME.shift.sdc` of every level stand alone: the timer writes them behind the clock tree, and a session without the sign-off command's helper reads them back and compares every endpoint's worst slack at SS and FF with the signed-off constraints.
+- The partition's `hazards` run sends a `seek` case, so the bit aligner seeks with the sign-off command's seeds to a segment that the scanner cut and to a miniblock behind the segment before it. The skip-count survivor stays, with its reason.
+- The top's `apb` run faults the decoders with `cluster_short`: the twelve runs take 23 to 28 s together, under the sign-off command's 40 s, with every check and every figure unchanged.
+- Review finding L6: the core strap pairs' phase is a mean on the pitch's circle, tested on both sides of the wrap; both revisions' power stage rebuilt byte for byte.
+
+Open, with the run records [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/h2_bounded_models.rst](runs/h2_bounded_models.rst) and [runs/f1_partition_feed.rst](runs/f1_partition_feed.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the rows of `signoff/pending`:
+
+- The partition's drop when fed only at the top's M7 connections is 0.65% on VDD and 0.67% on VSS, at its dictionary bank SRAMs, over its 0.4% share, which the sign-off command does not see because it feeds the partition along its whole M6 pins (review finding L3, run F1). The total at a partition cell stays within the specification's 2%. A cure needs a new partition grid.
 - The narrow's worst lane repeater input reads 310 ps at sign-off against 320 ps, and the flow's extraction reads these wires lighter than the sign-off command does.
 - The base keeps decoder 3's link stage at the crossing's east edge, the arrangement that failed to route in the narrow's T12 layout (review finding N1). It rebuilds exactly.
-- Mutant survivors: the partition's four and four of the top's five have no test that catches them, each with its reason in [tb/README.rst](tb/README.rst). The top's `page_count` run, added after the release, catches the fifth: the mutant check of `make test` in a clean clone of commit a18c976 caught 27 of 30 drawn mutants, against 26 before. The twelve runs then took 34.5 s together, under the sign-off command's 40 s, and 47 s on a loaded machine. No partition run loads a seek in the bit aligner with the sign-off command's seeds.
-- Review findings L4 and L6.
+- Review finding L4: the narrow's status region reaches below the top of the south strip.
+
+Known weaknesses, listed and not failing:
+
+- Mutant survivors: four in the partition's check and four in the top's have no test that catches them, each with its reason in [tb/README.rst](tb/README.rst). No top run sets bit 9 of PAGES or bit 7 of ERRORS on decoders 1 to 7. The borrow of the bit aligner's skip count is not reached.
+- In scan-shift mode the plain timer and the sign-off command differ on port budgets by up to 77 ps (a partition output's setup at SS; `scan_out[2]` has no path in OpenSTA), not traced. The constraint read-back compares within one timer and does not see it.
+- The bounded models are compared at their table entries alone; pulse-width, latency and output slew tables are not. The partition's views are read back at their ports.
