@@ -18,7 +18,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 CHECK_OUT := build/signoff
 
-.PHONY: help test ci ci-bench ci-bench-page_decoder ci-bench-decode_cluster ci-own-checks ci-early check-lock signoff signoff-page_decoder signoff-decode_cluster \
+.PHONY: help test ci ci-layout ci-bench ci-bench-page_decoder ci-bench-decode_cluster ci-own-checks ci-early check-lock signoff signoff-page_decoder signoff-decode_cluster \
   signoff-decode_cluster-narrow flat-checks-narrow check-test-paths-narrow signoff-page_decoder-run \
   signoff-decode_cluster-run signoff-decode_cluster-narrow-run signoff-top-layouts signoff-layout-checks \
   signoff-base-flat-checks own-checks-narrow check-feed-drop-narrow
@@ -30,10 +30,15 @@ help:
 	@echo "make signoff          every level through the sign-off command (SIGNOFF_RUN=--release), the own checks, the hand-off"
 	@echo "make handoff          the hand-off views of both levels (doc/handoff.rst)"
 
-# CI gate, in the order of cost
+# CI gate. After the model's self-test, the bench and mutant checks of both levels run beside the
+# partition's flow and the checks that read it, which run in order, one at a time
 test: ci
 
-ci: model-test ci-bench ci-flow test-floorplan-check test-strap-phase ci-equiv ci-early ci-own-checks
+ci: model-test
+	$(MAKE) -j 2 ci-bench ci-layout
+
+ci-layout:
+	$(MAKE) -j 1 ci-flow test-floorplan-check test-strap-phase ci-equiv ci-early ci-own-checks
 
 # Bench, mutants, design and lock checks of both levels, side by side
 ci-bench:
