@@ -107,6 +107,11 @@ Hand-off
 - Arcs: the bounded models pass the read-back at SS, TT and FF in both revisions, 44,440 points of 11,110 tables at each corner, with every port timed against each clock and no path without an arc. ``handoff_arcs`` is closed.
 - Constraints: the delivered ``func`` and ``shift`` constraints of each level, written by the timer behind the clock tree, read back in a session without the sign-off command's helper, and every endpoint's worst slack at SS and FF lies within 0.05 ps of the signed-off constraints' in the same timer: 1,644 and 576 endpoints at the partition, 14,474 and 1,950 at each top, none differing. The check's test with a raised output delay failed on output setup alone, as it must. The tops' read-back ran before the release runs had ended, so it shows no sign-off figure beside its own, as its lines say; the check itself compares the two sets of constraints and does not use them.
 
+After the release
+-----------------
+
+Commit 46deec5 changes how CI runs its checks and nothing that they check: after the model's self-test, the bench and mutant checks of both levels run beside the partition's flow and the checks that read it, which keep their order. ``.ci/run`` in a clean clone with an empty home folder took 22.6 minutes with every step in series (commit de9dac3, with the last minutes of R4 beside it) and 855 s with the new order (commit 46deec5, exit 0), with the same results: bench, coverage and mutants of both levels passing, the same survivors, and every own check's test passing.
+
 Not run or not checked
 ----------------------
 
