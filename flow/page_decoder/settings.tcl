@@ -63,7 +63,8 @@ set port_buffer BUFx2_ASAP7_75t_R
 set timing_corners {SS FF}
 
 # Clock tree
-# The skew bound keeps the port registers within 30 ps of their mean arrival
+# clock_max_skew bounds the tree's whole skew, in ps: the spread of clock arrival
+# between any two sinks, with the tree's reserve for routing counted in
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40
