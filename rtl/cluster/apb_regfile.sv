@@ -22,6 +22,7 @@ module apb_regfile
   input  logic                      core_reset_n,
   input  logic [DECODERS-1:0]       core_busy,
   input  logic [DECODERS-1:0]       error_toggle,
+  output logic [DECODERS-1:0]       error_toggle_seen,
 
   // CTRL transfer
   output logic                      ctrl_request,
@@ -216,10 +217,14 @@ module apb_regfile
     end
   end
 
-  // Take the reference for error events from the synchronizer, in reset too
+  // Take the reference for error events from the synchronizer, in reset too.
+  // The reference goes back to the core side, which flips a toggle again only
+  // once it has come back equal to the toggle.
   always_ff @(posedge clk) begin
     toggle_seen <= toggle_sync;
   end
+
+  assign error_toggle_seen = toggle_seen;
 
   // CTRL handshake, sent again after either reset. Only the request is
   // reset, because the core side may still be taking the word when this

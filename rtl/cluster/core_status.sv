@@ -15,6 +15,7 @@ module core_status
   input  logic [DECODERS-1:0][$clog2(LANE_SLOTS+1)-1:0] value_count,
   output logic [DECODERS-1:0]       busy,
   output logic [DECODERS-1:0]       error_toggle,
+  input  logic [DECODERS-1:0]       error_toggle_seen,
 
   // CTRL transfer
   input  logic                      ctrl_request,
@@ -34,6 +35,9 @@ module core_status
   logic [DECODERS-1:0]       page_done;
   logic [DECODERS-1:0]       error;
   logic [DECODERS-1:0][3:0]  error_code;
+  logic [DECODERS-1:0]       error_pending;
+  logic [DECODERS-1:0]       toggle_returned;
+  logic [DECODERS-1:0]       error_send;
 
   logic                      ctrl_request_sync;
   logic                      snapshot_request_sync;
@@ -55,12 +59,25 @@ module core_status
     end
   end
 
-  // Error toggles
+  // Error toggles. Flip one again only once the APB side's copy has come back
+  // equal to it, so no flip is lost between its samples. A report that comes
+  // before then waits as pending, and reports that meet there go as one.
+  sync_2ff #(.WIDTH(DECODERS)) u_toggle_return_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (error_toggle_seen),
+    .q     (toggle_returned)
+  );
+
+  assign error_send = (error | error_pending) & ~(error_toggle ^ toggle_returned);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_toggle <= '0;
+      error_pending <= '0;
     end else begin
-      error_toggle <= error_toggle ^ error;
+      error_toggle <= error_toggle ^ error_send;
+      error_pending <= (error_pending | error) & ~error_send;
     end
   end
 
@@ -160,8 +177,16 @@ module core_status
   assert property (@(posedge clk) (checking && !$past(rst_n)) |-> (cfg_enable == '0));
   assert property (@(posedge clk) (checking && $past(rst_n) && !$past(ctrl_request_sync)) |-> (cfg_enable == $past(cfg_enable)));
 
-  // Snapshot words change only on a capture, through a reset too
-  assert property (@(posedge clk) (checking && !capture) |=> (snapshot_pages === $past(snapshot_pages)
+  // A toggle flips only while the APB side's copy has come back equal to it,
+  // and a report is held until it is sent
+  assert property (@(posedge clk) (checking && rst_n)
+                   |=> (((error_toggle ^ $past(error_toggle)) & ($past(error_toggle) ^ $past(toggle_returned))) == '0));
+  assert property (@(posedge clk) (checking && rst_n)
+                   |=> ((($past(error) | $past(error_pending)) & ~(error_toggle ^ $past(error_toggle)) & ~error_pending) == '0));
+
+  // Snapshot words change only on a capture, through a reset too. scan_en opens
+  // the gate, so the check holds off on an edge that samples it high.
+  assert property (@(posedge clk) (checking && !capture && !scan_en) |=> (snapshot_pages === $past(snapshot_pages)
                                                              && snapshot_values === $past(snapshot_values)
                                                              && snapshot_errors === $past(snapshot_errors)
                                                              && snapshot_error_code === $past(snapshot_error_code)));

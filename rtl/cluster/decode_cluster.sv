@@ -83,6 +83,7 @@ module decode_cluster
 
   logic [DECODERS-1:0]                 busy;
   logic [DECODERS-1:0]                 error_toggle;
+  logic [DECODERS-1:0]                 error_toggle_seen;
   logic                                ctrl_request;
   logic [DECODERS-1:0]                 ctrl_word;
   logic                                ctrl_acknowledge;
@@ -219,6 +220,7 @@ module decode_cluster
     .value_count          (value_count),
     .busy                 (busy),
     .error_toggle         (error_toggle),
+    .error_toggle_seen    (error_toggle_seen),
     .ctrl_request         (ctrl_request),
     .ctrl_word            (ctrl_word),
     .ctrl_acknowledge     (ctrl_acknowledge),
@@ -248,6 +250,7 @@ module decode_cluster
     .core_reset_n         (core_reset_n),
     .core_busy            (busy),
     .error_toggle         (error_toggle),
+    .error_toggle_seen    (error_toggle_seen),
     .ctrl_request         (ctrl_request),
     .ctrl_word            (ctrl_word),
     .ctrl_acknowledge     (ctrl_acknowledge),
