@@ -85,7 +85,7 @@ Enable
 
 CTRL bits [7:0] enable the eight decoders and reset to 0xFF, so every decoder runs after reset without any write. After a core reset the decoders start no page until the cluster has sent CTRL to them again by itself, which takes at most 10 ``apb_clk`` cycles from the release. Beats that you send in that time wait in the page buffers. A decoder whose bit is cleared finishes the page it has started and starts no new one. A write to CTRL reaches the decoders within 10 ``apb_clk`` cycles, and STATUS bit 9 reads 1 until it has arrived.
 
-To drain a decoder, stop the DMA's pages for it, leave its enable bit set and wait until its STATUS busy bit reads 0.
+To drain a decoder, stop the DMA's pages for it and leave its enable bit set. Then wait until its STATUS busy bit reads 0, read at least 6 ``apb_clk`` cycles after the DMA link took the decoder's last beat, and until filter link ``i`` has taken its words. The busy bit counts only the decoder, and a beat can still wait in the dispatcher after the DMA link has taken it. Behind one other beat and the decoder's previous beat it reaches the decoder within about 20 ``core_clk`` cycles, the busy bit rises a few cycles later, and the synchronizer adds up to 21 ns, so 6 cycles cover the wait. If another filter link is held not ready meanwhile, the beat can wait behind that link's beats for as long, so keep the other links taking words while you drain.
 
 Counters
 ~~~~~~~~
@@ -101,7 +101,7 @@ Every count in one snapshot is taken on the same ``core_clk`` edge. VALUES holds
 Interrupt
 ~~~~~~~~~
 
-``irq`` is active high and is a level from a flop on ``apb_clk``. It is high while any bit of IRQ_STATUS is set whose bit in IRQ_ENABLE is also set. Bit ``i`` of IRQ_STATUS is set when decoder ``i`` reports a malformed page.
+``irq`` is active high and is a level from a flop on ``apb_clk``. It is high while any bit of IRQ_STATUS is set whose bit in IRQ_ENABLE is also set. Bit ``i`` of IRQ_STATUS is set when decoder ``i`` reports a malformed page, within the times that the interface specification gives, and a report made while ``apb_clk`` is stopped sets it once the clock runs again.
 
 1. Set the bits of the decoders you want to watch in IRQ_ENABLE.
 2. On ``irq``, read IRQ_STATUS.
@@ -111,7 +111,7 @@ Interrupt
 Resets
 ------
 
-Each domain has its own reset, active low, and both are synchronous. Each pin is sampled by a two-stage synchronizer of its own clock, and it may rise and fall at any time relative to either clock. Hold each reset low for at least the length below. The length counts running cycles of both clocks, so both clocks must run while a reset is held. A reset pin held low while its clock is stopped holds nothing low.
+Each domain has its own reset, active low, and both are synchronous. Each pin is sampled by a two-stage synchronizer of its own clock, and it may rise and fall at any time relative to either clock. Hold each reset low for at least the length below. The length counts running cycles of both clocks, so both clocks must run while a reset is held. A reset pin held low while its clock is stopped holds nothing low. Outside a reset either clock may stop. After a core reset keep ``apb_clk`` running until the cluster has sent CTRL, because no decoder starts a page before then. A CTRL write and a snapshot wait for ``core_clk``.
 
 ==============  ===============================================
 Reset           Minimum length low
@@ -127,7 +127,7 @@ At power-up the ports are not held by the reset until it has passed the synchron
 A reset of one domain leaves the other working.
 
 * After a core reset alone, the page buffers, beat buffers and staging FIFOs are empty and the pages in progress are lost. The DMA must restart each decoder's stream at a page header. A filter link can stop in the middle of a page without a word that carries ``filter_last``, so discard what the filter cluster holds of that page. The dictionaries count as unwritten after the reset, so send a DICTIONARY page again before any HYBRID_DICT page. APB accesses go on, STATUS bit 8 reads 1 during the reset, a snapshot completes at once with every count at 0, and a CTRL write is held and delivered when the core domain leaves reset. The reset sets no bit in IRQ_STATUS, and an error reported just before it may be lost.
-* After an APB reset alone, the registers take their reset values and ``irq`` falls. Decoding goes on. The decoders keep their enables until the APB side sends CTRL's reset value once the reset has ended. An error that occurred before the end of the APB reset sets no bit in IRQ_STATUS, except one in about its last two ``apb_clk`` cycles.
+* After an APB reset alone, the registers take their reset values and ``irq`` falls. Decoding goes on. The decoders keep their enables until the APB side sends CTRL's reset value once the reset has ended. An error reported before the end of the APB reset sets no bit in IRQ_STATUS, except one in about its last two ``apb_clk`` cycles, or its last six for a report that closely follows another of the same decoder. An error reported later sets its bit.
 
 Test mode and scan
 ------------------

@@ -26,7 +26,7 @@ Bytes     Field
 10 to 15  reserved, ignored
 ========  =========================================================
 
-A page occupies ``1 + ceil(B / 16)`` link words, and the next page starts on the word after it. ``link_last`` (and ``dma_tlast`` at the top) marks the last word of a page. The decoder finds the end of a page from ``B``, and uses ``link_last`` only to count complete pages held in its buffer.
+A page occupies ``1 + ceil(B / 16)`` link words, and the next page starts on the word after it. ``B`` may be any 32-bit value. A page may be longer than the page buffer, which is read as it fills. ``link_last`` (and ``dma_tlast`` at the top) marks the last word of a page. The decoder finds the end of a page from ``B``, and uses ``link_last`` only to count complete pages held in its buffer.
 
 ====  ===============  ==========  ========================================================
 Kind  Name             Width       Payload
@@ -46,7 +46,7 @@ Hybrid runs
 A HYBRID or HYBRID_DICT payload is a sequence of runs, as the Apache Parquet format defines the RLE/bit-packing hybrid, but without its 4-byte length prefix and without a leading bit-width byte, because the header carries ``w``. Each run starts with a ULEB128 header ``h`` of at most 4 bytes.
 
 - ``h`` odd: a bit-packed run of ``8 * (h >> 1)`` values, packed in ``w * (h >> 1)`` bytes.
-- ``h`` even: a repeated run of ``h >> 1`` copies of one value, held in the next ``ceil(w / 8)`` bytes.
+- ``h`` even: a repeated run of ``h >> 1`` copies of one value, held in the next ``ceil(w / 8)`` bytes. Bits above ``w`` are ignored, for values and dictionary indices alike.
 
 Runs follow one another until ``N`` values have been delivered. Values of the last run beyond ``N`` are padding and are dropped. Payload bytes after the run that delivers the last value are ignored.
 
@@ -77,7 +77,9 @@ OVERRUN     5     a header or segment that does not end within the ``B`` payload
 BLOCK       6     a delta block size or miniblock count outside its bounds
 ==========  ====  ==============================================================================
 
-The values of every segment ahead of the fault are delivered in order. The decoder then sends one error word (``keep`` = 0, ``last`` = 1, data 0), pulses ``stat_error`` with the code, delivers nothing more of that page and starts the next page at word ``1 + ceil(B / 16)`` after the faulty page's header. A DICTIONARY page that is malformed leaves the entries written before the fault in place.
+A page header is checked for KIND, then WIDTH, then COUNT, and the delta header's fields in stream order. The first fault found gives the code. A field that ``B`` cuts short before its bound is OVERRUN, whatever the bytes past ``B`` hold. The last run and the last used miniblock must end within ``B`` with their padding. A used miniblock wider than 64 is reported when it is reached, after the values of the miniblocks ahead of it, although its width byte lies in the block header.
+
+The values of every segment ahead of the fault are delivered in order, and the first value of a DELTA page is delivered before any fault in a block header. The decoder then sends one error word (``keep`` = 0, ``last`` = 1, data 0), pulses ``stat_error`` with the code, delivers nothing more of that page and starts the next page at word ``1 + ceil(B / 16)`` after the faulty page's header. A malformed DICTIONARY page writes no entry.
 
 Decoded values
 --------------
@@ -133,7 +135,7 @@ lane_last            out  1      last word of a page, or error word
 lane_credit          in   1      one-cycle pulse that returns one lane credit
 cfg_enable           in   1      the decoder may start a new page
 stat_busy            out  1      a page is held or being decoded
-stat_page_done       out  1      one-cycle pulse when the last group of a page is issued
+stat_page_done       out  1      one-cycle pulse when the last group of a page, or its error word, is issued
 stat_error           out  1      one-cycle pulse when a malformed page is detected
 stat_error_code      out  4      code of the last error, held until the next one
 ===================  ===  =====  ============================================================
@@ -192,19 +194,19 @@ irq             out  1      apb_clk     interrupt, active high
 DMA link
 ~~~~~~~~
 
-A beat is taken on a rising edge of ``core_clk`` with ``dma_tvalid`` and ``dma_tready`` high. Every beat of a page carries the page's decoder number in ``dma_tdest``, and ``dma_tlast`` marks the page's last beat. A page's words are sent in order, four to a beat, word 0 first. Beats for different decoders may be interleaved in any way, and pages for one decoder are decoded in the order in which their beats arrive. In a beat without ``dma_tlast`` every keep bit must be set. In the last beat of a page, a word whose 16 keep bits are all 0 is dropped and every other word is sent whole.
+A beat is taken on a rising edge of ``core_clk`` with ``dma_tvalid`` and ``dma_tready`` high. Every beat of a page carries the page's decoder number in ``dma_tdest``, and ``dma_tlast`` marks the page's last beat. A page's words are sent in order, four to a beat, word 0 first. Beats for different decoders may be interleaved in any way, and pages for one decoder are decoded in the order in which their beats arrive. In a beat without ``dma_tlast`` every keep bit must be set. In the last beat of a page, a word whose 16 keep bits are all 0 is dropped and every other word is sent whole. The last beat of a page holds the page's last word, so a beat with every keep bit 0 is not allowed.
 
 ``dma_tready`` comes straight from a flop. It is low from the edge before the core domain enters reset until the edge on which it leaves reset (Resets), and it falls when the beat buffer of any decoder stays full, so a filter link that is held not ready for long stops the whole DMA link once its decoder's buffers fill.
 
 Filter links
 ~~~~~~~~~~~~
 
-Filter link ``i`` carries the lane words of decoder ``i`` unchanged. A word moves on a rising edge with ``filter_valid[i]`` and ``filter_ready[i]`` high. ``filter_valid``, ``filter_data``, ``filter_keep`` and ``filter_last`` come from flops, and ``filter_ready`` reaches only the staging FIFO, so no combinational path runs from an input to an output. With ``filter_ready`` held high a link carries one word a cycle. Each link is independent of the others.
+Filter link ``i`` carries the lane words of decoder ``i`` unchanged. A word moves on a rising edge with ``filter_valid[i]`` and ``filter_ready[i]`` high. Once ``filter_valid[i]`` is high, it and the word stay unchanged until the word moves or a core reset clears the link. ``filter_valid``, ``filter_data``, ``filter_keep`` and ``filter_last`` come from flops, and ``filter_ready`` reaches only the staging FIFO, so no combinational path runs from an input to an output. With ``filter_ready`` held high a link carries one word a cycle. Each link is independent of the others.
 
 APB registers
 ~~~~~~~~~~~~~
 
-Outside reset every access completes with no wait state, and ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from flops. An access to an address that is not listed completes with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored without an error.
+Outside reset every access completes with no wait state, and ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from flops. An access to an address that is not listed completes with ``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only register is ignored without an error. Bits outside the named fields read 0 and ignore writes.
 
 Around an APB reset ``apb_pready`` is held low (Resets), and an access whose access phase meets it low waits. ``apb_prdata`` and ``apb_pslverr`` are loaded again on every edge of an access phase in which ``apb_pready`` is low. An access that waited into or through a reset therefore completes after it, a read returns what the registers hold after the reset, and a write takes effect after the reset.
 
@@ -214,7 +216,7 @@ Address                  Name        Access  Contents
 0x000                    CTRL        RW      [7:0] decoder enable (``cfg_enable``), reset 0xFF
 0x004                    IRQ_ENABLE  RW      [7:0] error interrupt enable, reset 0
 0x008                    IRQ_STATUS  W1C     [7:0] decoder ``i`` has reported a malformed page
-0x00C                    STATUS      RO      [7:0] decoder busy, [8] core domain in reset, [9] CTRL transfer pending, [10] snapshot pending
+0x00C                    STATUS      RO      [7:0] decoder busy (bit ``i`` is decoder ``i``'s ``stat_busy``, and words in the staging FIFO of link ``i`` are not counted), [8] core domain in reset, [9] CTRL transfer pending, [10] snapshot pending, the same as SNAPSHOT bit 0
 0x010                    SNAPSHOT    RW      write 1 to bit 0 to take a snapshot; bit 0 reads 1 until it is taken
 0x014                    ERROR_CODE  RO      snapshot of ``stat_error_code``, decoder ``i`` in bits [4i+3:4i]
 0x100 + 0x10 * i         PAGES       RO      snapshot of decoder ``i``'s page count
@@ -222,16 +224,25 @@ Address                  Name        Access  Contents
 0x108 + 0x10 * i         ERRORS      RO      snapshot of decoder ``i``'s malformed page count
 =======================  ==========  ======  ====================================================
 
-``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a flop on ``apb_clk``.
+``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a flop on ``apb_clk``, and follows them one ``apb_clk`` edge later. An error that sets a bit on the edge of a write that clears it leaves the bit set.
 
-The counters are kept on ``core_clk`` and cleared by the core reset. PAGES counts ``stat_page_done`` pulses (DICTIONARY pages too), VALUES counts the set ``lane_keep`` bits of the lane words sent, and ERRORS counts ``stat_error`` pulses. A snapshot copies all counters and ``stat_error_code`` on one ``core_clk`` edge, and a count that changes on that edge is taken with its old value. The copies become readable on the APB side when SNAPSHOT bit 0 reads 0. While the core domain is in reset, a snapshot completes without waiting and every copy reads 0.
+Every error report sets its bit, however closely reports follow one another. Outside a reset the bit is set within the times below, counted from the ``core_clk`` edge on which ``stat_error`` rises. A report that comes while the decoder's previous report is still crossing to ``apb_clk`` waits for it.
 
-A write to CTRL is carried to the decoders by a handshake between the clocks and reaches them within 10 ``apb_clk`` cycles. After either reset ends, the APB side sends CTRL again without a write. The core copy of CTRL (``cfg_enable``) is cleared by the core reset, so after a core reset no decoder starts a page until that first transfer has arrived. It arrives within 10 ``apb_clk`` cycles of the edge on which the core domain leaves reset, or of the edge on which the APB register file leaves reset if that comes later. Beats that the DMA sends in that time wait in the page buffers. An APB reset alone does not touch the core copy, so the decoders keep their enables until CTRL's reset value arrives.
+==========================================  ===============  ===========
+Report                                      IRQ_STATUS bit   ``irq``
+==========================================  ===============  ===========
+single                                      33 ns            43 ns
+right behind another of the same decoder    67 ns            77 ns
+==========================================  ===============  ===========
+
+The counters are kept on ``core_clk`` and cleared by the core reset. PAGES counts ``stat_page_done`` pulses, so it counts every page, DICTIONARY and malformed pages included, VALUES counts the set ``lane_keep`` bits of the lane words sent, and ERRORS counts ``stat_error`` pulses. A snapshot copies all counters and ``stat_error_code`` on one ``core_clk`` edge, and a count that changes on that edge is taken with its old value. The copies become readable on the APB side when SNAPSHOT bit 0 reads 0. A write of 1 while bit 0 reads 1 joins the pending snapshot, which may be taken before that write. A write on the edge on which the pending snapshot completes starts a new one. While the core domain is in reset, a snapshot completes without waiting and every copy reads 0.
+
+A write to CTRL is carried to the decoders by a handshake between the clocks and reaches them within 10 ``apb_clk`` cycles. While both clocks run outside a reset, STATUS bit 9 reads 0 again at most 9 ``apb_clk`` cycles after the edge on which a CTRL write completes, and SNAPSHOT bit 0 at most 6 cycles after its write. After either reset ends, the APB side sends CTRL again without a write. The core copy of CTRL (``cfg_enable``) is cleared by the core reset, so after a core reset no decoder starts a page until that first transfer has arrived. It arrives within 10 ``apb_clk`` cycles of the edge on which the core domain leaves reset, or of the edge on which the APB register file leaves reset if that comes later. Beats that the DMA sends in that time wait in the page buffers. An APB reset alone does not touch the core copy, so the decoders keep their enables until CTRL's reset value arrives.
 
 Resets
 ------
 
-Both resets are synchronous. Each reset pin is sampled by a two-stage synchronizer of its own clock, so a reset is asserted and released on clock edges, and no reset pin reaches any register in another way. Both clocks must run while either reset is held, and the minimum lengths below count running cycles. A reset pin held low while its clock is stopped clears nothing. A register is in reset on every edge on which it samples its reset low, and it leaves reset on the first edge on which it samples it high again.
+Both resets are synchronous. Each reset pin is sampled by a two-stage synchronizer of its own clock, so a reset is asserted and released on clock edges, and no reset pin reaches any register in another way. Both clocks must run while either reset is held, and the minimum lengths below count running cycles. A reset pin held low while its clock is stopped clears nothing. Either clock may stop outside a reset. Errors reported while ``apb_clk`` is stopped set their bits once it runs again. After a core reset no decoder starts a page until ``apb_clk`` has carried CTRL, so ``apb_clk`` must run until then. A CTRL write and a snapshot wait for ``core_clk``. A register is in reset on every edge on which it samples its reset low, and it leaves reset on the first edge on which it samples it high again.
 
 Every register of the core domain, in the top and in all eight decoders, enters and leaves reset on the same ``core_clk`` edge. ``dma_tready`` and ``filter_valid`` come straight from flops that are cleared one edge earlier and are held low until the core domain has left reset. In the same way ``apb_pready`` falls one ``apb_clk`` edge before the APB register file enters reset and rises on the edge on which it leaves reset. Each of these flops is clocked on every edge of its clock, so no clock gate can skip the edge that clears it. No port therefore accepts a transfer on an edge on which the logic behind it is in reset.
 
@@ -284,15 +295,19 @@ error toggle synchronizers and their copies        apb_clk   from the error togg
 acknowledge synchronizers                          apb_clk   from the core domain on every edge
 ``apb_prdata``, ``apb_pslverr``                    apb_clk   on every edge
 snapshot words (counts and error codes)            core_clk  on a snapshot capture, and read only through the APB copies
-beat, staging and link data words                  both      before the valid flag that qualifies them is set
+beat, link, buffer, lane and staging words         core_clk  before the valid flag that qualifies them is set
+SRAM read registers                                core_clk  from the SRAM on every edge
+bit aligner offsets, slots and skip counts         core_clk  ``offset_issue`` and ``offset_copy`` at each segment start, the skip counts at each seek and the slots with each word taken, before they are read
+decoder pipeline fields                            core_clk  with the step, segment or group that they belong to (run decoder, segment issue, field extractor, delta decoder)
+gather queue entries, tracks and crossbar words    core_clk  with the index group that they belong to
 =================================================  ========  ===========================================================
 
 The ``apb_clk`` term of a core reset lets the APB side see the reset and drop its requests before the core side leaves reset. The ``apb_clk`` term of an APB reset lets the core side see those requests fall and the APB side see the acknowledges fall before the register file can start a new transfer. The derivation is given in the design plan, section Clocks, resets and modes.
 
 A reset of one domain leaves the other working.
 
-- Core reset alone: the decoders' buffers, the beat buffers and the staging FIFOs are cleared, and pages in progress are lost, so the DMA restarts each decoder's stream at a page header. APB accesses go on. SNAPSHOT completes at once with every copy at 0, STATUS bit 8 reads 1, and a CTRL write is held and sent when the core domain leaves reset. A snapshot taken before the reset keeps its values until the next one. A core reset sets no IRQ_STATUS bit. An error that a decoder reports in the last 26 ``core_clk`` cycles before the core domain enters reset may be lost.
-- APB reset alone: the APB registers take their reset values, and ``irq`` falls as the table gives. Decoding goes on, with the decoders keeping their enables until the APB side sends CTRL's reset value after the reset ends. An error reported 22 ns or more before the edge on which the APB register file leaves reset sets no IRQ_STATUS bit, and one reported later may set its bit.
+- Core reset alone: the decoders' buffers, the beat buffers and the staging FIFOs are cleared, and pages in progress are lost, so the DMA restarts each decoder's stream at a page header. APB accesses go on. SNAPSHOT completes at once with every copy at 0, STATUS bit 8 reads 1, and a CTRL write is held and sent when the core domain leaves reset. A snapshot taken before the reset keeps its values until the next one. A core reset sets no IRQ_STATUS bit. An error report sets its bit if its ``stat_error`` pulse starts 17 or more ``core_clk`` cycles before the edge on which the core domain enters reset, or 51 or more for a report right behind another of the same decoder. A later report may be lost.
+- APB reset alone: the APB registers take their reset values, and ``irq`` falls as the table gives. Decoding goes on, with the decoders keeping their enables until the APB side sends CTRL's reset value after the reset ends. An error report sets its bit if its ``stat_error`` pulse starts less than 12 ns before the edge on which the APB register file leaves reset, or later. One that starts 23 ns or more before that edge sets no bit, or 57 ns or more for a report right behind another of the same decoder.
 
 STATUS bit 8 follows the core domain through a two-stage synchronizer on ``apb_clk``. It rises at least 6 ns and at most 3 ``apb_clk`` cycles after the edge on which the core domain enters reset, and falls in the same way after the edge on which it leaves reset. A snapshot requested while bit 8 still reads 1 after the release completes at once with every copy at 0, which is what the counters hold, because no decoder starts a page before the first CTRL transfer.
 

@@ -63,9 +63,9 @@ core_clk    1.0 ns    the decoders, the dispatcher, the filter links and the cor
 apb_clk     10 ns     the APB register file only; asynchronous to core_clk
 ==========  ========  ========================================================================
 
-Control crosses from apb_clk to core_clk by a four-phase request and acknowledge handshake, and the counter snapshot returns the same way. The busy bits cross through two-stage synchronizers and error events through a toggle and a synchronizer. Every crossing is bounded by a maximum delay of one core_clk period, in scan shift as well as in functional mode.
+Control crosses from apb_clk to core_clk by a four-phase request and acknowledge handshake, and the counter snapshot returns the same way. The busy bits cross through two-stage synchronizers. Error reports cross as a toggle for each decoder through a synchronizer, and the APB side's edge-detect copy of the toggle returns through a synchronizer as its acknowledge. The core side flips a toggle again only once the copy has come back equal to it, and a report that comes before then waits in a pending flag, so no two flips can meet between the APB side's samples. Every crossing is bounded by a maximum delay of one core_clk period, in scan shift as well as in functional mode.
 
-A crossing word (the CTRL word, the snapshot counts and error codes) is held from the request that carries it until its sender has seen the acknowledge fall, so it never changes while the other side may take it. Of the crossing logic only the strobes are reset: the requests, the acknowledges, the core's error toggles and the core side's request synchronizers. The CTRL hold word keeps its value through an APB reset, and the snapshot registers keep theirs through a core reset, because their clock gates open only on a capture. The APB side's synchronizers (the busy and core reset levels, the error toggles with their edge-detect copies, and the acknowledges) are not reset either, so that they follow the core domain through an APB reset. The core copy of CTRL, which drives ``cfg_enable``, is not a crossing word. It resets to 0x00 with the core domain, and after either reset ends the APB side sends CTRL again, so the decoders follow the register.
+A crossing word (the CTRL word, the snapshot counts and error codes) is held from the request that carries it until its sender has seen the acknowledge fall, so it never changes while the other side may take it. Of the crossing logic only the strobes are reset: the requests, the acknowledges, the core's error toggles and pending flags, and the core side's request and toggle-return synchronizers. The CTRL hold word keeps its value through an APB reset, and the snapshot registers keep theirs through a core reset, because their clock gates open only on a capture. The APB side's synchronizers (the busy and core reset levels, the error toggles with their edge-detect copies, and the acknowledges) are not reset either, so that they follow the core domain through an APB reset. The core copy of CTRL, which drives ``cfg_enable``, is not a crossing word. It resets to 0x00 with the core domain, and after either reset ends the APB side sends CTRL again, so the decoders follow the register.
 
 Resets
 ~~~~~~
@@ -123,11 +123,17 @@ A core reset too short for its ``apb_clk`` term could leave a snapshot request h
 Error events and enables around a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset clears the error toggles on edge 6, and a cleared toggle is itself a toggle edge. The APB side therefore ignores toggle changes while it sees the core domain in reset, and it takes that indication from core tap 0 through a two-stage synchronizer, the same depth as the toggles'. Tap 0 falls four ``core_clk`` edges before the toggles are cleared, so its synchronizer's first stage takes the reset on the same ``apb_clk`` edge as the cleared toggle or earlier, and the edge detector, one stage behind the toggles, always sees the mask first. Tap 1 would lead by three edges and serve as well. An error is lost when its toggle reaches the APB side after the mask has begun. The mask can begin within two ``apb_clk`` cycles of tap 0 falling, one of them lost to metastability, and tap 0 falls four edges before the core domain enters reset. With the two status flops ahead of the toggle, an error that a decoder reports in the last 26 ``core_clk`` cycles before the reset may therefore be lost.
+A decoder raises ``stat_error`` on ``core_clk`` edge ``c``. The status flop takes it on edge ``c + 1``, and the toggle flips on edge ``c + 2`` unless an earlier flip is still in flight. The flip reaches the APB side's first stage within 1 ns. An ``apb_clk`` edge inside that nanosecond may take the old or the new level, and the first edge after it, at most 11 ns after the flip, takes the new one. The second stage follows one edge later, and IRQ_STATUS and the edge-detect copy one edge after that, so the bit is set within 2 + 11 + 20 = 33 ns of edge ``c`` and ``irq`` rises 10 ns later, at 43 ns.
 
-After the release no error can fall inside the mask. The core copy of CTRL resets to 0x00, so no decoder starts a page before the first CTRL transfer, and the APB side starts that transfer only on the edge after it has seen the core out of reset, when the mask has already ended.
+The copy returns to the core side in the same way. After 1 ns of crossing the first core edge that samples it cleanly comes within one cycle, the second stage follows on the next edge, and the pending report flips the toggle on the edge after that, so the next flip comes at most 35 ns after the previous one. A report right behind another finds the earlier flip made at most one cycle after its own pulse, so it flips within 36 ns of its pulse and sets its bit within 67 ns, with ``irq`` at 77 ns. Reports that meet in the pending flag are sent as one, which sets the same bit. While ``apb_clk`` is stopped outside a reset, a flip waits at the first stage and later reports wait in the pending flag. The first edge after the clock starts again takes the flip, and the bit is set on the third.
 
-An APB reset does not touch the toggle synchronizers or their copies, so through the reset they follow the toggles. A toggle that reaches the first stage on one of the last two edges in reset still shows an edge at the copy, on the edge on which the register file leaves reset or on the next one. IRQ_STATUS setting is therefore held off on those two edges. With metastability an error must be reported 22 ns before the register file leaves reset to be certain of being dropped.
+A core reset clears the error toggles and the pending flags on edge 6, and a cleared toggle is itself a toggle edge. The APB side therefore ignores toggle changes while it sees the core domain in reset, and it takes that indication from core tap 0 through a two-stage synchronizer, the same depth as the toggles'. Tap 0 falls four ``core_clk`` edges before the toggles are cleared, so its synchronizer's first stage takes the reset on the same ``apb_clk`` edge as the cleared toggle or earlier, and the edge detector, one stage behind the toggles, always sees the mask first. Tap 1 would lead by three edges and serve as well.
+
+A report is kept when the first stage takes its flip on an earlier ``apb_clk`` edge than the first one that can take tap 0 low. An edge right after tap 0 falls may already take it, and a flip at least 11 ns before tap 0 falls is taken on an edge before that one, as derived above. Tap 0 falls after edge 2, four edges before the core domain enters reset, and the flip comes two edges after the pulse. A report whose pulse starts 17 or more cycles before the edge on which the core domain enters reset therefore sets its bit, and a report right behind another, which flips up to 36 ns after its pulse, needs 51 cycles. A report that still waits in the pending flag on edge 6 is cleared with it.
+
+The core side's toggle-return synchronizer is cleared with the core domain. If the copy has not yet followed the cleared toggle when the core domain leaves reset, the core side sees a flip in flight and holds its next report until the copy has come back, which delays the report and loses none. After the release no error can fall inside the mask. The core copy of CTRL resets to 0x00, so no decoder starts a page before the first CTRL transfer, and the APB side starts that transfer only on the edge after it has seen the core out of reset, when the mask has already ended.
+
+An APB reset does not touch the toggle synchronizers or their copies, so through the reset they follow the toggles, and the copies go on returning to the core side. A toggle that reaches the first stage on one of the last two edges in reset still shows an edge at the copy, on the edge on which the register file leaves reset or on the next one. IRQ_STATUS setting is therefore held off on those two edges. A report is dropped when the first stage takes its flip on an edge before the one on which the register file leaves reset, and kept when it takes it on that edge or later. A flip made after the edge before that one cannot be taken earlier, so a report whose pulse starts less than 12 ns before the register file leaves reset, or later, sets its bit. A flip made 21 ns or more before it is taken by the edge before, so a report whose pulse starts 23 ns or more before sets no bit, and 57 ns for a report right behind another.
 
 The first CTRL transfer after a core reset starts once the APB side sees tap 0 high. Tap 0 rises 4 ns before the core domain leaves reset. The synchronizer takes up to 30 ns (two stages and one edge lost to metastability), the request is raised on the next ``apb_clk`` edge, 10 ns later, and the crossing (1 ns), the core side's request synchronizer and the enable register take about 5 ns more. The enables therefore follow CTRL at most 41 ns after the core domain leaves reset, within the specification's 10 ``apb_clk`` cycles. When the APB domain is also in reset, the transfer starts on the edge after the register file leaves reset, and the same count runs from there.
 
@@ -136,7 +142,7 @@ Clock gates and test mode
 
 Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``. The gate opens while its domain's reset is asserted, because every register takes a synchronous reset and a closed gate would keep its old value through reset. The gates of the snapshot registers are the exception, because those registers have no reset and must not change in one.
 
-In test mode a 2:1 mux replaces each synchronizer's output by its reset pin, so that the tester drives the resets directly. The mux is a module of its own (``reset_bypass``) inside the synchronizer, so that synthesis cannot merge it with the logic that the reset drives. In functional mode ``test_mode`` is 0 by case analysis, and the pin's path through the mux is not timed. In scan shift every reset latency is two edges shorter than above.
+In test mode a 2:1 mux replaces each synchronizer's output by its reset pin, so that the tester drives the resets directly. The mux is a module of its own (``reset_bypass``) inside the synchronizer, so that synthesis cannot merge it with the logic that the reset drives. In functional mode ``test_mode`` is 0 by case analysis, and the pin's path through the mux is not timed. The layout's repairs still merged the mux into the gates behind it (run T10), which gave the pin a timed path into the reset pipelines, so the functional constraints cut the setup path from each reset pin to the first stage of each reset pipeline. The test-path check proves on the netlist that with ``test_mode`` at 0 only the synchronized reset passes the bypass. In scan shift every reset latency is two edges shorter than above.
 
 Floorplan
 ---------
@@ -151,17 +157,17 @@ Top
 
 The top's outline is a rectangle of width W and height H with a notch at the north-west for the scan DMA tile. The partitions stand in a three-by-three grid with the north-west place left to the notch, so one arrangement serves both revisions. Partitions in the west column are mirrored so that their link pins face the channel.
 
-=============================  ============================================================================
-Region                         Contents
-=============================  ============================================================================
-L-shaped region at the notch   page dispatcher and its eight link adapters
-south strip, 32 um             eight staging FIFOs and each decoder's counters
-channels, 12 um at most        link wires with their pipeline flops, lane and credit wires with repeaters
-east strip, 0.06 W             APB register file (base revision only)
-east channel, south row        APB register file and the error and page counters (narrow revision)
-L-shaped region, at the corner decoder 3's link stage (narrow revision)
-beside the reset pins          the three reset synchronizers, between the east column and the east strip
-=============================  ============================================================================
+================================  ============================================================================
+Region                            Contents
+================================  ============================================================================
+L-shaped region at the notch      page dispatcher and its eight link adapters
+south strip, 32 um                eight staging FIFOs and each decoder's counters
+channels, 12 um at most           link wires with their pipeline flops, lane and credit wires with repeaters
+east strip, 0.06 W                APB register file (base revision only)
+east channel, south row           APB register file and the error and page counters (narrow revision)
+L-shaped region, at the corner    decoder 3's link stage (narrow revision)
+beside the reset pins             the three reset synchronizers, between the east column and the east strip
+================================  ============================================================================
 
 The grid with its margins must fit in 0.94 W, so that the narrow revision keeps every partition and every south pin in place. The sizes below follow from the partition's outline in its LEF view (149.742 x 172.530 um), and each is rounded up onto the placement site of 0.054 x 0.270 um, so the layout scripts derive them again whenever the partition changes.
 
@@ -194,7 +200,7 @@ filter ports           450 ps outside the cluster
 APB ports and irq      4 ns outside the cluster, against apb_clk
 partition ports        650 ps of each cycle left to the top, inputs and outputs
 crossings              one core_clk period in both modes, set as a maximum delay
-reset pins             1 ns to the synchronizer's first stage in both modes, hold not checked
+reset pins             1 ns to the synchronizer's first stage in functional mode, and a 4 ns test input of the pin's own clock in scan shift, hold into the first stage not checked in either
 =====================  ==========================================================================
 
 Port budgets count from the mean clock arrival at the port registers, so each level's clock tree balances those registers. Setup uncertainty is 30 ps and hold uncertainty 8 ps. Cells and nets carry a 5% derate, and the SRAMs 10% because their Liberty is typical only, so every figure that rests on them is an estimate. SLVT cells are kept to at most 28% of each level's cells.
