@@ -4,7 +4,7 @@ include tools/own_checks.mk
 
 OWN_BUILD := build/owncheck
 OWN_PD := build/page_decoder
-OWN_DC_REVISION ?= base
+OWN_DC_REVISION ?= $(DC_REVISION)
 OWN_DC := build/decode_cluster/$(OWN_DC_REVISION)
 
 # Netlists, the routed one once it exists, else the placed one
