@@ -126,6 +126,14 @@ if {$slew_room < $eco_slew_margin / 100.0} {
   lappend misses [format "slew within %.1f%% of its limit" [expr {100.0 * $slew_room}]]
 }
 
+# Size up the lane repeaters that drive a wire which sign-off reads over its slew limit while this
+# extraction reads it within (run T14, base: 343 ps at lane_repeater1783/A, behind a BUFx6f across
+# the middle row, against 320)
+set lane_upsize [dict get {base {lane_repeater2307} narrow {}} $::env(REVISION)]
+if {[llength $lane_upsize] > 0} {
+  lappend misses "[llength $lane_upsize] lane repeaters to size up"
+}
+
 if {[llength $misses] == 0} {
   puts "eco: nothing misses, the routed database stands"
 } else {
@@ -142,6 +150,17 @@ if {[llength $misses] == 0} {
     }
   }
   set before [net_signatures $block]
+
+  # Take the larger repeater before the repairs, so that they time it
+  foreach name $lane_upsize {
+    set repeater [get_cells -quiet $name]
+    if {[llength $repeater] != 1} {
+      error "eco: lane repeater $name not found"
+    }
+    unset_dont_touch $repeater
+    replace_cell $repeater $lane_repeater_long
+    set_dont_touch $repeater
+  }
 
   global_route -start_incremental
   remove_spare_hold_buffers $eco_setup_margin $eco_hold_margin $eco_hold_guard
