@@ -420,3 +420,45 @@ The T13 change of the narrow revision's floorplan (run record, T13), which place
      - Run record, T13.
 
 The review found sound: the stage's room in the corner of the dispatcher's region, the unchanged load on the crossing's west, north and south faces, the east face's load falling from about 655 to about 393 wires, the link paths' setup and hold, the unchanged partitions, ports, pins and constraints, and the drop.
+
+Review of the error crossing change
+-----------------------------------
+
+The error crossing was changed so that a toggle flips again only once the APB side's edge-detect copy has come back through a core-side synchronizer, with later reports held in a pending flag. A fresh review had the requirements, the change and the documents' new bounds. It simulated the status and register file RTL with a model of each synchronizer's first stage that takes either level within 20 ps of an edge, crossing delays of 0 to 1 ns and swept clock phases, with the RTL's assertions live. No report was lost outside the stated windows, no false IRQ_STATUS bit was set (232,000 core and APB resets, overlapping ones among them, 61,000 stops of ``apb_clk`` and 72,000 starts from a random state), and no assertion failed. The findings concern the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Two reports made while ``apb_clk`` is stopped are lost in part when a core reset comes within about 28 ns of the clock's restart. The second report waits for the first one's copy and flips after the restart, so it was still pending when the reset cleared it. The documents said that such reports set their bits once the clock runs.
+     - medium
+     - The windows before a core reset count from the clock's first edge after a stop for a report made while it was stopped, and the documents say that such a report sets its bit unless a core reset follows within that window.
+     - Interface specification, Resets; plan, Error events and enables around a reset. The bench stops ``apb_clk`` only outside a reset, so the window itself is not simulated.
+   * - E2
+     - The bounds of 17 cycles before a core reset and 12 ns before the end of an APB reset had no room for the first stage's sampling window, and failed in 5 of 7,040 trials and at 11.99 ns.
+     - low
+     - 18 cycles and 11 ns, derived with the window.
+     - Plan, Error events and enables around a reset.
+   * - E3
+     - The bounds to IRQ_STATUS for a report behind another (67 ns) and of the windows behind another (51 cycles, 57 ns) added the worst case of the return leg to that of the second forward leg, while both legs run on the same ``apb_clk`` edges.
+     - low
+     - The second flip is taken exactly three edges after the first, which gives 63 and 73 ns, 47 cycles and 43 ns. The single report's bounds are 34 and 44 ns with the sampling window, and 14 ns before the end of an APB reset for a report that sets no bit.
+     - Interface specification, APB registers and Resets; the top bench measures the bounds to IRQ_STATUS and ``irq``.
+   * - E4
+     - The crossing's reason said that no two flips meet between the APB side's samples, which a core reset breaks when it clears a toggle one edge after a flip. The mask hides that change.
+     - low
+     - The reason and the plan say "outside a core reset".
+     - Sign-off ``crossings``.
+   * - E5
+     - The two new assertions in the status block restate the toggle and pending equations, so they catch only unknown values or an edit of those lines, and no assertion follows a report across the two domains.
+     - low
+     - Listed as a weakness. The bench runs check that each report sets its bit.
+     - Open (listed).
+
+The review found sound: every pair of reports 1, 2 or 5 cycles apart, each giving its event where the code before the change gave none, a clearing write on the edge of a new event, a minimum-length core reset right after a flip with a stale returned copy, which only delays the next report, ``apb_clk`` stopped at 60 points of a report pair's crossing, the hold-off of the snapshot assertion, and the wiring and constraints of the new crossing. It did not check netlists, real synchronizer cells, the sign-off command's crossing check, or scan and test mode across the new crossing.

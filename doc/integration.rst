@@ -101,7 +101,7 @@ Every count in one snapshot is taken on the same ``core_clk`` edge. VALUES holds
 Interrupt
 ~~~~~~~~~
 
-``irq`` is active high and is a level from a flop on ``apb_clk``. It is high while any bit of IRQ_STATUS is set whose bit in IRQ_ENABLE is also set. Bit ``i`` of IRQ_STATUS is set when decoder ``i`` reports a malformed page, within the times that the interface specification gives, and a report made while ``apb_clk`` is stopped sets it once the clock runs again.
+``irq`` is active high and is a level from a flop on ``apb_clk``. It is high while any bit of IRQ_STATUS is set whose bit in IRQ_ENABLE is also set. Bit ``i`` of IRQ_STATUS is set when decoder ``i`` reports a malformed page, within the times that the interface specification gives, and a report made while ``apb_clk`` is stopped sets it once the clock runs again, unless a core reset follows within the window that the specification gives.
 
 1. Set the bits of the decoders you want to watch in IRQ_ENABLE.
 2. On ``irq``, read IRQ_STATUS.
@@ -127,7 +127,7 @@ At power-up the ports are not held by the reset until it has passed the synchron
 A reset of one domain leaves the other working.
 
 * After a core reset alone, the page buffers, beat buffers and staging FIFOs are empty and the pages in progress are lost. The DMA must restart each decoder's stream at a page header. A filter link can stop in the middle of a page without a word that carries ``filter_last``, so discard what the filter cluster holds of that page. The dictionaries count as unwritten after the reset, so send a DICTIONARY page again before any HYBRID_DICT page. APB accesses go on, STATUS bit 8 reads 1 during the reset, a snapshot completes at once with every count at 0, and a CTRL write is held and delivered when the core domain leaves reset. The reset sets no bit in IRQ_STATUS, and an error reported just before it may be lost.
-* After an APB reset alone, the registers take their reset values and ``irq`` falls. Decoding goes on. The decoders keep their enables until the APB side sends CTRL's reset value once the reset has ended. An error reported before the end of the APB reset sets no bit in IRQ_STATUS, except one in about its last two ``apb_clk`` cycles, or its last six for a report that closely follows another of the same decoder. An error reported later sets its bit.
+* After an APB reset alone, the registers take their reset values and ``irq`` falls. Decoding goes on. The decoders keep their enables until the APB side sends CTRL's reset value once the reset has ended. An error reported before the end of the APB reset sets no bit in IRQ_STATUS, except one in about its last two ``apb_clk`` cycles, or its last five for a report that closely follows another of the same decoder. An error reported later sets its bit.
 
 Test mode and scan
 ------------------

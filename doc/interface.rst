@@ -231,8 +231,8 @@ Every error report sets its bit, however closely reports follow one another. Out
 ==========================================  ===============  ===========
 Report                                      IRQ_STATUS bit   ``irq``
 ==========================================  ===============  ===========
-single                                      33 ns            43 ns
-right behind another of the same decoder    67 ns            77 ns
+single                                      34 ns            44 ns
+right behind another of the same decoder    63 ns            73 ns
 ==========================================  ===============  ===========
 
 The counters are kept on ``core_clk`` and cleared by the core reset. PAGES counts ``stat_page_done`` pulses, so it counts every page, DICTIONARY and malformed pages included, VALUES counts the set ``lane_keep`` bits of the lane words sent, and ERRORS counts ``stat_error`` pulses. A snapshot copies all counters and ``stat_error_code`` on one ``core_clk`` edge, and a count that changes on that edge is taken with its old value. The copies become readable on the APB side when SNAPSHOT bit 0 reads 0. A write of 1 while bit 0 reads 1 joins the pending snapshot, which may be taken before that write. A write on the edge on which the pending snapshot completes starts a new one. While the core domain is in reset, a snapshot completes without waiting and every copy reads 0.
@@ -242,7 +242,7 @@ A write to CTRL is carried to the decoders by a handshake between the clocks and
 Resets
 ------
 
-Both resets are synchronous. Each reset pin is sampled by a two-stage synchronizer of its own clock, so a reset is asserted and released on clock edges, and no reset pin reaches any register in another way. Both clocks must run while either reset is held, and the minimum lengths below count running cycles. A reset pin held low while its clock is stopped clears nothing. Either clock may stop outside a reset. Errors reported while ``apb_clk`` is stopped set their bits once it runs again. After a core reset no decoder starts a page until ``apb_clk`` has carried CTRL, so ``apb_clk`` must run until then. A CTRL write and a snapshot wait for ``core_clk``. A register is in reset on every edge on which it samples its reset low, and it leaves reset on the first edge on which it samples it high again.
+Both resets are synchronous. Each reset pin is sampled by a two-stage synchronizer of its own clock, so a reset is asserted and released on clock edges, and no reset pin reaches any register in another way. Both clocks must run while either reset is held, and the minimum lengths below count running cycles. A reset pin held low while its clock is stopped clears nothing. Either clock may stop outside a reset. Errors reported while ``apb_clk`` is stopped set their bits once it runs again, unless a core reset follows within the window given below. After a core reset no decoder starts a page until ``apb_clk`` has carried CTRL, so ``apb_clk`` must run until then. A CTRL write and a snapshot wait for ``core_clk``. A register is in reset on every edge on which it samples its reset low, and it leaves reset on the first edge on which it samples it high again.
 
 Every register of the core domain, in the top and in all eight decoders, enters and leaves reset on the same ``core_clk`` edge. ``dma_tready`` and ``filter_valid`` come straight from flops that are cleared one edge earlier and are held low until the core domain has left reset. In the same way ``apb_pready`` falls one ``apb_clk`` edge before the APB register file enters reset and rises on the edge on which it leaves reset. Each of these flops is clocked on every edge of its clock, so no clock gate can skip the edge that clears it. No port therefore accepts a transfer on an edge on which the logic behind it is in reset.
 
@@ -306,8 +306,8 @@ The ``apb_clk`` term of a core reset lets the APB side see the reset and drop it
 
 A reset of one domain leaves the other working.
 
-- Core reset alone: the decoders' buffers, the beat buffers and the staging FIFOs are cleared, and pages in progress are lost, so the DMA restarts each decoder's stream at a page header. APB accesses go on. SNAPSHOT completes at once with every copy at 0, STATUS bit 8 reads 1, and a CTRL write is held and sent when the core domain leaves reset. A snapshot taken before the reset keeps its values until the next one. A core reset sets no IRQ_STATUS bit. An error report sets its bit if its ``stat_error`` pulse starts 17 or more ``core_clk`` cycles before the edge on which the core domain enters reset, or 51 or more for a report right behind another of the same decoder. A later report may be lost.
-- APB reset alone: the APB registers take their reset values, and ``irq`` falls as the table gives. Decoding goes on, with the decoders keeping their enables until the APB side sends CTRL's reset value after the reset ends. An error report sets its bit if its ``stat_error`` pulse starts less than 12 ns before the edge on which the APB register file leaves reset, or later. One that starts 23 ns or more before that edge sets no bit, or 57 ns or more for a report right behind another of the same decoder.
+- Core reset alone: the decoders' buffers, the beat buffers and the staging FIFOs are cleared, and pages in progress are lost, so the DMA restarts each decoder's stream at a page header. APB accesses go on. SNAPSHOT completes at once with every copy at 0, STATUS bit 8 reads 1, and a CTRL write is held and sent when the core domain leaves reset. A snapshot taken before the reset keeps its values until the next one. A core reset sets no IRQ_STATUS bit. An error report sets its bit if its ``stat_error`` pulse starts 18 or more ``core_clk`` cycles before the edge on which the core domain enters reset, or 47 or more for a report right behind another of the same decoder. A later report may be lost. For a report made while ``apb_clk`` was stopped, these counts run from the clock's first edge after the stop.
+- APB reset alone: the APB registers take their reset values, and ``irq`` falls as the table gives. Decoding goes on, with the decoders keeping their enables until the APB side sends CTRL's reset value after the reset ends. An error report sets its bit if its ``stat_error`` pulse starts less than 11 ns before the edge on which the APB register file leaves reset, or later. One that starts 14 ns or more before that edge sets no bit, or 43 ns or more for a report right behind another of the same decoder.
 
 STATUS bit 8 follows the core domain through a two-stage synchronizer on ``apb_clk``. It rises at least 6 ns and at most 3 ``apb_clk`` cycles after the edge on which the core domain enters reset, and falls in the same way after the edge on which it leaves reset. A snapshot requested while bit 8 still reads 1 after the release completes at once with every copy at 0, which is what the counters hold, because no decoder starts a page before the first CTRL transfer.
 

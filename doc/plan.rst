@@ -63,7 +63,7 @@ core_clk    1.0 ns    the decoders, the dispatcher, the filter links and the cor
 apb_clk     10 ns     the APB register file only; asynchronous to core_clk
 ==========  ========  ========================================================================
 
-Control crosses from apb_clk to core_clk by a four-phase request and acknowledge handshake, and the counter snapshot returns the same way. The busy bits cross through two-stage synchronizers. Error reports cross as a toggle for each decoder through a synchronizer, and the APB side's edge-detect copy of the toggle returns through a synchronizer as its acknowledge. The core side flips a toggle again only once the copy has come back equal to it, and a report that comes before then waits in a pending flag, so no two flips can meet between the APB side's samples. Every crossing is bounded by a maximum delay of one core_clk period, in scan shift as well as in functional mode.
+Control crosses from apb_clk to core_clk by a four-phase request and acknowledge handshake, and the counter snapshot returns the same way. The busy bits cross through two-stage synchronizers. Error reports cross as a toggle for each decoder through a synchronizer, and the APB side's edge-detect copy of the toggle returns through a synchronizer as its acknowledge. The core side flips a toggle again only once the copy has come back equal to it, and a report that comes before then waits in a pending flag, so outside a core reset no two flips can meet between the APB side's samples. Every crossing is bounded by a maximum delay of one core_clk period, in scan shift as well as in functional mode.
 
 A crossing word (the CTRL word, the snapshot counts and error codes) is held from the request that carries it until its sender has seen the acknowledge fall, so it never changes while the other side may take it. Of the crossing logic only the strobes are reset: the requests, the acknowledges, the core's error toggles and pending flags, and the core side's request and toggle-return synchronizers. The CTRL hold word keeps its value through an APB reset, and the snapshot registers keep theirs through a core reset, because their clock gates open only on a capture. The APB side's synchronizers (the busy and core reset levels, the error toggles with their edge-detect copies, and the acknowledges) are not reset either, so that they follow the core domain through an APB reset. The core copy of CTRL, which drives ``cfg_enable``, is not a crossing word. It resets to 0x00 with the core domain, and after either reset ends the APB side sends CTRL again, so the decoders follow the register.
 
@@ -123,17 +123,17 @@ A core reset too short for its ``apb_clk`` term could leave a snapshot request h
 Error events and enables around a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A decoder raises ``stat_error`` on ``core_clk`` edge ``c``. The status flop takes it on edge ``c + 1``, and the toggle flips on edge ``c + 2`` unless an earlier flip is still in flight. The flip reaches the APB side's first stage within 1 ns. An ``apb_clk`` edge inside that nanosecond may take the old or the new level, and the first edge after it, at most 11 ns after the flip, takes the new one. The second stage follows one edge later, and IRQ_STATUS and the edge-detect copy one edge after that, so the bit is set within 2 + 11 + 20 = 33 ns of edge ``c`` and ``irq`` rises 10 ns later, at 43 ns.
+A decoder raises ``stat_error`` on ``core_clk`` edge ``c``. The status flop takes it on edge ``c + 1``, and the toggle flips on edge ``c + 2`` unless an earlier flip is still in flight. The flip reaches the APB side's first stage within 1 ns. An ``apb_clk`` edge before then, or within the first stage's sampling window after it, may take the old or the new level, and the next edge, at most 11 ns after the flip and the window, takes the new one. The second stage follows one edge later, and IRQ_STATUS and the edge-detect copy one edge after that, so the bit is set within 2 + 11 + 20 = 33 ns of edge ``c``, and ``irq`` rises 10 ns later. The specification gives 34 and 44 ns to cover the sampling window.
 
-The copy returns to the core side in the same way. After 1 ns of crossing the first core edge that samples it cleanly comes within one cycle, the second stage follows on the next edge, and the pending report flips the toggle on the edge after that, so the next flip comes at most 35 ns after the previous one. A report right behind another finds the earlier flip made at most one cycle after its own pulse, so it flips within 36 ns of its pulse and sets its bit within 67 ns, with ``irq`` at 77 ns. Reports that meet in the pending flag are sent as one, which sets the same bit. While ``apb_clk`` is stopped outside a reset, a flip waits at the first stage and later reports wait in the pending flag. The first edge after the clock starts again takes the flip, and the bit is set on the third.
+The copy returns to the core side in the same way. After 1 ns of crossing the first core edge that samples it cleanly comes within one cycle, the second stage follows on the next edge, and a pending report flips the toggle on the edge after that, at most 4 ns after the copy changed. The flip then reaches the first stage before the next ``apb_clk`` edge, so a report right behind another is taken exactly three edges (30 ns) after the earlier one. The earlier flip came at most one cycle after the later report's pulse, so the later report's bit is set within 62 ns of its pulse, and ``irq`` rises within 72 ns, given as 63 and 73 ns. Reports that meet in the pending flag are sent as one, which sets the same bit. While ``apb_clk`` is stopped outside a reset, a flip waits at the first stage and later reports wait in the pending flag. The first edge after the clock starts again takes the flip, the bit is set on the third, and a waiting report is taken three edges after the first.
 
 A core reset clears the error toggles and the pending flags on edge 6, and a cleared toggle is itself a toggle edge. The APB side therefore ignores toggle changes while it sees the core domain in reset, and it takes that indication from core tap 0 through a two-stage synchronizer, the same depth as the toggles'. Tap 0 falls four ``core_clk`` edges before the toggles are cleared, so its synchronizer's first stage takes the reset on the same ``apb_clk`` edge as the cleared toggle or earlier, and the edge detector, one stage behind the toggles, always sees the mask first. Tap 1 would lead by three edges and serve as well.
 
-A report is kept when the first stage takes its flip on an earlier ``apb_clk`` edge than the first one that can take tap 0 low. An edge right after tap 0 falls may already take it, and a flip at least 11 ns before tap 0 falls is taken on an edge before that one, as derived above. Tap 0 falls after edge 2, four edges before the core domain enters reset, and the flip comes two edges after the pulse. A report whose pulse starts 17 or more cycles before the edge on which the core domain enters reset therefore sets its bit, and a report right behind another, which flips up to 36 ns after its pulse, needs 51 cycles. A report that still waits in the pending flag on edge 6 is cleared with it.
+A report is kept when the first stage takes its flip on an earlier ``apb_clk`` edge than the first one that can take tap 0 low. Tap 0 falls after edge 2, four edges before the core domain enters reset, and an edge within the sampling window after that may already take it. A single report's flip is taken at most 13 ns after its pulse, so a report whose pulse starts 18 or more cycles before the edge on which the core domain enters reset sets its bit. A report right behind another is taken 30 ns after the earlier one, at most 42 ns after its pulse, and needs 47 cycles. For a report made while ``apb_clk`` was stopped the same counts run from the clock's first edge after the stop, which takes the waiting flip. A report that still waits in the pending flag on edge 6 is cleared with it.
 
 The core side's toggle-return synchronizer is cleared with the core domain. If the copy has not yet followed the cleared toggle when the core domain leaves reset, the core side sees a flip in flight and holds its next report until the copy has come back, which delays the report and loses none. After the release no error can fall inside the mask. The core copy of CTRL resets to 0x00, so no decoder starts a page before the first CTRL transfer, and the APB side starts that transfer only on the edge after it has seen the core out of reset, when the mask has already ended.
 
-An APB reset does not touch the toggle synchronizers or their copies, so through the reset they follow the toggles, and the copies go on returning to the core side. A toggle that reaches the first stage on one of the last two edges in reset still shows an edge at the copy, on the edge on which the register file leaves reset or on the next one. IRQ_STATUS setting is therefore held off on those two edges. A report is dropped when the first stage takes its flip on an edge before the one on which the register file leaves reset, and kept when it takes it on that edge or later. A flip made after the edge before that one cannot be taken earlier, so a report whose pulse starts less than 12 ns before the register file leaves reset, or later, sets its bit. A flip made 21 ns or more before it is taken by the edge before, so a report whose pulse starts 23 ns or more before sets no bit, and 57 ns for a report right behind another.
+An APB reset does not touch the toggle synchronizers or their copies, so through the reset they follow the toggles, and the copies go on returning to the core side. A toggle that reaches the first stage on one of the last two edges in reset still shows an edge at the copy, on the edge on which the register file leaves reset or on the next one. IRQ_STATUS setting is therefore held off on those two edges. A report is dropped when the first stage takes its flip on an edge before the one on which the register file leaves reset, and kept when it takes it on that edge or later. A flip made more than the sampling window after the edge before that one cannot be taken earlier, so a report whose pulse starts less than 11 ns before the register file leaves reset, or later, sets its bit. A flip that reaches the first stage before the window of the edge before is taken by it, so a report whose pulse starts 14 ns or more before sets no bit. A report right behind another is taken three edges after the earlier one, and sets no bit when its pulse starts 43 ns or more before.
 
 The first CTRL transfer after a core reset starts once the APB side sees tap 0 high. Tap 0 rises 4 ns before the core domain leaves reset. The synchronizer takes up to 30 ns (two stages and one edge lost to metastability), the request is raised on the next ``apb_clk`` edge, 10 ns later, and the crossing (1 ns), the core side's request synchronizer and the enable register take about 5 ns more. The enables therefore follow CTRL at most 41 ns after the core domain leaves reset, within the specification's 10 ``apb_clk`` cycles. When the APB domain is also in reset, the transfer starts on the edge after the register file leaves reset, and the same count runs from there.
 
