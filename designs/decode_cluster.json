@@ -21,7 +21,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=apb",
+      "+test=apb,error_burst,scan_entry",
       "+test=mixed +seed=2",
       "+test=reset_edges +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_status +verilator+rand+reset+2 +verilator+seed+5",

@@ -23,6 +23,7 @@ module decode_cluster_tb;
   localparam int PAGE_COUNT_REPEATS = 512;
   localparam int PAGE_COUNT_PAGES = 32768;
   localparam real APB_PERIOD_NS = 10.0;
+  localparam real APB_OFFSET_NS = 0.35;
   // Drive APB a little after the edge, because the simulator makes a task's nonblocking writes at once
   // and a flop that reads the inputs straight could take the new values on the same edge
   localparam real APB_DRIVE_SKEW_NS = 0.2;
@@ -46,6 +47,21 @@ module decode_cluster_tb;
   int APB_MIN_APB_CYCLES = 4;
   int APB_MIN_CORE_CYCLES = 8;
   logic [31:0] timing_words [TIMING_LINES + 1];
+
+  // Error reports and scan entry
+  localparam int BURST_DECODER = 2;
+  localparam int STOPPED_DECODER = 5;
+  localparam int TIMED_DECODER = 6;
+  localparam logic [3:0] KIND_ERROR_CODE = 4'd1;
+  localparam int BURST_APB_CYCLES = 100;
+  localparam real REPORT_SPACING_NS = 1000.0;
+  localparam int RESTART_IRQ_EDGES = 5;
+  localparam int REPORT_IRQ_EDGES = 12;
+  localparam int CLEAR_SETTLE_EDGES = 20;
+  localparam int TIMED_PHASES = 20;
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam real SHIFT_APB_PHASE_NS = 3.0;
+  localparam int SHIFT_EDGES = 40;
 
   // Register map
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -130,12 +146,26 @@ module decode_cluster_tb;
     end
   end
 
+  // Register clock hold and restart
+  bit apb_clock_hold = 1'b0;
+  bit apb_clock_stopped = 1'b0;
+  real apb_restart_ns = 0.0;
+
   // Offset the register clock so that its edges never meet the core edges
   initial begin
-    #(0.35);
+    #(APB_OFFSET_NS);
     forever begin
       #(APB_PERIOD_NS / 2.0);
       apb_clk = ~apb_clk;
+
+      // Hold it low on request, and rise again a set time after the release
+      if (!apb_clk && apb_clock_hold) begin
+        apb_clock_stopped = 1'b1;
+        wait (!apb_clock_hold);
+        apb_clock_stopped = 1'b0;
+        #(apb_restart_ns);
+        apb_clk = 1'b1;
+      end
     end
   end
 
@@ -153,6 +183,8 @@ module decode_cluster_tb;
   string case_dir = "tests/cases";
   string case_name = "";
   string test_name = "";
+  string run_list = "";
+  string run_names [$];
   string start_order = "both";
   logic [31:0] start_data;
   int seed = 1;
@@ -166,6 +198,8 @@ module decode_cluster_tb;
   bit dma_gaps = 1'b0;
   int first_take_cycle = -1;
   int last_take_cycle = -1;
+  realtime first_take_time = 0.0;
+  realtime last_take_time = 0.0;
 
   // Filter checker
   int link_index [DECODERS];
@@ -199,6 +233,7 @@ module decode_cluster_tb;
   int lost_beats = 0;
   realtime core_edge_time = -1.0;
   realtime apb_edge_time = -1.0;
+  realtime irq_rise_time = -1.0;
 
   // Run state
   int cycle = 0;
@@ -611,9 +646,10 @@ module decode_cluster_tb;
     return apb_low_within(APB_ENTER_EDGE, APB_LEAVE_EDGE);
   endfunction
 
-  // Last edge of each clock
+  // Last edge of each clock, and the last rise of irq
   always @(posedge core_clk) core_edge_time = $realtime;
   always @(posedge apb_clk) apb_edge_time = $realtime;
+  always @(posedge irq) irq_rise_time = $realtime;
 
   // Outputs move only on their own clock's edges
   always @(dma_tready or filter_valid or filter_last or filter_keep) begin
@@ -642,7 +678,8 @@ module decode_cluster_tb;
       if (apb_samples >= APB_ENTER_EDGE && apb_in_reset()) begin
         apb_reset_seen = 1'b1;
       end
-      if (apb_reset_seen) begin
+      // Judge the port levels in functional mode only, because scan shift loads the port flops from the chains
+      if (apb_reset_seen && !test_mode) begin
         if (apb_pready == apb_ready_held_low()) begin
           fail_check($sformatf("apb_pready %0b at APB edge %0d after the reset pin's last change, expected %0b",
                                apb_pready, apb_edges, !apb_ready_held_low()));
@@ -711,8 +748,10 @@ module decode_cluster_tb;
           progress_cycle = cycle;
           if (first_take_cycle < 0) begin
             first_take_cycle = cycle;
+            first_take_time = $realtime;
           end
           last_take_cycle = cycle;
+          last_take_time = $realtime;
           if (dma_position % 250 == 0) begin
             $display("%s: cycle %0d, %0d of %0d beats, %0d values", test_name, cycle, dma_position, dma_count, total_values);
           end
@@ -817,10 +856,16 @@ module decode_cluster_tb;
 
   // Register write that expects no wait state and no error
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    @(posedge apb_clk);
+    #(APB_DRIVE_SKEW_NS);
+    apb_write_here(address, data);
+  endtask
+
+  task automatic apb_write_here(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] read_data;
     bit error;
     int waits;
-    apb_access(1'b1, address, data, read_data, error, waits);
+    apb_access_here(1'b1, address, data, read_data, error, waits);
     if (waits != 0) fail_check($sformatf("write to %03h took %0d wait states", address, waits));
     if (error) fail_check($sformatf("write to %03h answered pslverr", address));
   endtask
@@ -996,7 +1041,7 @@ module decode_cluster_tb;
     for (int tries = 0; tries < 4; tries++) begin
       core_phase = $realtime - period_ns / 2.0;
       core_phase = core_phase - period_ns * $floor(core_phase / period_ns);
-      apb_phase = $realtime - (0.35 + APB_PERIOD_NS / 2.0);
+      apb_phase = $realtime - (APB_OFFSET_NS + APB_PERIOD_NS / 2.0);
       apb_phase = apb_phase - APB_PERIOD_NS * $floor(apb_phase / APB_PERIOD_NS);
       if (core_phase > 0.02 && core_phase < period_ns - 0.02 && apb_phase > 0.02 && apb_phase < APB_PERIOD_NS - 0.02) break;
       #(0.05);
@@ -1933,6 +1978,275 @@ module decode_cluster_tb;
     check_counters("reset_ctrl");
   endtask
 
+  // Split a list of runs at its commas
+  task automatic split_runs(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        run_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endtask
+
+  // Hold apb_clk low from its next falling edge
+  task automatic stop_apb_clock();
+    apb_clock_hold = 1'b1;
+    wait (apb_clock_stopped);
+  endtask
+
+  // Start apb_clk again with its rising edges a given phase after a core_clk edge
+  // The first rising edge comes at least half a period after the release, so no cycle is short.
+  task automatic start_apb_clock(input real phase_ns, output realtime release_time);
+    real delay;
+    @(posedge core_clk);
+    release_time = $realtime;
+    delay = phase_ns - APB_PERIOD_NS * $floor(phase_ns / APB_PERIOD_NS);
+    if (delay < APB_PERIOD_NS / 2.0) delay += APB_PERIOD_NS;
+    apb_restart_ns = delay;
+    apb_clock_hold = 1'b0;
+  endtask
+
+  // Start apb_clk again on the edges it had from time 0
+  task automatic resume_apb_clock();
+    realtime release_time;
+    real phase;
+    if (!apb_clock_hold) stop_apb_clock();
+    @(negedge core_clk);
+    phase = APB_OFFSET_NS + APB_PERIOD_NS / 2.0 - ($realtime + period_ns / 2.0);
+    start_apb_clock(phase, release_time);
+  endtask
+
+  // Wait up to some apb_clk edges for irq to reach a level, and give the edge on which it did, or 0
+  task automatic wait_for_irq(input bit level, input int edges, output int reached);
+    reached = 0;
+    for (int n = 1; n <= edges && reached == 0; n++) begin
+      @(posedge apb_clk);
+      #(0.01);
+      if (irq == level) reached = n;
+    end
+  endtask
+
+  // Clear one IRQ_STATUS bit and check that it stays clear
+  task automatic clear_irq_bit(input int decoder, input int settle_edges, input string what);
+    apb_write(ADDR_IRQ_STATUS, 32'(1) << decoder);
+    repeat (settle_edges) @(posedge apb_clk);
+    apb_expect(ADDR_IRQ_STATUS, 32'h0000_00FF, 32'h0, what);
+    if (irq) fail_check($sformatf("%s: irq high with IRQ_STATUS clear", what));
+  endtask
+
+  // Begin a list of pages built in the bench
+  task automatic clear_pages();
+    case_name = "built pages";
+    dma_count = 0;
+    filter_count = 0;
+    for (int i = 0; i < META_DEPTH; i++) begin
+      meta_words[i] = '0;
+    end
+    meta_words[24] = ROW_LANES;
+  endtask
+
+  // Add a one-word page of kind 9 with no payload, reported as KIND with one error word
+  task automatic add_error_page(input int decoder);
+    logic [127:0] header;
+    header = '0;
+    header[7:0] = 8'd9;
+    header[15:8] = 8'd1;
+    header[47:16] = 32'd1;
+    dma_words[dma_count] = {4'b0, 3'(decoder), 1'b1, 64'h0000_0000_0000_FFFF, 384'h0, header};
+    filter_words[filter_count] = {5'b0, 3'(decoder), 3'b0, 1'b1, 4'b0000, 256'h0};
+    dma_count++;
+    filter_count++;
+    meta_words[3 * decoder] += 1;
+    meta_words[3 * decoder + 2] += 1;
+  endtask
+
+  // Add a PLAIN page of one 8-bit value, which leaves as one lane word with one slot
+  task automatic add_value_page(input int decoder, input logic [7:0] value);
+    logic [127:0] header;
+    header = '0;
+    header[7:0] = 8'd0;
+    header[15:8] = 8'd8;
+    header[47:16] = 32'd1;
+    header[79:48] = 32'd1;
+    dma_words[dma_count] = {4'b0, 3'(decoder), 1'b1, 64'h0000_0000_FFFF_FFFF, 376'h0, value, header};
+    filter_words[filter_count] = {5'b0, 3'(decoder), 3'b0, 1'b1, 4'b0001, 248'h0, value};
+    dma_count++;
+    filter_count++;
+    meta_words[3 * decoder] += 1;
+    meta_words[3 * decoder + 1] += 1;
+  endtask
+
+  task automatic send_pages();
+    sort_by_link(case_name);
+    begin_stream('1);
+    dma_live = 1'b1;
+  endtask
+
+  // Two reports of one decoder on consecutive beats, two reports while apb_clk is stopped, then report timing
+  task automatic run_error_burst();
+    logic [31:0] codes;
+    realtime first_report_take;
+    int reached;
+    dma_gaps = 1'b0;
+    ready_random = 1'b0;
+    ready_held_low = '0;
+    stall_allowed = 1'b0;
+    wait_transfers_idle("error_burst");
+    apb_write(ADDR_IRQ_ENABLE, 32'hFF);
+    apb_expect(ADDR_IRQ_STATUS, 32'h0000_00FF, 32'h0, "error_burst: IRQ_STATUS before the reports");
+    if (irq) fail_check("error_burst: irq high before the reports");
+
+    // Send two malformed pages to one decoder on consecutive beats
+    clear_pages();
+    add_error_page(BURST_DECODER);
+    add_error_page(BURST_DECODER);
+    send_pages();
+    repeat (BURST_APB_CYCLES) @(posedge apb_clk);
+    $display("error_burst: cycle %0d, beats taken on cycles %0d and %0d, %0d of 2 error words on filter link %0d",
+             cycle, first_take_cycle, last_take_cycle, link_index[BURST_DECODER], BURST_DECODER);
+    if (!stream_done()) fail_check($sformatf("error_burst: stream not complete %0d apb_clk cycles after the two pages", BURST_APB_CYCLES));
+    wait_for_stream_tail("error_burst", 20);
+    check_counters("error_burst");
+    apb_read(ADDR_ERROR_CODE, codes);
+    if (codes[4 * BURST_DECODER +: 4] != KIND_ERROR_CODE) begin
+      fail_check($sformatf("error_burst: ERROR_CODE of decoder %0d is %0d after two pages of kind 9, expected %0d",
+                           BURST_DECODER, codes[4 * BURST_DECODER +: 4], KIND_ERROR_CODE));
+    end
+    apb_expect(ADDR_IRQ_STATUS, 32'h0000_00FF, 32'(1) << BURST_DECODER, "error_burst: IRQ_STATUS after two reports on consecutive beats");
+    if (!irq) fail_check("error_burst: irq low after two reports with IRQ_ENABLE ff");
+    clear_irq_bit(BURST_DECODER, CLEAR_SETTLE_EDGES, "error_burst: IRQ_STATUS cleared after the burst");
+
+    // Report twice while apb_clk is held low
+    stop_apb_clock();
+    clear_pages();
+    add_error_page(STOPPED_DECODER);
+    send_pages();
+    wait_for_stream_tail("error_burst", 20);
+    first_report_take = first_take_time;
+    while ($realtime < first_report_take + REPORT_SPACING_NS) @(posedge core_clk);
+    clear_pages();
+    add_error_page(STOPPED_DECODER);
+    send_pages();
+    wait_for_stream_tail("error_burst", 20);
+    $display("error_burst: cycle %0d, decoder %0d reported twice, %.0f ns apart, with apb_clk stopped",
+             cycle, STOPPED_DECODER, first_take_time - first_report_take);
+
+    // Restart apb_clk and expect the bit within a few edges
+    resume_apb_clock();
+    wait_for_irq(1'b1, RESTART_IRQ_EDGES, reached);
+    if (reached == 0) begin
+      fail_check($sformatf("error_burst: irq still low %0d apb_clk edges after the restart", RESTART_IRQ_EDGES));
+    end else begin
+      $display("error_burst: cycle %0d, irq high after apb_clk edge %0d of the restart", cycle, reached);
+    end
+    apb_expect(ADDR_IRQ_STATUS, 32'h0000_00FF, 32'(1) << STOPPED_DECODER, "error_burst: IRQ_STATUS after reports with apb_clk stopped");
+    clear_irq_bit(STOPPED_DECODER, CLEAR_SETTLE_EDGES, "error_burst: IRQ_STATUS cleared after the restart");
+    check_counters("error_burst");
+
+    time_reports();
+  endtask
+
+  // One report, then two on consecutive beats with the first cleared as soon as it sets, over phases of apb_clk
+  // The bench sees IRQ_STATUS only through APB, so it takes the edge on which the first report sets its bit
+  // from the single report at the same phase, which is one apb_clk edge before irq rose there.
+  task automatic time_reports();
+    int reached;
+    real phase;
+    realtime release_time;
+    realtime single_irq;
+    realtime single_take;
+    realtime clear_start;
+    for (int step = 0; step < TIMED_PHASES; step++) begin
+      phase = real'(step % 10) + (step < 10 ? 0.9 : 0.4);
+
+      // Send one malformed page
+      stop_apb_clock();
+      start_apb_clock(phase, release_time);
+      @(negedge core_clk);
+      clear_pages();
+      add_error_page(TIMED_DECODER);
+      send_pages();
+      wait_for_irq(1'b1, REPORT_IRQ_EDGES, reached);
+      single_take = first_take_time - release_time;
+      single_irq = irq_rise_time - release_time;
+      if (reached == 0) fail_check($sformatf("error_burst: a single report left irq low for %0d apb_clk edges", REPORT_IRQ_EDGES));
+      wait_for_stream_tail("error_burst", 20);
+      apb_expect(ADDR_IRQ_STATUS, 32'h0000_00FF, 32'(1) << TIMED_DECODER, "error_burst: IRQ_STATUS after a single report");
+      clear_irq_bit(TIMED_DECODER, 0, "error_burst: IRQ_STATUS cleared after a single report");
+
+      // Skip the pair at this phase when the single report gives no edge to clear on
+      if (reached == 0) continue;
+
+      // Send two at the same phase, and clear the bit on the edge after the first one sets it
+      stop_apb_clock();
+      start_apb_clock(phase, release_time);
+      @(negedge core_clk);
+      clear_pages();
+      add_error_page(TIMED_DECODER);
+      add_error_page(TIMED_DECODER);
+      send_pages();
+      clear_start = release_time + single_irq - 2.0 * APB_PERIOD_NS + APB_DRIVE_SKEW_NS;
+      if (clear_start > $realtime) #(clear_start - $realtime);
+      apb_write_here(ADDR_IRQ_STATUS, 32'(1) << TIMED_DECODER);
+      if (!irq) fail_check("error_burst: the first of two reports left irq low on the edge of its clear");
+      wait_for_irq(1'b0, 2, reached);
+      if (reached == 0) fail_check("error_burst: irq still high two apb_clk edges after the first of two reports was cleared");
+      wait_for_irq(1'b1, REPORT_IRQ_EDGES, reached);
+      if (reached == 0) begin
+        fail_check($sformatf("error_burst: the second of two reports left irq low for %0d apb_clk edges", REPORT_IRQ_EDGES));
+      end else begin
+        $display("error_burst: cycle %0d, apb_clk phase %.1f ns, beat taken to irq %.2f ns for one report and %.2f ns for the second of two",
+                 cycle, phase, single_irq - single_take, irq_rise_time - last_take_time);
+      end
+      wait_for_stream_tail("error_burst", 20);
+      apb_expect(ADDR_IRQ_STATUS, 32'h0000_00FF, 32'(1) << TIMED_DECODER, "error_burst: IRQ_STATUS after the second of two reports");
+      clear_irq_bit(TIMED_DECODER, 0, "error_burst: IRQ_STATUS cleared after two reports");
+    end
+    resume_apb_clock();
+    check_counters("error_burst");
+  endtask
+
+  // Scan shift entered from functional operation, with the counters past the last snapshot
+  task automatic run_scan_entry();
+    realtime release_time;
+    dma_gaps = 1'b0;
+    ready_random = 1'b0;
+    ready_held_low = '0;
+    stall_allowed = 1'b0;
+    check_counters("scan_entry");
+
+    // Decode one page on each decoder and take no snapshot after
+    clear_pages();
+    for (int i = 0; i < DECODERS; i++) begin
+      add_value_page(i, 8'(8'h11 * (i + 1)));
+    end
+    send_pages();
+    wait_for_stream("scan_entry");
+    check_idle("scan_entry", 8'h00);
+
+    // Run both clocks at the shift period with the links idle
+    dma_live = 1'b0;
+    ready_held_low = '1;
+    stop_apb_clock();
+    period_ns = SHIFT_PERIOD_NS;
+    repeat (2) @(posedge core_clk);
+    start_apb_clock(SHIFT_APB_PHASE_NS, release_time);
+    repeat (4) @(posedge core_clk);
+
+    // Raise test_mode, then scan_en, away from both clocks' edges
+    #(1.0);
+    test_mode = 1'b1;
+    $display("scan_entry: cycle %0d, both clocks at %.1f ns, test_mode high", cycle, SHIFT_PERIOD_NS);
+    repeat (4) @(posedge core_clk);
+    #(1.0);
+    scan_en = 1'b1;
+    $display("scan_entry: cycle %0d, scan_en high at %.1f ns", cycle, $realtime);
+    repeat (SHIFT_EDGES) @(posedge core_clk);
+    $display("scan_entry: cycle %0d, %0d core_clk edges with scan_en high and no assertion failed", cycle, SHIFT_EDGES);
+  endtask
+
   // Runs
   initial begin
     clear_due_counts();
@@ -1945,9 +2259,13 @@ module decode_cluster_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", run_list)) begin
+      run_list = "workload";
     end
+
+    // Split the list of runs, which follow one another in one simulation, and set up for the first
+    split_runs(run_list);
+    test_name = run_names[0];
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
     end
@@ -1962,6 +2280,8 @@ module decode_cluster_tb;
       case_name = "cluster_reset";
     end else if (test_name == "page_count") begin
       case_name = "cluster_page_count";
+    end else if (test_name == "error_burst" || test_name == "scan_entry") begin
+      case_name = "";
     end
     void'($value$plusargs("case=%s", case_name));
     load_timing();
@@ -1993,7 +2313,7 @@ module decode_cluster_tb;
     end
     $display("%s: row lanes %0d, core_clk period %.3f ns, apb_clk period %.1f ns", test_name, DECODERS * ROW_LANES, period_ns, APB_PERIOD_NS);
     $display("FIGURE row_lanes %0d", DECODERS * ROW_LANES);
-    load_case(case_name);
+    if (case_name != "") load_case(case_name);
     if (test_name == "page_count") repeat_case(PAGE_COUNT_REPEATS);
 
     // Resets from the start, together or one after the other
@@ -2001,7 +2321,7 @@ module decode_cluster_tb;
     begin_stream('1);
     if (start_order == "apb") core_rst_n = 1'b1;
     if (start_order == "core") apb_rst_n = 1'b1;
-    dma_live = test_name != "apb" && start_order != "apb";
+    dma_live = case_name != "" && test_name != "apb" && start_order != "apb";
     first_take_pending = dma_live;
     #(apb_min_ns());
     @(posedge core_clk);
@@ -2023,30 +2343,37 @@ module decode_cluster_tb;
       repeat (APB_LEAVE_EDGE) @(posedge apb_clk);
     end
 
-    if (test_name == "workload") begin
-      run_workload();
-    end else if (test_name == "mixed") begin
-      run_mixed();
-    end else if (test_name == "held_link") begin
-      run_held_link();
-    end else if (test_name == "core_reset") begin
-      run_core_reset();
-    end else if (test_name == "apb_reset") begin
-      run_apb_reset();
-    end else if (test_name == "reset_min") begin
-      run_reset_min();
-    end else if (test_name == "apb") begin
-      run_apb();
-    end else if (test_name == "reset_edges") begin
-      run_reset_edges();
-    end else if (test_name == "reset_status") begin
-      run_reset_status();
-    end else if (test_name == "reset_ctrl") begin
-      run_reset_ctrl();
-    end else if (test_name == "page_count") begin
-      run_page_count();
-    end else begin
-      fail_check($sformatf("unknown test %s", test_name));
+    foreach (run_names[n]) begin
+      test_name = run_names[n];
+      if (test_name == "workload") begin
+        run_workload();
+      end else if (test_name == "mixed") begin
+        run_mixed();
+      end else if (test_name == "held_link") begin
+        run_held_link();
+      end else if (test_name == "core_reset") begin
+        run_core_reset();
+      end else if (test_name == "apb_reset") begin
+        run_apb_reset();
+      end else if (test_name == "reset_min") begin
+        run_reset_min();
+      end else if (test_name == "apb") begin
+        run_apb();
+      end else if (test_name == "reset_edges") begin
+        run_reset_edges();
+      end else if (test_name == "reset_status") begin
+        run_reset_status();
+      end else if (test_name == "reset_ctrl") begin
+        run_reset_ctrl();
+      end else if (test_name == "page_count") begin
+        run_page_count();
+      end else if (test_name == "error_burst") begin
+        run_error_burst();
+      end else if (test_name == "scan_entry") begin
+        run_scan_entry();
+      end else begin
+        fail_check($sformatf("unknown test %s", test_name));
+      end
     end
     end_run();
   end
