@@ -369,5 +369,27 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - +2.5; +9.2; +5.4 (sign-off, FF)
      - as P8, T12 and T13
      - 0 (sign-off DRC passes)
+   * - T14
+     - decode_cluster base
+     - 3a8b6b1 (t14_rebuild.rst)
+     - GDS from the RTL of b41c089; whole run with --record at 8550174, SIGNOFF PASS; bench groups with the new runs at 30a281b, gate-level item of ``scan_entry`` open; own checks, flat timing and hand-off views pass
+     - 83,424 routed
+     - 516.2 x 579.7 die with the notch, 74%
+     - +20.5 at sign-off; +6.3 in the flow
+     - 0
+     - +10.7 (sign-off, FF)
+     - not read
+     - 0 (sign-off DRC passes)
+   * - T15
+     - decode_cluster narrow
+     - 3a8b6b1 (t14_rebuild.rst)
+     - GDS on T14's netlist; whole run with --record at 8a4d605 with the new bench runs, SIGNOFF OPEN on the gate-level item of ``scan_entry`` alone; own checks, flat timing and hand-off views pass
+     - 79,378 routed
+     - 485.3 x 579.7 die, 79%
+     - +30.5 at sign-off; +20.1 in the flow
+     - 0
+     - +1.0 (sign-off, FF); +0.4 (FF, flow)
+     - not read
+     - 0 (sign-off DRC passes)
 
-Analyses on these layouts are recorded in ``f1_partition_feed.rst`` (the partition's drop fed only at the top's M7 connections, run F1), ``h1_handoff_arcs.rst`` (the arc differences of the top's timing models, run H1) and ``h2_bounded_models.rst`` (the top's timing models bounded by OpenSTA and read back at every arc, run H2). The hand-off of R4 repeats H2's bound and read-back with the checks as reviewed (``release_1.0.1.rst``).
+Analyses on these layouts are recorded in ``f1_partition_feed.rst`` (the partition's drop fed only at the top's M7 connections, run F1), ``h1_handoff_arcs.rst`` (the arc differences of the top's timing models, run H1), ``h2_bounded_models.rst`` (the top's timing models bounded by OpenSTA and read back at every arc, run H2) and ``t14_rebuild.rst`` (the top rebuilt with the repaired error crossing, T14 and T15). The hand-off of R4 repeats H2's bound and read-back with the checks as reviewed (``release_1.0.1.rst``).

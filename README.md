@@ -2,28 +2,28 @@
 
 The decode cluster takes Parquet-style column pages from a scan DMA on a 512-bit AXI4-Stream link and delivers decoded 64-bit values, four a cycle per decoder, on eight 256-bit valid/ready links to a filter cluster. It is built on ASAP7 at 1.0 GHz in two levels: the partition `page_decoder` (page buffer, bit aligner, field extractor, run decoder, delta decoder, dictionary gather, lane output, five SRAMs), hardened once and placed eight times, and the top `decode_cluster` (page dispatcher, staging FIFOs, APB register file), in a base revision and a narrow one that gives the east 6% of the outline to a neighbour.
 
-![Routed base revision of the top, run T12: eight partitions in three rows around the notch at the north-west, the filter links in the south strip, the register file at the east edge](runs/decode_cluster_base_routed.png)
+![Routed base revision of the top, run T14: eight partitions in three rows around the notch at the north-west, the filter links in the south strip, the register file at the east edge](runs/decode_cluster_base_routed.png)
 
-**Release 1.0.1 is commit de9dac3.** One `make signoff` in a clean clone of it, placed beside the locked limits (run R4), rebuilt every level byte for byte as release 1.0 and gave SIGNOFF PASS in the release run of each: the partition `page_decoder`, the base revision and the narrow revision of `decode_cluster`, with the lock check comparing the locked limits and every figure equal to the recorded one. The own checks pass on the same layouts. The hand-off views of all three were built and read back: the tops' Liberty models, bounded by OpenSTA, pass the arc read-back at SS, TT and FF in both revisions, and the delivered constraints stand alone and read back at every endpoint. Every phase of `make signoff` passed, and it ended on its success line (the exit status itself was not captured). Release 1.0.1 changes no RTL, no signed-off constraint and no layout of release 1.0 (commit 207c3a1). It carries open items, all layout work for a later release: the partition's drop share under the top's feed (0.65% VDD and 0.67% VSS against its 0.4% share, while a partition cell sees at most 1.44% in all), the narrow revision's lane repeater slew of 310 ps against 320 ps, and review findings N1 and L4. See [Status](#status) and [runs/release_1.0.1.rst](runs/release_1.0.1.rst).
+**The tree mends two defects of the top's RTL found after release 1.0.1 (commit de9dac3).** Two error reports of one decoder within an `apb_clk` period cancelled in the crossing and set no IRQ_STATUS bit, and the snapshot assertion failed in scan shift. An error report now flips its decoder's toggle only once the APB side's copy has come back, and both revisions of the top were built again from the new netlist (layouts T14 and T15) with the partition unchanged (P8). The base gives SIGNOFF PASS in a whole run made before the bench's new runs were added. The narrow's whole run, with them, passes every check but one gate-level item and ends SIGNOFF OPEN. The bench's new runs pass, and in gate-level simulation the scan-shift run stops on an assertion of the partition's RTL, which does not hold off in scan shift, so that item is open. The own checks, flat timing and the hand-off views pass on both layouts. See [Status](#status) and [runs/t14_rebuild.rst](runs/t14_rebuild.rst). Release 1.0.1 remains the last release, with its record in [runs/release_1.0.1.rst](runs/release_1.0.1.rst).
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | sign-off: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | R4, de9dac3 (the P8 layout) |
-| core_clk, top | as above | base: setup +5.3 ps at SS, hold +9.2 ps at FF, in both modes; narrow: setup +17.1 ps, hold +5.4 ps; flat timing across the hierarchy: hold +5.90 ps (base) and +5.30 ps (narrow) at FF | R4, de9dac3 (the T12 and T13 layouts) |
-| apb_clk | 100 MHz, asynchronous to core_clk | every crossing bounded by one core_clk period in both modes, every `set_max_delay` 1 ns at most | R4, de9dac3 |
-| Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at sign-off at both levels; scan shift simulation passes on all 4 partition and 16 top chains in both revisions | R4, de9dac3 |
-| DMA, filter and APB port budgets | 350 ps, 450 ps and 4 ns outside the cluster | met at sign-off in both revisions, with the reset pins' budgets | R4, de9dac3 |
-| SLVT share | at most 28% of cells | partition 6.1%, top 5.6% at most over the synthesized, placed and routed netlists | own check, R4 |
+| core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | sign-off: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | R4, de9dac3, and the release run beside T14 (the P8 layout) |
+| core_clk, top | as above | base: setup +20.5 ps at SS, hold +10.7 ps at FF, in both modes; narrow: setup +30.5 ps, hold +1.0 ps; flat timing across the hierarchy: hold +5.90 ps (base) and +0.95 ps (narrow) at FF | T14 and T15 |
+| apb_clk | 100 MHz, asynchronous to core_clk | every crossing bounded by one core_clk period in both modes, every `set_max_delay` 1 ns at most | T14 and T15 |
+| Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at sign-off at both levels; scan shift simulation passes on all 4 partition and 16 top chains in both revisions | T14 and T15 |
+| DMA, filter and APB port budgets | 350 ps, 450 ps and 4 ns outside the cluster | met at sign-off in both revisions, with the reset pins' budgets | T14 and T15 |
+| SLVT share | at most 28% of cells | partition 6.1%, top 5.4% at most over the synthesized, placed and routed netlists | own check, T14 and T15 |
 | Partition utilization | 46% at the start, SRAMs counted, M1 to M6 | 46.0% on 149.7 x 172.5 um, signals on M2 to M6 | P6 (the same floorplan in R4) |
-| Top outline | L-shaped, channels of 12 um at most, M1 to M7, M8 and M9 for power | base 516.2 x 579.7 um with a 129.1 x 145.0 um notch (299,259 um2), narrow 485.3 x 579.7 um (281,322 um2), each within its goal; channels 11.9 um | R4, de9dac3 |
-| Static IR drop | 2% per rail, 0.4% in the partition and 1.6% in the top | partition 0.39% VDD and 0.40% VSS at sign-off, 0.65% and 0.67% fed only at the top's M7 connections (over its share); top VDD 1.09% and VSS 0.96% (base), 1.17% and 0.96% (narrow); at a partition cell at most 1.44% (VDD) and 1.34% (VSS) | R4, de9dac3; F1 |
-| Power | on the sustained workload | partition 55.0 mW; top 464.3 mW (base) and 463.2 mW (narrow) at TT, with the SRAMs at full load | R4, de9dac3 |
-| Lane occupancy | at least 0.95 of the row lanes on the sustained workload | partition 0.996 (3.983 values a cycle), cluster 0.966 (30.9 over 32 lanes) | testbench `workload`, R4 |
-| Gather latency | index to row lane in at most 6 cycles without conflict | checked by an assertion in every bench run, counted from the gather's input | testbench, R4 |
+| Top outline | L-shaped, channels of 12 um at most, M1 to M7, M8 and M9 for power | base 516.2 x 579.7 um with a 129.1 x 145.0 um notch (299,259 um2), narrow 485.3 x 579.7 um (281,322 um2), each within its goal; channels 11.9 um | T14 and T15 |
+| Static IR drop | 2% per rail, 0.4% in the partition and 1.6% in the top | partition 0.39% VDD and 0.40% VSS at sign-off, 0.65% and 0.67% fed only at the top's M7 connections (over its share); top VDD 1.29% and VSS 0.96% (base), 1.03% and 0.96% (narrow); at a partition cell at most 1.44% (VDD) and 1.34% (VSS) | T14 and T15; F1 |
+| Power | on the sustained workload | partition 55.0 mW; top 464.7 mW (base) and 463.7 mW (narrow) at TT, with the SRAMs at full load | T14 and T15 |
+| Lane occupancy | at least 0.95 of the row lanes on the sustained workload | partition 0.996 (3.983 values a cycle), cluster 0.966 (30.9 over 32 lanes) | testbench `workload`, T14 |
+| Gather latency | index to row lane in at most 6 cycles without conflict | checked by an assertion in every bench run, counted from the gather's input | testbench, T14 |
 | Partition size | 54,000 cells planned | 45,020 synthesized, 53,762 placed with the tree and repair | R4 (P8 layout) |
-| Top size | 32,000 cells planned for its own logic | 44,624 synthesized, 81,664 (base) and 77,049 (narrow) routed with repeaters, port and hold buffers | R4 (T12 and T13 layouts) |
+| Top size | 32,000 cells planned for its own logic | 44,670 synthesized, 83,424 (base) and 79,378 (narrow) routed with repeaters, port and hold buffers | T14 and T15 |
 
 Figures that rest on the SRAMs are estimates, because the SRAM Liberty views are typical only and carry a 10% derate.
 
@@ -71,7 +71,7 @@ Build output goes to `build/`, which may be a link to a scratch disk.
 
 RTL freeze is declared at commit 7c404f2, after the change that synchronizes both resets for their assertion ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
-Closed: the specification and design review (with the reviews of the top's floorplan changes, of the changes after its first sign-off run and of the synchronous resets, and every case of the second reading of the plan), the reference model, the RTL of every unit at full size, both testbenches with their figures and directed runs for every reset case, mutants and coverage at both levels (top coverage 99.3% of lines and 98.8% of branches), the constraints of both modes at both levels with every `set_max_delay` at 1 ns or less, the partition and both revisions of the top from RTL to GDS, and release runs with SIGNOFF PASS of all three from one `make signoff` in a clean clone beside the locked limits (R4). Flat timing and clock balance across the hierarchy, the narrow revision built from the base revision's netlist with its own frozen sign-off configuration, the hand-off views with their pin tables and manifests, and the own checks (scan shift, four-state reset, SLVT share, flat timing, clock balance, feed drop, revision check, test paths, the top's floorplan check, each seen to fail on its bad input) pass in the same run.
+Closed: the specification and design review (with the reviews of the top's floorplan changes, of the changes after its first sign-off run and of the synchronous resets, and every case of the second reading of the plan), the reference model, the RTL of every unit at full size, both testbenches with their figures and directed runs for every reset case, mutants and coverage at both levels (top coverage 99.3% of lines and 98.9% of branches), the constraints of both modes at both levels with every `set_max_delay` at 1 ns or less, the partition and both revisions of the top from RTL to GDS, and release runs with SIGNOFF PASS of all three from one `make signoff` in a clean clone beside the locked limits (R4, release 1.0.1). Flat timing and clock balance across the hierarchy, the narrow revision built from the base revision's netlist with its own frozen sign-off configuration, the hand-off views with their pin tables and manifests, and the own checks (scan shift, four-state reset, SLVT share, flat timing, clock balance, feed drop, revision check, test paths, the top's floorplan check, each seen to fail on its bad input) pass in the same run.
 
 Closed in release 1.0.1 (issue of the same name):
 
@@ -81,10 +81,19 @@ Closed in release 1.0.1 (issue of the same name):
 - The top's `apb` run faults the decoders with `cluster_short`: the twelve runs take 23 to 28 s together, under the sign-off command's 40 s, with every check and every figure unchanged.
 - Review finding L6: the core strap pairs' phase is a mean on the pitch's circle, tested on both sides of the wrap; both revisions' power stage rebuilt byte for byte.
 
-Open, with the run records [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/h2_bounded_models.rst](runs/h2_bounded_models.rst) and [runs/f1_partition_feed.rst](runs/f1_partition_feed.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the rows of `signoff/pending`:
+Closed after release 1.0.1 ([runs/t14_rebuild.rst](runs/t14_rebuild.rst), review findings E1 to E5 in [doc/design_review.rst](doc/design_review.rst)):
 
+- Every error report sets its IRQ_STATUS bit, also when reports of one decoder follow within an `apb_clk` period or come while `apb_clk` is stopped. The bench run `error_burst` fails on the RTL before the repair and passes now. The interface specification gives the bound from a report to its bit and to `irq`, and the windows around each reset, derived in the plan.
+- The snapshot assertion holds off on an edge that samples `scan_en` high. The bench run `scan_entry` stops on it with the RTL before the repair and passes now in RTL simulation. No other assertion of the top watches registers behind a clock gate.
+- The narrow revision's own SLVT and scan-shift checks read the narrow's netlists.
+- The interface specification, the integration notes and the plan answer the open points on malformed pages, the DMA and filter links, the registers, stopped clocks, unreset registers, the drain of a decoder and the reset pins' budgets in scan shift.
+- The ECO stage of the flow is the only ECO of both layouts, and no earlier ECO script or metal patch is kept outside the flow.
+
+Open, with the run records [runs/t14_rebuild.rst](runs/t14_rebuild.rst), [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/h2_bounded_models.rst](runs/h2_bounded_models.rst) and [runs/f1_partition_feed.rst](runs/f1_partition_feed.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the rows of `signoff/pending`:
+
+- In gate-level simulation the partitions run as their RTL, and in the bench run `scan_entry` the top's scan chains then drive their ports, where the lane output's credit assertion fails three `core_clk` edges into scan shift. The partition's assertions do not hold off while `scan_en` is high. The partition's RTL was kept unchanged in this change, so the gate-level item is pending and a whole sign-off run that includes it ends SIGNOFF OPEN. The base's SIGNOFF PASS came from the bench before `error_burst` and `scan_entry` were added.
 - The partition's drop when fed only at the top's M7 connections is 0.65% on VDD and 0.67% on VSS, at its dictionary bank SRAMs, over its 0.4% share, which the sign-off command does not see because it feeds the partition along its whole M6 pins (review finding L3, run F1). The total at a partition cell stays within the specification's 2%. A cure needs a new partition grid.
-- The narrow's worst lane repeater input reads 310 ps at sign-off against 320 ps, and the flow's extraction reads these wires lighter than the sign-off command does.
+- The narrow's worst lane repeater input reads 289 ps at sign-off against 320 ps, and the flow's extraction reads these wires lighter than the sign-off command does.
 - The base keeps decoder 3's link stage at the crossing's east edge, the arrangement that failed to route in the narrow's T12 layout (review finding N1). It rebuilds exactly.
 - Review finding L4: the narrow's status region reaches below the top of the south strip.
 
@@ -92,4 +101,5 @@ Known weaknesses, listed and not failing:
 
 - Mutant survivors: four in the partition's check and four in the top's have no test that catches them, each with its reason in [tb/README.rst](tb/README.rst). No top run sets bit 9 of PAGES or bit 7 of ERRORS on decoders 1 to 7. The borrow of the bit aligner's skip count is not reached.
 - In scan-shift mode the plain timer and the sign-off command differ on port budgets by up to 77 ps (a partition output's setup at SS; `scan_out[2]` has no path in OpenSTA), not traced. The constraint read-back compares within one timer and does not see it.
+- The two assertions on the error toggles restate the toggle and pending equations, and no assertion follows a report across the two clock domains (review finding E5). The bench checks that a report sets its bit within a few `apb_clk` edges, and the bounds in nanoseconds were measured only by a probe outside the project. The bench stops `apb_clk` only outside a reset.
 - The bounded models are compared at their table entries alone; pulse-width, latency and output slew tables are not. The partition's views are read back at their ports.
