@@ -372,7 +372,7 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
    * - T14
      - decode_cluster base
      - 3a8b6b1 (t14_rebuild.rst)
-     - GDS from the RTL of b41c089; whole run with --record at 8550174, SIGNOFF PASS; bench groups with the new runs at 30a281b, gate-level item of ``scan_entry`` open; own checks, flat timing and hand-off views pass
+     - GDS from the RTL of b41c089; whole run with --record at 8550174, SIGNOFF PASS; bench groups with the new runs at 8a4d605, gate-level item of ``scan_entry`` open; own checks, flat timing and hand-off views pass
      - 83,424 routed
      - 516.2 x 579.7 die with the notch, 74%
      - +20.5 at sign-off; +6.3 in the flow

@@ -33,7 +33,7 @@ Whole sign-off runs
 
 The partition's release run passed in a clean clone of commit 8550174 beside the locked limits, with every figure as recorded (``t14_release_page_decoder.txt``). The top's runs used ``--record``, because the layouts changed.
 
-The base's run, in a clean clone of commit 8550174, gives SIGNOFF PASS with 29 checks in 7,600 s at ``-j 6`` (``t14_signoff_decode_cluster-base.txt``). That commit holds the repaired RTL and constraints but not yet the bench's new runs. The bench, coverage, mutant and gate-level checks were run again at commit 30a281b, which adds them (``t14_bench_decode_cluster-base.txt``). There the bench passes, with the twelve runs' simulation at 29.7 s against the configuration's 35 s (25.6 s without the new runs in the whole run), coverage is 99.3% of lines and 98.9% of branches, and the mutant check kills 27 of 30 mutants, none of the survivors in the status or register file logic. The gate-level check fails on one item, the run that ends in ``scan_entry``, on the final netlist:
+The base's run, in a clean clone of commit 8550174, gives SIGNOFF PASS with 29 checks in 7,600 s at ``-j 6`` (``t14_signoff_decode_cluster-base.txt``). That commit holds the repaired RTL and constraints but not yet the bench's new runs. The bench, coverage, mutant and gate-level checks were run again at commit 8a4d605, which adds them (``t14_bench_decode_cluster-base.txt``). There the bench passes, with the twelve runs' simulation at 29.7 s against the configuration's 35 s (25.6 s without the new runs in the whole run), coverage is 99.3% of lines and 98.9% of branches, and the mutant check kills 27 of 30 mutants, none of the survivors in the status or register file logic. The gate-level check fails on one item, the run that ends in ``scan_entry``, on the final netlist:
 
 ::
 
