@@ -21,7 +21,7 @@
       "+test=rate16",
       "+test=hazards",
       "+test=backpressure",
-      "+test=reset",
+      "+test=reset +scan_shift",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },

@@ -18,6 +18,11 @@ module page_decoder_tb;
   localparam int DRAIN_CYCLES = 100;
   localparam int PACE_LIMIT = 2000;
 
+  // Scan shift after the cases
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam int SHIFT_EDGES = 100;
+  localparam int CAPTURE_EDGES = 16;
+
   // Lane credit lags of the cases of a run
   localparam int LAG_NONE = 0;
   localparam int LAG_RANDOM = 1;
@@ -109,6 +114,9 @@ module page_decoder_tb;
   bit enable_toggles = 1'b0;
   bit page_pacing = 1'b0;
   bit stream_live = 1'b0;
+  bit scan_after = 1'b0;
+  bit shifting = 1'b0;
+  int shift_left = 0;
 
   // Reset control
   int reset_left = 0;
@@ -593,7 +601,9 @@ module page_decoder_tb;
 
   // Cycle loop
   always @(posedge core_clk) begin
-    if (!finished) begin
+    if (shifting) begin
+      drive_shift();
+    end else if (!finished) begin
       cycle++;
       sample_outputs();
       drive_inputs();
@@ -657,6 +667,51 @@ module page_decoder_tb;
     stream_live = 1'b1;
   endtask
 
+  // Drive one edge of scan shift or capture with every input at random, then a reset with the inputs quiet
+  task automatic drive_shift();
+    if (shift_left > 0) begin
+      shift_left--;
+      scan_en <= (shift_left >= CAPTURE_EDGES);
+      scan_in <= DECODER_SCAN_CHAINS'($urandom);
+      link_valid <= 1'($urandom);
+      link_data <= {$urandom, $urandom, $urandom, $urandom};
+      link_last <= 1'($urandom);
+      lane_credit <= 1'($urandom);
+      cfg_enable <= 1'($urandom);
+      return;
+    end
+    scan_en <= 1'b0;
+    scan_in <= '0;
+    core_rst_n <= 1'b0;
+    link_valid <= 1'b0;
+    link_data <= '0;
+    link_last <= 1'b0;
+    lane_credit <= 1'b0;
+    cfg_enable <= 1'b1;
+    shifting = 1'b0;
+  endtask
+
+  // Shift and capture, then reset and send pairs
+  // The chains leave every register at an arbitrary value, so the assertions must hold off until the reset.
+  task automatic scan_shift_run();
+    real functional_period_ns;
+    functional_period_ns = period_ns;
+    period_ns = SHIFT_PERIOD_NS;
+    $display("%s: cycle %0d, scan shift for %0d edges at %.1f ns, then %0d capture edges, inputs at random throughout",
+             test_name, cycle, SHIFT_EDGES, period_ns, CAPTURE_EDGES);
+    shift_left = SHIFT_EDGES + CAPTURE_EDGES;
+    shifting = 1'b1;
+    wait (!shifting);
+    period_ns = functional_period_ns;
+    $display("%s: cycle %0d, capture ended, core_rst_n low for %0d cycles", test_name, cycle, MIN_RESET_CYCLES);
+    start_stream("pairs", MIN_RESET_CYCLES);
+    wait (core_rst_n);
+    wait_for_stream();
+    check_totals();
+    $display("%s: pairs after scan shift: %0d lane words and %0d values matched, %0d pages, %0d malformed",
+             test_name, lane_index, values_seen, pages_done, errors_seen);
+  endtask
+
   // Runs
   initial begin
     for (int c = 0; c < 8; c++) begin
@@ -670,6 +725,7 @@ module page_decoder_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    scan_after = $test$plusargs("scan_shift");
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "tests/cases";
     end
@@ -734,6 +790,10 @@ module page_decoder_tb;
       check_totals();
       $display("%s: %s: %0d lane words and %0d values matched, %0d pages, %0d malformed, last code %0d, %0d enable windows",
                test_name, case_name, lane_index, values_seen, pages_done, errors_seen, stat_error_code, enable_windows);
+    end
+
+    if (scan_after) begin
+      scan_shift_run();
     end
 
     // Figures

@@ -3,6 +3,7 @@
 module bit_aligner (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               check_hold,
 
   input  logic               word_valid,
   input  logic [127:0]       word_data,
@@ -183,7 +184,7 @@ module bit_aligner (
   // Check the window moves
   // Sample on the falling edge, after the reset register has taken its first value, because simulation may start every register at random
   always_ff @(negedge clk) begin
-    if ((rst_n) && checking) begin
+    if ((rst_n) && checking && !check_hold) begin
       assert ({1'b0, slot_shift} <= {1'b0, word_count});
       assert (!(seeking && (load || seek_load)));
     end

@@ -5,6 +5,7 @@ module delta_decoder
 (
   input  logic   clk,
   input  logic   rst_n,
+  input  logic   check_hold,
   input  logic   in_valid,
   input  group_t in_group,
   output logic   out_valid,
@@ -145,9 +146,9 @@ module delta_decoder
   );
 
   // Check delta group counts
-  assert property (@(posedge clk) disable iff (!rst_n || !checking)
+  assert property (@(posedge clk) disable iff (!rst_n || !checking || check_hold)
     in_valid && is_delta |-> in_group.count inside {[3'd1 : 3'd4]});
-  assert property (@(posedge clk) disable iff (!rst_n || !checking)
+  assert property (@(posedge clk) disable iff (!rst_n || !checking || check_hold)
     in_valid && is_first |-> in_group.count == 3'd1);
 
 endmodule

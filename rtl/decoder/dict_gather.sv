@@ -5,6 +5,7 @@ module dict_gather
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  check_hold,
   input  logic                                  scan_en,
   input  logic                                  in_valid,
   input  group_t                                in_group,
@@ -88,6 +89,7 @@ module dict_gather
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .check_hold (check_hold),
     .scan_en    (scan_en),
     .in_valid   (in_valid),
     .in_data    (arrival),
@@ -217,7 +219,7 @@ module dict_gather
 
   // A conflict-free read that finds the queue empty and the serializer ready must leave five cycles later
   read_latency: assert property (
-    @(posedge clk) disable iff (!rst_n || !checking)
+    @(posedge clk) disable iff (!rst_n || !checking || check_hold)
     $past(idle_read, 5) |-> out_valid
   );
 

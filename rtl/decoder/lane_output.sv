@@ -5,6 +5,7 @@ module lane_output
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  check_hold,
   input  logic                                  scan_en,
   input  logic                                  in_valid,
   input  logic [LANE_SLOTS-1:0][VALUE_BITS-1:0] in_data,
@@ -176,13 +177,13 @@ module lane_output
   );
 
   // Check FIFO and credit bounds
-  fifo_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+  fifo_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking || check_hold)
     push |-> (fifo_count < 4'(LANE_FIFO_GROUPS)) || pop);
 
-  credit_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+  credit_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking || check_hold)
     credit_return |-> (credits < 3'(STAGE_ENTRIES)) || send);
 
-  empty_flag : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+  empty_flag : assert property (@(posedge clk) disable iff (!rst_n || !checking || check_hold)
     fifo_empty == (fifo_count == 4'd0));
 
 endmodule

@@ -5,6 +5,7 @@ module page_buffer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 check_hold,
   input  logic                 scan_en,
   input  logic                 link_valid,
   input  logic [LINK_BITS-1:0] link_data,
@@ -183,6 +184,7 @@ module page_buffer
   page_buffer_queue u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .check_hold (check_hold),
     .scan_en    (scan_en),
     .push_valid (read_in_wrapper | bypass),
     .push_data  (read_data_select ? sram_rdata : receive_data),
@@ -222,16 +224,16 @@ module page_buffer
     .enable (checking)
   );
 
-  hold_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+  hold_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking || check_hold)
     hold_push |-> !hold_full || hold_write);
 
-  sram_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+  sram_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking || check_hold)
     hold_write |-> stored_count < 9'(BUFFER_WORDS));
 
-  credit_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+  credit_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking || check_hold)
     held_words <= 10'(LINK_CREDITS));
 
-  queue_bound : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+  queue_bound : assert property (@(posedge clk) disable iff (!rst_n || !checking || check_hold)
     queue_reserved <= 3'(QUEUE_WORDS));
 
 endmodule

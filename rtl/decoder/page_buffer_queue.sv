@@ -5,6 +5,7 @@ module page_buffer_queue
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 check_hold,
   input  logic                 scan_en,
   input  logic                 push_valid,
   input  logic [LINK_BITS-1:0] push_data,
@@ -115,10 +116,10 @@ module page_buffer_queue
   );
 
   // Check queue bounds
-  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checking || check_hold)
     tail_push |-> (tail_count < 2'(TAIL_WORDS)) || tail_pop);
 
-  take_without_word : assert property (@(posedge clk) disable iff (!rst_n || !checking)
+  take_without_word : assert property (@(posedge clk) disable iff (!rst_n || !checking || check_hold)
     head_take |-> head_valid);
 
 endmodule

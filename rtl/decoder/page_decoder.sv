@@ -31,6 +31,19 @@ module page_decoder
     rst_n <= core_rst_n;
   end
 
+  // Hold the checks from the first edge in scan shift until a reset outside it
+  // Shift and capture leave the ports and registers in no legal state, so a check
+  // can fail on any edge before the next reset. The register has no load after synthesis.
+  logic check_hold;
+
+  always_ff @(posedge core_clk) begin
+    if (scan_en) begin
+      check_hold <= 1'b1;
+    end else if (!rst_n) begin
+      check_hold <= 1'b0;
+    end
+  end
+
   // Enable input
   logic decode_enable;
 
@@ -55,6 +68,7 @@ module page_decoder
   page_buffer u_page_buffer (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .check_hold   (check_hold),
     .scan_en      (scan_en),
     .link_valid   (link_valid),
     .link_data    (link_data),
@@ -80,6 +94,7 @@ module page_decoder
   stream_decoder u_stream_decoder (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .check_hold       (check_hold),
     .cfg_enable       (decode_enable),
     .word_valid       (word_valid),
     .word_data        (word_data),
@@ -99,12 +114,13 @@ module page_decoder
   group_t delta_group;
 
   delta_decoder u_delta_decoder (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .in_valid  (group_valid),
-    .in_group  (group),
-    .out_valid (delta_valid),
-    .out_group (delta_group)
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .check_hold (check_hold),
+    .in_valid   (group_valid),
+    .in_group   (group),
+    .out_valid  (delta_valid),
+    .out_group  (delta_group)
   );
 
   // Dictionary gather
@@ -114,22 +130,24 @@ module page_decoder
   logic                                  gather_last;
 
   dict_gather u_dict_gather (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (delta_valid),
-    .in_group  (delta_group),
-    .slot_free (gather_slot_free),
-    .out_valid (gather_valid),
-    .out_data  (gather_data),
-    .out_count (gather_count),
-    .out_last  (gather_last)
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .check_hold (check_hold),
+    .scan_en    (scan_en),
+    .in_valid   (delta_valid),
+    .in_group   (delta_group),
+    .slot_free  (gather_slot_free),
+    .out_valid  (gather_valid),
+    .out_data   (gather_data),
+    .out_count  (gather_count),
+    .out_last   (gather_last)
   );
 
   // Lane output
   lane_output u_lane_output (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .check_hold  (check_hold),
     .scan_en     (scan_en),
     .in_valid    (gather_valid),
     .in_data     (gather_data),

@@ -5,6 +5,7 @@ module run_decoder
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               check_hold,
   input  logic               cfg_enable,
 
   input  logic [511:0]       view,
@@ -928,7 +929,7 @@ module run_decoder
   // Check that the scan stays within the payload
   // Sample on the falling edge, after the reset register has taken its first value, because simulation may start every register at random
   always_ff @(negedge clk) begin
-    if ((rst_n && step != STEP_PAGE) && checking) begin
+    if ((rst_n && step != STEP_PAGE) && checking && !check_hold) begin
       assert (!page_left_now[35]);
     end
   end

@@ -5,6 +5,7 @@ module segment_issue
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               check_hold,
 
   input  logic               head_valid,
   input  group_kind_t        head_kind,
@@ -352,7 +353,7 @@ module segment_issue
   // Check the credit pools
   // Sample on the falling edge, after the reset register has taken its first value, because simulation may start every register at random
   always_ff @(negedge clk) begin
-    if ((rst_n) && checking) begin
+    if ((rst_n) && checking && !check_hold) begin
       assert (gather_credits <= GATHER_CREDIT_BITS'(GATHER_QUEUE_GROUPS));
       assert (lane_credits <= LANE_CREDIT_BITS'(LANE_FIFO_GROUPS));
     end

@@ -6,6 +6,7 @@ module segment_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             check_hold,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -74,7 +75,7 @@ module segment_queue #(
   // Check the queue bound
   // Sample on the falling edge, after the reset register has taken its first value, because simulation may start every register at random
   always_ff @(negedge clk) begin
-    if ((rst_n) && checking) begin
+    if ((rst_n) && checking && !check_hold) begin
       assert (!(store && fill == DEPTH[POINTER_BITS:0]));
     end
   end

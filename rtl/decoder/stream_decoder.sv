@@ -5,6 +5,7 @@ module stream_decoder
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_hold,
   input  logic         cfg_enable,
 
   input  logic         word_valid,
@@ -45,6 +46,7 @@ module stream_decoder
   bit_aligner u_bit_aligner (
     .clk          (clk),
     .rst_n        (rst_n),
+    .check_hold   (check_hold),
     .word_valid   (word_valid),
     .word_data    (word_data),
     .word_take    (word_take),
@@ -86,6 +88,7 @@ module stream_decoder
   run_decoder u_run_decoder (
     .clk              (clk),
     .rst_n            (rst_n),
+    .check_hold       (check_hold),
     .cfg_enable       (cfg_enable),
     .view             (view),
     .view_words       (view_words),
@@ -129,6 +132,7 @@ module stream_decoder
   ) u_segment_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .check_hold (check_hold),
     .push       (segment_push),
     .push_data  ({segment_kind, segment_code, segment_width, segment_value,
                   segment_count, segment_word, segment_bit, segment_last}),
@@ -155,6 +159,7 @@ module stream_decoder
   segment_issue u_segment_issue (
     .clk              (clk),
     .rst_n            (rst_n),
+    .check_hold       (check_hold),
     .head_valid       (head_valid),
     .head_kind        (head_kind),
     .head_code        (head_code),
