@@ -391,5 +391,16 @@ Each row is one run of a level's flow, with the figure that it reached. Slack is
      - +1.0 (sign-off, FF); +0.4 (FF, flow)
      - not read
      - 0 (sign-off DRC passes)
+   * - S1
+     - page_decoder, decode_cluster base and narrow
+     - ecc478c, abd753d and 7a788ec (s1_scan_hold.rst)
+     - the partition's assertions hold off in scan shift, with no layout change; whole runs with --record on P8, T14 and T15, SIGNOFF PASS at all three; own checks, flat timing and hand-off views pass
+     - 53,762; 83,424; 79,378
+     - as P8, T14 and T15
+     - +21.9; +20.5; +30.5 at sign-off
+     - 0
+     - +2.5; +10.7; +1.0 (sign-off, FF)
+     - as P8, T14 and T15
+     - 0 (sign-off DRC passes)
 
-Analyses on these layouts are recorded in ``f1_partition_feed.rst`` (the partition's drop fed only at the top's M7 connections, run F1), ``h1_handoff_arcs.rst`` (the arc differences of the top's timing models, run H1), ``h2_bounded_models.rst`` (the top's timing models bounded by OpenSTA and read back at every arc, run H2) and ``t14_rebuild.rst`` (the top rebuilt with the repaired error crossing, T14 and T15). The hand-off of R4 repeats H2's bound and read-back with the checks as reviewed (``release_1.0.1.rst``).
+Analyses on these layouts are recorded in ``f1_partition_feed.rst`` (the partition's drop fed only at the top's M7 connections, run F1), ``h1_handoff_arcs.rst`` (the arc differences of the top's timing models, run H1), ``h2_bounded_models.rst`` (the top's timing models bounded by OpenSTA and read back at every arc, run H2), ``t14_rebuild.rst`` (the top rebuilt with the repaired error crossing, T14 and T15) and ``s1_scan_hold.rst`` (every level signed off again after the partition's assertions hold off in scan shift, S1). The hand-off of R4 repeats H2's bound and read-back with the checks as reviewed (``release_1.0.1.rst``).

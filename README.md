@@ -4,13 +4,13 @@ The decode cluster takes Parquet-style column pages from a scan DMA on a 512-bit
 
 ![Routed base revision of the top, run T14: eight partitions in three rows around the notch at the north-west, the filter links in the south strip, the register file at the east edge](runs/decode_cluster_base_routed.png)
 
-**The tree mends two defects of the top's RTL found after release 1.0.1 (commit de9dac3).** Two error reports of one decoder within an `apb_clk` period cancelled in the crossing and set no IRQ_STATUS bit, and the snapshot assertion failed in scan shift. An error report now flips its decoder's toggle only once the APB side's copy has come back, and both revisions of the top were built again from the new netlist (layouts T14 and T15) with the partition unchanged (P8). The base gives SIGNOFF PASS in a whole run made before the bench's new runs were added. The narrow's whole run, with them, passes every check but one gate-level item and ends SIGNOFF OPEN. The bench's new runs pass, and in gate-level simulation the scan-shift run stops on an assertion of the partition's RTL, which does not hold off in scan shift, so that item is open. The own checks, flat timing and the hand-off views pass on both layouts. See [Status](#status) and [runs/t14_rebuild.rst](runs/t14_rebuild.rst). Release 1.0.1 remains the last release, with its record in [runs/release_1.0.1.rst](runs/release_1.0.1.rst).
+**The tree mends two defects of the top's RTL found after release 1.0.1 (commit de9dac3), and the partition's assertions now hold off in scan shift.** Two error reports of one decoder within an `apb_clk` period cancelled in the crossing and set no IRQ_STATUS bit, and the snapshot assertion failed in scan shift. An error report now flips its decoder's toggle only once the APB side's copy has come back, and both revisions of the top were built again from the new netlist (layouts T14 and T15). In gate-level simulation the partitions run as their RTL, whose assertions failed once the top's scan chains drove their ports. They now hold off from the first edge in scan shift until the next reset, and synthesis leaves that logic out, so the partition's layout is still P8, byte for byte. Every level gives SIGNOFF PASS in a whole run on these layouts (run S1), and the own checks, flat timing and the hand-off views pass. See [Status](#status) and [runs/s1_scan_hold.rst](runs/s1_scan_hold.rst). Release 1.0.1 remains the last release, with its record in [runs/release_1.0.1.rst](runs/release_1.0.1.rst).
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | sign-off: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | R4, de9dac3, and the release run beside T14 (the P8 layout) |
+| core_clk, partition | 1.0 GHz at SS, 0.63 V, 100 C, 30 ps setup and 8 ps hold uncertainty, 5% OCV | sign-off: +21.9 ps setup at SS, +2.5 ps hold at FF, in both modes | S1, ecc478c (the P8 layout) |
 | core_clk, top | as above | base: setup +20.5 ps at SS, hold +10.7 ps at FF, in both modes; narrow: setup +30.5 ps, hold +1.0 ps; flat timing across the hierarchy: hold +5.90 ps (base) and +0.95 ps (narrow) at FF | T14 and T15 |
 | apb_clk | 100 MHz, asynchronous to core_clk | every crossing bounded by one core_clk period in both modes, every `set_max_delay` 1 ns at most | T14 and T15 |
 | Modes | functional and scan shift at 100 MHz, full scan and clock gating | both modes timed at sign-off at both levels; scan shift simulation passes on all 4 partition and 16 top chains in both revisions | T14 and T15 |
@@ -84,14 +84,14 @@ Closed in release 1.0.1 (issue of the same name):
 Closed after release 1.0.1 ([runs/t14_rebuild.rst](runs/t14_rebuild.rst), review findings E1 to E5 in [doc/design_review.rst](doc/design_review.rst)):
 
 - Every error report sets its IRQ_STATUS bit, also when reports of one decoder follow within an `apb_clk` period or come while `apb_clk` is stopped. The bench run `error_burst` fails on the RTL before the repair and passes now. The interface specification gives the bound from a report to its bit and to `irq`, and the windows around each reset, derived in the plan.
-- The snapshot assertion holds off on an edge that samples `scan_en` high. The bench run `scan_entry` stops on it with the RTL before the repair and passes now in RTL simulation. No other assertion of the top watches registers behind a clock gate.
+- The snapshot assertion holds off on an edge that samples `scan_en` high. The bench run `scan_entry` stops on it with the RTL before the repair and passes now. No other assertion of the top watches registers behind a clock gate.
+- The partition's assertions hold off from the first edge that samples `scan_en` high until a reset outside scan shift, so the bench run `scan_entry` passes in gate-level simulation, where the partitions run as their RTL. The partition bench's `reset` run ends with scan shift and capture under random inputs, then a reset and a case that must decode in full. It fails on the RTL before the change and passes now. The partition's netlist, DEF and GDS are unchanged ([runs/s1_scan_hold.rst](runs/s1_scan_hold.rst)).
 - The narrow revision's own SLVT and scan-shift checks read the narrow's netlists.
 - The interface specification, the integration notes and the plan answer the open points on malformed pages, the DMA and filter links, the registers, stopped clocks, unreset registers, the drain of a decoder and the reset pins' budgets in scan shift.
 - The ECO stage of the flow is the only ECO of both layouts, and no earlier ECO script or metal patch is kept outside the flow.
 
-Open, with the run records [runs/t14_rebuild.rst](runs/t14_rebuild.rst), [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/h2_bounded_models.rst](runs/h2_bounded_models.rst) and [runs/f1_partition_feed.rst](runs/f1_partition_feed.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the rows of `signoff/pending`:
+Open, with the run records [runs/s1_scan_hold.rst](runs/s1_scan_hold.rst), [runs/t14_rebuild.rst](runs/t14_rebuild.rst), [runs/release_1.0.1.rst](runs/release_1.0.1.rst), [runs/h2_bounded_models.rst](runs/h2_bounded_models.rst) and [runs/f1_partition_feed.rst](runs/f1_partition_feed.rst), the review findings in [doc/design_review.rst](doc/design_review.rst) and the rows of `signoff/pending`:
 
-- In gate-level simulation the partitions run as their RTL, and in the bench run `scan_entry` the top's scan chains then drive their ports, where the lane output's credit assertion fails three `core_clk` edges into scan shift. The partition's assertions do not hold off while `scan_en` is high. The partition's RTL was kept unchanged in this change, so the gate-level item is pending and a whole sign-off run that includes it ends SIGNOFF OPEN. The base's SIGNOFF PASS came from the bench before `error_burst` and `scan_entry` were added.
 - The partition's drop when fed only at the top's M7 connections is 0.65% on VDD and 0.67% on VSS, at its dictionary bank SRAMs, over its 0.4% share, which the sign-off command does not see because it feeds the partition along its whole M6 pins (review finding L3, run F1). The total at a partition cell stays within the specification's 2%. A cure needs a new partition grid.
 - The narrow's worst lane repeater input reads 289 ps at sign-off against 320 ps, and the flow's extraction reads these wires lighter than the sign-off command does.
 - The base keeps decoder 3's link stage at the crossing's east edge, the arrangement that failed to route in the narrow's T12 layout (review finding N1). It rebuilds exactly.
@@ -102,4 +102,5 @@ Known weaknesses, listed and not failing:
 - Mutant survivors: four in the partition's check and four in the top's have no test that catches them, each with its reason in [tb/README.rst](tb/README.rst). No top run sets bit 9 of PAGES or bit 7 of ERRORS on decoders 1 to 7. The borrow of the bit aligner's skip count is not reached.
 - In scan-shift mode the plain timer and the sign-off command differ on port budgets by up to 77 ps (a partition output's setup at SS; `scan_out[2]` has no path in OpenSTA), not traced. The constraint read-back compares within one timer and does not see it.
 - The two assertions on the error toggles restate the toggle and pending equations, and no assertion follows a report across the two clock domains (review finding E5). The bench checks that a report sets its bit within a few `apb_clk` edges, and the bounds in nanoseconds were measured only by a probe outside the project. The bench stops `apb_clk` only outside a reset.
+- In scan shift the partition's bench reaches only the lane output's credit assertion. The partition's other assertions hold off by the same register, which no run shows failing without it. The top's assertions hold off only on an edge that samples `scan_en` high, and no top run leaves scan shift for a reset and further traffic.
 - The bounded models are compared at their table entries alone; pulse-width, latency and output slew tables are not. The partition's views are read back at their ports.
