@@ -226,7 +226,7 @@ Address                  Name        Access  Contents
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a flop on ``apb_clk``, and follows them one ``apb_clk`` edge later. An error that sets a bit on the edge of a write that clears it leaves the bit set.
 
-Every error report sets its bit, however closely reports follow one another. Outside a reset the bit is set within the times below, counted from the ``core_clk`` edge on which ``stat_error`` rises. A report that comes while the decoder's previous report is still crossing to ``apb_clk`` waits for it.
+Every error report sets its bit, however closely reports follow one another. Outside a reset the bit is set within the times below, counted from the ``core_clk`` edge on which ``stat_error`` rises. For a report made while ``apb_clk`` is stopped, the times count from its first edge after the stop. A report that comes while the decoder's previous report is still crossing to ``apb_clk`` waits for it.
 
 ==========================================  ===============  ===========
 Report                                      IRQ_STATUS bit   ``irq``
@@ -237,7 +237,7 @@ right behind another of the same decoder    63 ns            73 ns
 
 The counters are kept on ``core_clk`` and cleared by the core reset. PAGES counts ``stat_page_done`` pulses, so it counts every page, DICTIONARY and malformed pages included, VALUES counts the set ``lane_keep`` bits of the lane words sent, and ERRORS counts ``stat_error`` pulses. A snapshot copies all counters and ``stat_error_code`` on one ``core_clk`` edge, and a count that changes on that edge is taken with its old value. The copies become readable on the APB side when SNAPSHOT bit 0 reads 0. A write of 1 while bit 0 reads 1 joins the pending snapshot, which may be taken before that write. A write on the edge on which the pending snapshot completes starts a new one. While the core domain is in reset, a snapshot completes without waiting and every copy reads 0.
 
-A write to CTRL is carried to the decoders by a handshake between the clocks and reaches them within 10 ``apb_clk`` cycles. While both clocks run outside a reset, STATUS bit 9 reads 0 again at most 9 ``apb_clk`` cycles after the edge on which a CTRL write completes, and SNAPSHOT bit 0 at most 6 cycles after its write. After either reset ends, the APB side sends CTRL again without a write. The core copy of CTRL (``cfg_enable``) is cleared by the core reset, so after a core reset no decoder starts a page until that first transfer has arrived. It arrives within 10 ``apb_clk`` cycles of the edge on which the core domain leaves reset, or of the edge on which the APB register file leaves reset if that comes later. Beats that the DMA sends in that time wait in the page buffers. An APB reset alone does not touch the core copy, so the decoders keep their enables until CTRL's reset value arrives.
+A write to CTRL is carried to the decoders by a handshake between the clocks and reaches them within 10 ``apb_clk`` cycles. While both clocks run outside a reset, a read whose access phase starts 10 or more ``apb_clk`` edges after the edge on which a CTRL write completes returns STATUS bit 9 at 0, and one whose access phase starts 7 or more edges after a write of 1 to SNAPSHOT completes returns SNAPSHOT bit 0 and STATUS bit 10 at 0. After either reset ends, the APB side sends CTRL again without a write. The core copy of CTRL (``cfg_enable``) is cleared by the core reset, so after a core reset no decoder starts a page until that first transfer has arrived. It arrives within 10 ``apb_clk`` cycles of the edge on which the core domain leaves reset, or of the edge on which the APB register file leaves reset if that comes later. Beats that the DMA sends in that time wait in the page buffers. An APB reset alone does not touch the core copy, so the decoders keep their enables until CTRL's reset value arrives.
 
 Resets
 ------

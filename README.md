@@ -4,7 +4,7 @@ The decode cluster takes Parquet-style column pages from a scan DMA on a 512-bit
 
 ![Routed base revision of the top, run T14: eight partitions in three rows around the notch at the north-west, the filter links in the south strip, the register file at the east edge](runs/decode_cluster_base_routed.png)
 
-**The tree mends two defects of the top's RTL found after release 1.0.1 (commit de9dac3), and the partition's assertions now hold off in scan shift.** Two error reports of one decoder within an `apb_clk` period cancelled in the crossing and set no IRQ_STATUS bit, and the snapshot assertion failed in scan shift. An error report now flips its decoder's toggle only once the APB side's copy has come back, and both revisions of the top were built again from the new netlist (layouts T14 and T15). In gate-level simulation the partitions run as their RTL, whose assertions failed once the top's scan chains drove their ports. They now hold off from the first edge in scan shift until the next reset, and synthesis leaves that logic out, so the partition's layout is still P8, byte for byte. Every level gives SIGNOFF PASS in a whole run on these layouts (run S1), and the own checks, flat timing and the hand-off views pass. See [Status](#status) and [runs/s1_scan_hold.rst](runs/s1_scan_hold.rst). Release 1.0.1 remains the last release, with its record in [runs/release_1.0.1.rst](runs/release_1.0.1.rst).
+Every level gives SIGNOFF PASS in a whole run on its current layout: the partition on P8, the base revision on T14 and the narrow revision on T15 (run S1, [runs/s1_scan_hold.rst](runs/s1_scan_hold.rst)). Release 1.0.1 is the last release ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)). Open items are listed under [Status](#status).
 
 ## Targets
 
