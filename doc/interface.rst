@@ -226,7 +226,7 @@ Address                  Name        Access  Contents
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a flop on ``apb_clk``, and follows them one ``apb_clk`` edge later. An error that sets a bit on the edge of a write that clears it leaves the bit set.
 
-Every error report sets its bit, however closely reports follow one another. Outside a reset the bit is set within the times below, counted from the ``core_clk`` edge on which ``stat_error`` rises. For a report made while ``apb_clk`` is stopped, the times count from its first edge after the stop. A report that comes while the decoder's previous report is still crossing to ``apb_clk`` waits for it.
+Every error report sets its bit, however closely reports follow one another. Outside a reset the bit is set within the times below, counted from the ``core_clk`` edge on which ``stat_error`` rises. For a report made while ``apb_clk`` is stopped, or less than these times before it stops, the times count from its first edge after the stop. A report that comes while the decoder's previous report is still crossing to ``apb_clk`` waits for it.
 
 ==========================================  ===============  ===========
 Report                                      IRQ_STATUS bit   ``irq``
@@ -306,7 +306,7 @@ The ``apb_clk`` term of a core reset lets the APB side see the reset and drop it
 
 A reset of one domain leaves the other working.
 
-- Core reset alone: the decoders' buffers, the beat buffers and the staging FIFOs are cleared, and pages in progress are lost, so the DMA restarts each decoder's stream at a page header. APB accesses go on. SNAPSHOT completes at once with every copy at 0, STATUS bit 8 reads 1, and a CTRL write is held and sent when the core domain leaves reset. A snapshot taken before the reset keeps its values until the next one. A core reset sets no IRQ_STATUS bit. An error report sets its bit if its ``stat_error`` pulse starts 18 or more ``core_clk`` cycles before the edge on which the core domain enters reset, or 47 or more for a report right behind another of the same decoder. A later report may be lost. For a report made while ``apb_clk`` was stopped, these counts run from the clock's first edge after the stop.
+- Core reset alone: the decoders' buffers, the beat buffers and the staging FIFOs are cleared, and pages in progress are lost, so the DMA restarts each decoder's stream at a page header. APB accesses go on. SNAPSHOT completes at once with every copy at 0, STATUS bit 8 reads 1, and a CTRL write is held and sent when the core domain leaves reset. A snapshot taken before the reset keeps its values until the next one. A core reset sets no IRQ_STATUS bit. An error report sets its bit if its ``stat_error`` pulse starts 18 or more ``core_clk`` cycles before the edge on which the core domain enters reset, or 47 or more for a report right behind another of the same decoder. A later report may be lost. For a report made while ``apb_clk`` was stopped, or less than 34 ns (63 ns right behind another) before it stopped, these counts run from the clock's first edge after the stop.
 - APB reset alone: the APB registers take their reset values, and ``irq`` falls as the table gives. Decoding goes on, with the decoders keeping their enables until the APB side sends CTRL's reset value after the reset ends. An error report sets its bit if its ``stat_error`` pulse starts less than 11 ns before the edge on which the APB register file leaves reset, or later. One that starts 14 ns or more before that edge sets no bit, or 43 ns or more for a report right behind another of the same decoder.
 
 STATUS bit 8 follows the core domain through a two-stage synchronizer on ``apb_clk``. It rises at least 6 ns and at most 3 ``apb_clk`` cycles after the edge on which the core domain enters reset, and falls in the same way after the edge on which it leaves reset. A snapshot requested while bit 8 still reads 1 after the release completes at once with every copy at 0, which is what the counters hold, because no decoder starts a page before the first CTRL transfer.

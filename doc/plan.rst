@@ -129,7 +129,7 @@ The copy returns to the core side in the same way. After 1 ns of crossing the fi
 
 A core reset clears the error toggles and the pending flags on edge 6, and a cleared toggle is itself a toggle edge. The APB side therefore ignores toggle changes while it sees the core domain in reset, and it takes that indication from core tap 0 through a two-stage synchronizer, the same depth as the toggles'. Tap 0 falls four ``core_clk`` edges before the toggles are cleared, so its synchronizer's first stage takes the reset on the same ``apb_clk`` edge as the cleared toggle or earlier, and the edge detector, one stage behind the toggles, always sees the mask first. Tap 1 would lead by three edges and serve as well.
 
-A report is kept when the first stage takes its flip on an earlier ``apb_clk`` edge than the first one that can take tap 0 low. Tap 0 falls after edge 2, four edges before the core domain enters reset, and an edge within the sampling window after that may already take it. A single report's flip is taken at most 13 ns after its pulse, so a report whose pulse starts 18 or more cycles before the edge on which the core domain enters reset sets its bit. A report right behind another is taken 30 ns after the earlier one, at most 42 ns after its pulse, and needs 47 cycles. For a report made while ``apb_clk`` was stopped the same counts run from the clock's first edge after the stop, which takes the waiting flip. A report that still waits in the pending flag on edge 6 is cleared with it.
+A report is kept when the first stage takes its flip on an earlier ``apb_clk`` edge than the first one that can take tap 0 low. Tap 0 falls after edge 2, four edges before the core domain enters reset, and an edge within the sampling window after that may already take it. A single report's flip is taken at most 13 ns after its pulse, so a report whose pulse starts 18 or more cycles before the edge on which the core domain enters reset sets its bit. A report right behind another is taken 30 ns after the earlier one, at most 42 ns after its pulse, and needs 47 cycles. For a report made while ``apb_clk`` was stopped, or less than 34 ns (63 ns right behind another) before it stopped, the same counts run from the clock's first edge after the stop, which takes the waiting flip. A report that still waits in the pending flag on edge 6 is cleared with it.
 
 The core side's toggle-return synchronizer is cleared with the core domain. If the copy has not yet followed the cleared toggle when the core domain leaves reset, the core side sees a flip in flight and holds its next report until the copy has come back, which delays the report and loses none. After the release no error can fall inside the mask. The core copy of CTRL resets to 0x00, so no decoder starts a page before the first CTRL transfer, and the APB side starts that transfer only on the edge after it has seen the core out of reset, when the mask has already ended.
 
